@@ -1,0 +1,394 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst    Koel-REC recombiner specification
+.. ----------------------------------------------------------------------------
+
+==================================
+Koel-REC Recombiner Specification
+==================================
+
+1. Design
+=========
+
+The Koel-REC recombiner joins two frequency-interleaved subbands of one radar
+receive channel into one complex stream at 1.4 GS/s. Each subband (lane) is
+filtered by a symmetric crossover FIR, held in an alignment delay, interpolated
+by two in a fixed halfband filter and shifted to its band offset by a mixer.
+The mixer's NCO phase is corrected by a pilot-tone tracking loop. The two mixer
+outputs are summed and saturated to one 16-bit I/Q sample per cycle.
+
+The block is one flat level, ``koel_rec``, on ASAP7 with ten SRAM macros.
+Every datapath register runs on ``clk_core`` (714 ps). The register ring runs
+on ``clk_ring`` (10 ns), asynchronous to ``clk_core``.
+
+The sizing parameter ``TAPS`` (crossover FIR length, even, 8 to 32) is 24.
+
+1.1 Run cycles
+--------------
+
+A word is *accepted* when it is registered at the west edge with
+``adc_valid`` high and placed as Section 3.2 says. The cycle after an accepted
+word is a *run cycle*. In a run cycle every datapath register, NCO,
+correlator, loop register and alignment-delay access advances by one step. In
+every other cycle they hold. The whole ``clk_core`` datapath is therefore a
+function of the sequence of accepted words, and every latency in this
+specification counts run cycles. Run cycle ``m`` (from 0 after reset) is the
+one in which the port register holds accepted word ``m``.
+
+Accepted words alternate between I and Q, starting with I, so word ``2s`` is
+the I part and word ``2s+1`` the Q part of complex input sample ``s``.
+
+2. Formats
+==========
+
+The formats below are bit exact. ``sat16(v)`` clamps ``v`` to -32768 .. 32767.
+``rnd15(v)`` is ``(v + 2**14) >> 15`` with an arithmetic shift, which rounds
+half up. Phases are unsigned binary angles, a full turn being ``2**32``
+(32-bit phases) or ``2**16`` (16-bit phases).
+
+.. table:: Number formats
+
+   ============================  ========  =============================
+   Quantity                      Bits      Format
+   ============================  ========  =============================
+   ADC word                      12        signed Q1.11
+   Crossover coefficient         16        signed Q1.15
+   FIR output, lane samples      16        signed Q5.11
+   Halfband coefficient          16        signed Q1.15
+   Sine table entry              16        signed Q1.15, at most 32767
+   NCO, pilot NCO phase          32        binary angle
+   Pilot phase, loop error       16        binary angle, error signed
+   Loop correction               32        binary angle
+   Correlator sum                26        signed, Q5.11 scale
+   Output sample                 16        signed Q5.11
+   ============================  ========  =============================
+
+2.1 Sine table
+--------------
+
+The quarter-wave table has 256 entries,
+``T[a] = round(32767 * sin(2*pi*(a + 0.5)/1024))``. A 32-bit phase ``p`` is
+looked up by its top ten bits: quadrant ``q = p[31:30]`` and address
+``a = p[29:22]``, with ``b = 255 - a``.
+
+.. table:: Quadrant mapping
+
+   ===  ===========  ===========
+   q    sin          cos
+   ===  ===========  ===========
+   0    ``T[a]``     ``T[b]``
+   1    ``T[b]``     ``-T[a]``
+   2    ``-T[a]``    ``-T[b]``
+   3    ``-T[b]``    ``T[a]``
+   ===  ===========  ===========
+
+The half-step offset makes the mapping exact with no special case at the
+quadrant edges.
+
+3. Datapath
+===========
+
+3.1 Pipeline and latency
+------------------------
+
+Each unit's output is a register that loads in run cycles. The latency below
+runs from the port register to the unit's output register, in run cycles.
+
+.. table:: Lane pipeline
+
+   ======================  ==================  ==========  =====================
+   Unit                    Module              Latency     Output
+   ======================  ==================  ==========  =====================
+   Port register           ``koel_rec``        0           word ``m``
+   Crossover FIR           ``rec_xover_fir``   4           FIR word ``m - 4``
+   Alignment delay         ``rec_align_delay`` 4 + 2 DELAY lane word
+   Halfband interpolator   ``rec_halfband``    Sec. 3.5    one complex sample
+   NCO and mixer           ``rec_nco``,        4           one complex sample
+                           ``rec_mixer``
+   Band sum and output     ``rec_band_sum``    2           ``rp_i``, ``rp_q``
+   ======================  ==================  ==========  =====================
+
+Latencies of the interleaved stages are even, so the I/Q parity of every word
+stream equals that of the port register. The port-to-output latency is
+measured by the bench as Section 9 says.
+
+3.2 Word acceptance
+-------------------
+
+The west port register samples ``adc_valid``, ``adc_iq``, ``adc_sb0_data``
+and ``adc_sb1_data`` in every cycle. A word is accepted when ``adc_valid`` is
+high, the ``clk_core`` logic is out of reset, and ``adc_iq`` equals the
+expected part: I (0) after reset and after each accepted Q word, Q (1) after
+each accepted I word. A word of the wrong part is not accepted and acts as a
+gap. So a Q word that has no I word before it since reset is not accepted,
+and the I/Q order survives a reset of either domain.
+
+The registered acceptance is the *run* signal. It is registered once for each
+lane and once for the output stage, and synthesis keeps the copies.
+
+3.3 Crossover FIR
+-----------------
+
+The FIR is symmetric with ``TAPS`` coefficients ``h[0..TAPS-1]``,
+``h[TAPS-1-k] = h[k]``, of which ``h[0..TAPS/2-1]`` are programmed. It works
+on the interleaved word stream with a two-word tap spacing, so I and Q share
+it. In transposed form, with ``x[w]`` the accepted word ``w`` (0 for
+``w < 0``) and ``set(w)`` the coefficient set in force for word ``w``::
+
+    acc[w] = sum(k = 0 .. TAPS-1) h_set(w-2k)[k] * x[w-2k]
+    y[w]   = sat16(rnd15(acc[w]))
+    clip[w] = (rnd15(acc[w]) != y[w])
+
+``acc`` is exact (at most 33 bits). A new coefficient set takes effect for
+the products of the commit word (Section 6.3) and every later word, so the
+next ``TAPS - 1`` outputs mix both sets. ``y[w]`` is in the FIR output register
+in run cycle ``w + 4``.
+
+Each multiplier's first stage takes the port register's word directly. That
+stage is radix-4 Booth selection against coefficients held recoded in
+registers, compressed to two rows.
+
+``adc_clip[lane]`` is the registered ``clip`` of the FIR output word, and
+loads in run cycles like the datapath, so it shows ``clip[m - 5]`` after run
+cycle ``m``.
+
+3.4 Alignment delay
+-------------------
+
+The alignment delay holds ``DELAY`` complex samples. FIR output sample ``s``
+(words ``2s``, ``2s+1``) is written at position ``s``, counted from 0 after
+reset. Lane sample ``n`` leaves the delay with source position
+``r = n - D(n)``, where ``D(n)`` is the DELAY in force for sample ``n``
+(Section 6.3). Its words are FIR words ``2r`` and ``2r+1``, or zero when
+``r < 0``. The lane word stream is::
+
+    a[m] = y_reg[m - 4 - 2 D]       (run cycles; zero before position 0)
+
+Two samples share a 64-bit word (I of the even sample in bits 15:0, Q in
+31:16, the odd sample in 63:32) in two 128x64 1R1W macros, 512 samples in
+all. DELAY lies within Section 5.4's window, never above 500. With each lane
+word the delay gives the source position ``r`` to the correction lookup two
+run cycles ahead, so that the correction returns in step with the sample.
+
+3.5 Halfband interpolator
+-------------------------
+
+The halfband has 31 taps, ``g[-15..15]``, with ``g[0] = 1.0`` after the
+interpolation gain of two and ``g[j] = 0`` for even ``j`` other than 0. The
+sixteen odd taps are symmetric, Q1.15, and listed in the model. For each lane
+sample ``n`` two complex outputs leave in consecutive run cycles: the even
+output passes the centre sample unchanged and the odd output is
+``sat16(rnd15(sum of the sixteen odd taps times their samples))``, for I and
+Q alike. The correction and the commit marker of the centre sample travel with
+both outputs.
+
+3.6 NCO and mixer
+-----------------
+
+The mixer NCO keeps a 32-bit accumulator ``acc`` that adds the frequency word
+``F`` once for each output. The phase used for output ``t`` is::
+
+    phi[t] = acc[t] - B - corr[t]          (mod 2**32)
+    B      = 2 * DELAY * F                 (mod 2**32)
+
+where ``corr`` is the correction carried by the output's centre sample. ``B``
+ties the mixer phase to the source position of the sample, so a change of
+DELAY changes no output phase. After reset ``acc``, ``F`` and ``B`` are 0.
+At the output that carries the commit marker, ``F`` and ``B`` take their new
+values, and ``acc`` goes on from its old value. The mixer is::
+
+    out_i = sat16(rnd15(in_i * cos - in_q * sin))
+    out_q = sat16(rnd15(in_i * sin + in_q * cos))
+
+3.7 Band sum
+------------
+
+``rp_i = sat16(lane0_i + lane1_i)`` and likewise for Q. The output register
+loads in run cycles. ``rp_valid`` is high in the cycle after each run cycle,
+once the number of run cycles since reset is at least
+``LATENCY_FILL + 2 * DELAY``, where ``LATENCY_FILL`` is the fixed latency
+from the port register to the output register. It stays high in later run
+cycles until reset. A stalled sample stays inside the block until valid
+returns.
+
+4. Memories
+===========
+
+.. table:: Macros, per lane
+
+   ==================  ====================  =====  ==============================
+   Wrapper             Macro                 Count  Use
+   ==================  ====================  =====  ==============================
+   ``rec_sram_1r1w``   fakeregfile_128x64    2      Alignment delay, 256 x 64 bits
+   ``rec_sram_sp``     fakeram7_256x32       2      Pilot history, one per pilot
+   ``rec_sram_sp``     fakeram7_256x32       1      Coefficient profiles
+   ==================  ====================  =====  ==============================
+
+Reads return data in the cycle after the access (218 ps after the clock in
+the macro's typical view). The macro read data is registered before any
+logic. The project's own behavioural models use the LEFs' pin names. After
+reset the alignment delay reads zero for positions before 0, so the
+memories' start contents never reach an output.
+
+5. Tracking
+===========
+
+5.1 Pilot correlators
+---------------------
+
+Each lane has two pilot correlators, one at each band edge. Correlator
+``k`` keeps a 32-bit pilot phase ``theta = base + pc``, where ``base`` starts
+at 0 after reset and adds the pilot frequency word once per FIR output sample,
+and ``pc`` is the lane's current correction. For FIR output sample
+``(I, Q)`` with ``(sin, cos)`` from the table::
+
+    pr = rnd15(I * cos + Q * sin)
+    pi = rnd15(Q * cos - I * sin)
+
+``pr`` and ``pi`` are summed over ``INT_COUNT`` samples into 26-bit sums and
+dumped. Windows start at sample 0 after reset, follow each other without a
+gap, and restart at the commit sample, where a partly filled window is
+discarded.
+
+5.2 CORDIC
+----------
+
+A shared sequential CORDIC in vectoring mode turns each dump ``(x, y)`` into a
+16-bit phase, pilot 0 first. The inputs are sign-extended to 28 bits. If
+``x < 0`` both are negated and ``z`` starts at ``0x8000``, else at 0. Then for
+``i = 0 .. 15``: if ``y >= 0``, ``x += y >>> i``, ``y -= x_old >>> i``,
+``z += A[i]``; else ``x -= y >>> i``, ``y += x_old >>> i``, ``z -= A[i]``,
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1,
+0``. The phase is ``z mod 2**16``.
+
+5.3 Loop
+--------
+
+With pilot phases ``p1``, ``p2`` and the programmed references ``R1``, ``R2``
+(16-bit)::
+
+    d1 = p1 - R1;  d2 = p2 - R2                       (mod 2**16)
+    e  = d1 + (signed16(d2 - d1) >>> 1)                (mod 2**16, signed)
+    E  = signed32(e) << 16
+    I  = I + (E >>> KI)                                (mod 2**32)
+    c  = I + (E >>> KP)                                (mod 2**32)
+
+The half-difference removes the false lock at 180 degrees of a plain mean,
+and the references remove the pilots' own phase difference at the FIR output.
+The integrator starts at 0 after reset. Each dump is processed with the gains,
+references and lock settings in force when its window ended.
+
+Lock is set after ``LOCK_COUNT`` consecutive dumps with ``|e| <= LOCK_THRESH``
+and cleared by the first dump outside it.
+
+5.4 Correction queue and DELAY window
+-------------------------------------
+
+The correction ``c_k`` of window ``k`` is tagged with the position ``t_k`` of
+the window's first sample. It enters the queue, and becomes the pilot NCOs'
+``pc``, at FIR output sample ``t_(k+1) + 32``, whatever happens to the
+windows in between. The queue keeps the eight newest corrections. A lane
+sample with source position ``r`` is mixed with the correction of the newest
+queued window whose tag is at or before ``r`` (compared modulo ``2**16``), or
+with 0 if none is.
+
+A commit keeps the queue, so finished corrections still reach the samples
+that they cover. A commit is accepted only if, in each lane::
+
+    max(INT_old, INT_new) + 32  <=  DELAY_new  <=  min(500, 7 * min(INT_old, INT_new) + 32)
+    32 <= INT_new <= 256
+
+Within this window the entry covering each read sample is always queued when
+the sample is read.
+
+5.5 History
+-----------
+
+Each dump writes one word to each pilot's history memory, at address
+``dump_count mod 256``: the pilot phase ``p`` in bits 31:16 and the loop
+error ``e`` in bits 15:0. The dump write goes first, and a ring read waits
+for the next free cycle.
+
+6. Register ring and crossing
+=============================
+
+6.1 Ring frame
+--------------
+
+The ring carries one 52-bit frame per ``clk_ring`` cycle when ``*_valid`` is
+high. The ring node registers both directions.
+
+.. table:: Ring frame
+
+   ========  =======  ===========================================================
+   Bits      Field    Meaning
+   ========  =======  ===========================================================
+   51:50     kind     1 write request, 2 read request, 3 answer, 0 unused
+   49:46     hop      Requests: nodes still to pass; 0 addresses this node
+   45:44     status   Answers: 0 done, 1 busy, 2 not ready, 3 failed
+   43:32     address  Word address (Section 7)
+   31:0      data     Write data, or read data in an answer
+   ========  =======  ===========================================================
+
+A request with hop 0 is taken and replaced by an empty slot, or by its busy or
+not-ready answer at once. A request with another hop is passed on with hop
+less one. Answers and unused frames pass unchanged. Each request gets exactly
+one answer, which carries the request's address and, for a read, the data.
+An answer waits for the first empty slot.
+
+6.2 Crossing
+------------
+
+One access is outstanding at a time. A request that arrives while one is
+outstanding, or while its answer waits, is answered busy and not performed. A
+request that arrives while the ``clk_core`` logic is in reset is answered not
+ready. The access crosses to ``clk_core`` by a four-phase handshake through
+two-flop synchronizers. The address, data and read-data hold registers have
+no reset and load only on a new access. A reset of one domain alone clears
+its own side. The other side sees it through a synchronized in-reset flag,
+abandons the outstanding access and answers failed. A reset within one
+handshake of an acknowledge gives the correct read data or a failed status,
+never wrong data with a done status.
+
+6.3 Profile switch and commit
+-----------------------------
+
+Staging registers take the writes. Writing 1 to ``SWITCH`` requests a switch.
+If the staged settings are outside Section 5.4's window for either lane, the
+write is answered failed and nothing changes. Otherwise it is answered done
+and ``SWITCH_PENDING`` is set. While it is set, staging writes, profile
+memory writes and further switches are answered busy, and reads go on.
+
+While the switch is pending, each lane loads its selected profile into its
+shadow coefficients and computes ``B`` for its staged DELAY and frequency.
+Once both are done and at least 64 run cycles have passed since the previous
+commit, the switch commits in the first run cycle whose word is a Q word. The
+next accepted word, an I word, is the *commit word*, and the complex sample
+that it starts is the *commit sample* ``s_c``. Coefficients, pilot
+frequencies, loop gains, references, lock settings, INT_COUNT, DELAY, ``F``
+and ``B`` all change at the commit sample, as the unit sections say. The
+commit clears ``SWITCH_PENDING``.
+
+7. Registers
+============
+
+Word addresses are 12 bits. Bits 11:10 select registers (0), lane 0's
+memories (1) or lane 1's memories (2). The register map is in the interface
+description.
+
+8. Resets
+=========
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins and each
+passes a two-flop synchronizer of its own clock, then reset distribution
+registers. Every flip-flop has a synchronous reset or none. Every clock-gate
+enable is the run signal OR the domain's reset, and reset has priority over
+every D-input enable. Each reset's minimum length is in the interface
+description.
+
+9. Test figures
+===============
+
+The workload run holds valid high and prints ``FIGURE throughput_pct N``
+(output cycles over input-valid cycles in its steady window, in percent) and
+``FIGURE fixed_latency_cycles N`` (valid cycles from a port word to the first
+output that it affects, less ``2 * DELAY``).
