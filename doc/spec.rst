@@ -392,3 +392,70 @@ The workload run holds valid high and prints ``FIGURE throughput_pct N``
 (output cycles over input-valid cycles in its steady window, in percent) and
 ``FIGURE fixed_latency_cycles N`` (valid cycles from a port word to the first
 output that it affects, less ``2 * DELAY``).
+
+10. Unit interfaces
+===================
+
+10.1 Conventions
+----------------
+
+Every ``clk_core`` unit has the ports ``clk``, ``rst`` (synchronous, active
+high, the lane's distributed copy), ``run`` (the lane's copy of the
+registered acceptance) and ``scan_en``. A unit whose registers advance in run
+cycles instantiates ``rec_clock_gate`` with ``enable = run | rst`` and
+``test_enable = scan_en``, and clocks those registers from the gated clock.
+Logic that must also work in gaps (memory access for the ring, the
+coefficient loader, registers) runs on ``clk`` itself. A strobe that leaves
+run-cycle logic for such logic is qualified with ``run``, because a gated
+register holds its value through a gap.
+
+The *commit marker* rides with the last word (or output) that still uses the
+old settings: at the port it is high in the run cycle of the Q word before
+the commit word. A unit applies new settings from the word after the marked
+one, and passes the marker on with that word. Units read new settings from
+the active configuration of ``rec_regs`` when their marker arrives, because
+``rec_regs`` copies the staged set into the active set at the end of the
+port's marked run cycle and holds it for at least 64 run cycles.
+
+10.2 Lane signals
+-----------------
+
+The table gives each signal between units, with its alignment in run cycles.
+
+.. table:: Signals between lane units
+
+   =====================  ======  ==============================================
+   Signal                 Bits    Meaning
+   =====================  ======  ==============================================
+   ``port_word``          12      Port register word ``m`` in run cycle ``m``
+   ``port_commit``        1       Commit marker at the port
+   ``coef_shadow``        16 x    ``h[k]`` in bits ``16k+15:16k``, from
+                          TAPS/2  ``rec_coef_store``; static while pending
+   ``fir_word``           16      FIR word ``m - 4`` in run cycle ``m``
+   ``fir_clip``           1       Saturation flag of ``fir_word``
+   ``fir_commit``         1       Marker with the FIR word before the commit word
+   ``lane_word``          16      Alignment delay output, Section 3.4
+   ``lane_commit``        1       Marker with the lane word of sample ``s_c - 1``
+   ``lookup_pos``         16      Source position of the sample whose I word
+                                  leaves the delay two run cycles later
+   ``lookup_valid``       1       ``lookup_pos`` is at or after position 0
+   ``lookup_corr``        32      Correction for that sample, two run cycles
+                                  after ``lookup_pos``
+   ``hb_i``, ``hb_q``     16      Halfband output, one complex sample per run
+                                  cycle
+   ``hb_corr``            32      Correction of the output's centre sample
+   ``hb_commit``          1       Marker with the last output of sample
+                                  ``s_c - 1``
+   ``mix_i``, ``mix_q``   16      Mixer output, four run cycles after ``hb_*``
+   =====================  ======  ==============================================
+
+10.3 Memory access port
+-----------------------
+
+``rec_regs`` reaches each memory wrapper through one port on ``clk``: a
+one-cycle ``mem_req`` with ``mem_write``, ``mem_addr`` (8 bits) and
+``mem_wdata`` (32 bits), answered by a one-cycle ``mem_ack`` with
+``mem_rdata``, one or more cycles later. The coefficient store also takes
+``load_start`` (one cycle) with ``profile`` (4 bits) and gives ``load_done``
+(high from the end of the load to the next start). Profile ``p`` holds
+``h[k]`` in bits 15:0 of word ``16p + k``.
