@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_128x64.sv    Behavioural model of the 128x64 register file
+// ----------------------------------------------------------------------------
+
+// Enables and mask bits are active high, and a mask bit of 1 writes its data
+// bit. A read in the cycle of a write to the same word returns the word as it
+// was before that write.
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [0:127];
+
+  // Write port
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read port, output held between reads
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
