@@ -1,0 +1,81 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+=========================
+Koel-REC Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was worked through case by case against the requirements before the
+RTL was written. The table lists each fault that a concrete case showed, the
+fix taken into the specification, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+.. table:: Review findings
+
+   ====  ==============================================  ========  ====================================================  ===============================
+   Id    Failing case                                    Severity  Fix                                                   Covered by
+   ====  ==============================================  ========  ====================================================  ===============================
+   R1    Valid low for five cycles. A delayed copy of    Serious   ``rp_valid`` follows the run cycles that load the     ``gaps``
+         ``adc_valid`` marks a frozen word valid again             output register, once the pipeline is filled.
+         and drops the words behind it.                            Latency counts run cycles.
+   R2    INT_COUNT 64, DELAY 300. Four corrections are   Serious   Corrections are tagged with their window's first     ``delay_window``
+         ready before window 0 reaches the mixer, and              position and queued (eight entries). DELAY has a
+         one register applies the wrong one.                       lower and an upper bound (specification 5.4).
+   R3    DELAY 130 to 160. A free-running window         Serious   Tags replace the counter. A commit restarts the       ``profile_switch``
+         counter then marks every boundary 30 samples              windows at the commit sample.
+         late.
+   R4    TAPS 24. A transposed FIR cannot switch all     Serious   New coefficients apply to the products of words       ``profile_switch``
+         taps at one boundary, so a direct-form model              from the commit word on. The model is transposed.
+         disagrees on 23 samples.
+   R5    Pilots at m +/- 40 degrees, m near 180. The     Serious   ``e = d1 + wrap(d2 - d1)/2``.                         ``acquire``
+         mean of two wrapped phases locks inverted.
+   R6    Reset with the ADC idle. Gated registers see    Serious   Every gate enable is run OR reset, and reset has      reset check, ``reset_core``
+         no edge and keep their power-up values.                   priority over D enables.
+   R7    Core reset released on a Q word. The first      Serious   ``adc_iq`` places every word. A Q word with no I      ``reset_core``
+         word kept is I or Q by chance.                            word before it since reset is not accepted.
+   R8    Core reset after the acknowledge crossed. The   Serious   Crossing hold registers have no reset and load only   ``reset_both``
+         ring takes cleared read data as good.                     on a new access. A reset near an acknowledge gives
+                                                                   the right data or a failed status.
+   R9    Macros turned R90 so that their pins face the   Serious   Macros stand upright (N or FN) with channels on       floorplan check, global route
+         centre line need 193 um of row against a                  their pin edges, mirrored in pairs.
+         54 um band.
+   R10   Upright macros leave 630 um2 in their band      Serious   Bands set by unit area from the first synthesis,      first placement density
+         for 1,700 um2 of tracking logic and hold                  macros and tracking in 36 to 68% of the width.
+         buffers.
+   R11   A 14,000-cell FIR lane contradicts the          Serious   About 750 cells a tap a lane, FIR band 4 to 38%.      cell count per unit, stall and
+         one-third scaling at 8 taps.                                                                                    broadcast report
+   R12   The outline figure gave 61% utilization.        Minor     The outline is derived from the first synthesis.      floorplan check
+   ====  ==============================================  ========  ====================================================  ===============================
+
+2. Second review
+================
+
+A second reading of the plan found four more cases. Each is settled in the
+specification and the reference model.
+
+.. table:: Second review findings
+
+   ====  ==============================================  ========  ====================================================  ===============================
+   Id    Failing case                                    Severity  Fix                                                   Covered by
+   ====  ==============================================  ========  ====================================================  ===============================
+   S1    NCOs at +/-300 MHz, DELAY 200 to 204 in both    Serious   The mixer phase subtracts ``B = 2 DELAY F``, so the   ``profile_switch``
+         lanes. The relative phase of the subbands                 phase follows the source position and not DELAY.
+         moves by 154 degrees and the crossover
+         cancels.
+   S2    Pilots at +/-289.13 MHz with TAPS 24 differ     Serious   A programmed reference is subtracted from each        ``acquire``
+         by 180 degrees at the FIR output, so the                  pilot's phase before the half difference. Pilot NCOs
+         half difference flips by 180 degrees with                 start at 0 after reset.
+         noise and the loop cannot settle.
+   S3    INT_COUNT 64, DELAY 400. A commit that only     Serious   A commit keeps the queue. Only the partly filled      ``profile_switch``
+         changes coefficients flushes five finished                window is discarded.
+         corrections, and 400 samples lose their
+         correction.
+   S4    A switch written with the ADC idle never        Serious   The switch is answered done at once and shows         ``registers``, ``profile_switch``
+         commits. Acknowledged at once it lets                     ``SWITCH_PENDING``. Until the commit, staging
+         firmware restage DELAY before the commit.                 writes, profile writes and further switches are
+                                                                   answered busy, and reads go on.
+   ====  ==============================================  ========  ====================================================  ===============================
