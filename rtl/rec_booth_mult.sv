@@ -135,8 +135,9 @@ module rec_booth_mult (
   // Row registers and final add
   // ==========================================================================
 
+  // The tree leaves no carry below bit 4, so those bits get no register
   logic [WIDTH-1:0] sum_row;
-  logic [WIDTH-1:0] carry_row;
+  logic [WIDTH-1:4] carry_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,7 +145,7 @@ module rec_booth_mult (
       carry_row <= '0;
     end else begin
       sum_row   <= next_sum_row;
-      carry_row <= next_carry_row;
+      carry_row <= next_carry_row[WIDTH-1:4];
     end
   end
 
@@ -152,7 +153,7 @@ module rec_booth_mult (
     if (rst) begin
       product <= '0;
     end else begin
-      product <= signed'(sum_row + carry_row);
+      product <= signed'(sum_row + {carry_row, 4'b0});
     end
   end
 
