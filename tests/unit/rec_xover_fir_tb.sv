@@ -4,11 +4,11 @@
 
 module rec_xover_fir_tb;
 
-  localparam int MAX_CYCLES = 4096;
-  localparam int DUTS       = 2;
-  localparam int TAPS_WIDE  = 24;
+  localparam int MAX_CYCLES  = 4096;
+  localparam int DUTS        = 2;
+  localparam int TAPS_WIDE   = 24;
   localparam int TAPS_NARROW = 8;
-  localparam int WATCHDOG   = 200000;
+  localparam int WATCHDOG    = 200000;
 
   logic clk = 1'b0;
   logic rst;
