@@ -52,10 +52,22 @@ module rec_mixer (
   // Products
   // ==========================================================================
 
-  logic signed [31:0] i_cos;
-  logic signed [31:0] q_sin;
-  logic signed [31:0] i_sin;
-  logic signed [31:0] q_cos;
+  // Products are split at bit 8 of the NCO word and joined in the sum stage,
+  // because a whole 16 x 16 product here left too little timing margin.
+  typedef struct packed {
+    logic signed [23:0] high;
+    logic signed [23:0] low;
+  } split_product_t;
+
+  split_product_t i_cos;
+  split_product_t q_sin;
+  split_product_t i_sin;
+  split_product_t q_cos;
+
+  function automatic split_product_t split_multiply(input logic signed [15:0] sample, input logic signed [15:0] factor);
+    split_multiply.high = sample * $signed(factor[15:8]);
+    split_multiply.low  = sample * $signed({1'b0, factor[7:0]});
+  endfunction
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -64,10 +76,10 @@ module rec_mixer (
       i_sin <= '0;
       q_cos <= '0;
     end else begin
-      i_cos <= delay_i[1] * nco_cos;
-      q_sin <= delay_q[1] * nco_sin;
-      i_sin <= delay_i[1] * nco_sin;
-      q_cos <= delay_q[1] * nco_cos;
+      i_cos <= split_multiply(delay_i[1], nco_cos);
+      q_sin <= split_multiply(delay_q[1], nco_sin);
+      i_sin <= split_multiply(delay_i[1], nco_sin);
+      q_cos <= split_multiply(delay_q[1], nco_cos);
     end
   end
 
@@ -80,8 +92,8 @@ module rec_mixer (
   logic signed [17:0] scaled_i;
   logic signed [17:0] scaled_q;
 
-  assign sum_i    = i_cos - q_sin + ROUND_HALF;
-  assign sum_q    = i_sin + q_cos + ROUND_HALF;
+  assign sum_i    = (33'(i_cos.high) <<< 8) + 33'(i_cos.low) - (33'(q_sin.high) <<< 8) - 33'(q_sin.low) + ROUND_HALF;
+  assign sum_q    = (33'(i_sin.high) <<< 8) + 33'(i_sin.low) + (33'(q_cos.high) <<< 8) + 33'(q_cos.low) + ROUND_HALF;
   assign scaled_i = sum_i[32:15];
   assign scaled_q = sum_q[32:15];
 
