@@ -84,7 +84,7 @@ module rec_halfband (
   always_comb begin
     total_next = ROUND_HALF;
     for (int index = 0; index < PAIRS; index++)
-      total_next = total_next + products[index];
+      total_next = total_next + 37'(products[index]);
   end
 
   always_ff @(posedge gated_clk) begin
