@@ -10,3 +10,9 @@ SIM_RUN       = $(SIM) sim --threads 2
 SYNTH        ?= gatesyn
 PNR          ?= laypnr
 EQUIV        ?= eqcheck
+
+# Synthesis runs its own Tcl script, the router the flow's stage scripts
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+PNR_RUN       = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_HOOKS    = tools/hooks
