@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# koel_rec_common.sdc    Drivers, loads and derates for every mode
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
