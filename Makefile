@@ -4,10 +4,15 @@
 
 include tools/tools.mk
 
-PYTHON ?= python3
-BUILD  ?= build
+PYTHON       ?= python3
+BUILD        ?= build
+FLOW_DIR     ?= $(BUILD)/flow
+FLOW_THREADS ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
 
-.PHONY: unit
+export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
+
+.PHONY: unit synth floorplan place report check-floorplan early signoff-sources ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -18,3 +23,71 @@ unit-%:
 	mkdir -p $(BUILD)/unit/$*
 	$(PYTHON) tests/unit/$*_gen.py $(BUILD)/unit/$*
 	cd $(BUILD)/unit/$* && $(SIM_RUN) -F $(CURDIR)/tests/unit/$*.f --top $*_tb +cases=$(abspath $(BUILD)/unit/$*)
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage's key file holds the checksums of its inputs and is rewritten
+# only when one of them differs.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES
+
+SETTINGS    = flow/settings/platform.tcl
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+KEYS        = $(FLOW_DIR)/keys
+LOGS        = $(FLOW_DIR)/logs
+
+# stage, script inputs, previous result, result, settings
+define flow_stage
+$(KEYS)/$(1).md5: $(2) $(3) $(SETTINGS) $(addprefix flow/settings/,$(addsuffix .tcl,$(5))) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(4): $(KEYS)/$(1).md5
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(KEYS)/synth.md5: $(RTL_FILES) $(wildcard design.json) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SETTINGS) flow/settings/synth.tcl FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/synth/koel_rec.v: $(KEYS)/synth.md5
+	@mkdir -p $(LOGS)
+	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+
+$(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(CONSTRAINTS),$(FLOW_DIR)/synth/koel_rec.v,1_floorplan.odb,floorplan scan))
+$(eval $(call flow_stage,taps,flow/taps.tcl,$(FLOW_DIR)/1_floorplan.odb,2_taps.odb,floorplan taps))
+$(eval $(call flow_stage,grid,flow/grid.tcl,$(FLOW_DIR)/2_taps.odb,3_grid.odb,floorplan grid))
+$(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/3_grid.odb,4_scan.odb,scan))
+$(eval $(call flow_stage,global_place,flow/global_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/4_scan.odb,5_global_place.odb,place))
+$(eval $(call flow_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_global_place.odb,6_scan_stitch.odb,scan))
+$(eval $(call flow_stage,detail_place,flow/detail_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/6_scan_stitch.odb,7_placed.odb,place))
+$(eval $(call flow_stage,report_placed,flow/report_placed.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.odb,reports/placed_summary.rpt,reports))
+
+synth:     $(FLOW_DIR)/synth/koel_rec.v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place:     $(FLOW_DIR)/7_placed.odb
+report:    $(FLOW_DIR)/reports/placed_summary.rpt
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: $(FLOW_DIR)/7_placed.odb
+	$(PNR_RUN) flow/check_floorplan.tcl
+
+early: $(FLOW_DIR)/7_placed.odb
+	signoff run signoff/koel_rec.toml --early $(FLOW_DIR)/7_placed.def
+
+signoff-sources:
+	signoff run signoff/koel_rec.toml --only lock,design,bench
+
+ci:
+	.ci/run
+
+FORCE:

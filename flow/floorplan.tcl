@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl    Outline, rows, macros and pins of koel_rec
+# ----------------------------------------------------------------------------
+
+source flow/settings/platform.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/scan.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $flow_dir/synth/$design.v
+link_design $design
+read_sdc $timing_sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {double($value) / $::dbu}] }
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Cell area counts each flop at the size of its scan twin, so the outline
+# holds the design as it will stand after the swap.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set name [$master getName]
+    foreach {plain scan} $scan_flop_map {
+        if {[string match ${plain}_* $name]} {
+            set twin [[ord::get_db] findMaster [string map [list $plain $scan] $name]]
+            set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set derived_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+# The height is a whole number of 2.16 um steps (eight rows), so the core
+# edges sit on the M4 track pitch and macros flush with them land on track.
+set derived_height [snap [expr {sqrt($derived_area / $core_aspect)}] [expr {8 * $row_height}]]
+set derived_width  [snap [expr {$derived_height * $core_aspect}] [expr {4 * $site_width}]]
+if {$core_width eq ""}  { set core_width  $derived_width }
+if {$core_height eq ""} { set core_height $derived_height }
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, derived core %.3f x %.3f um, used core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $derived_width $derived_height $core_width $core_height [expr {100 * $utilization}]]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# A channel holds the escape of the facing pins and about five hold buffers
+# for each live input (one that no tie cell drives).
+proc live_inputs {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { incr count }
+    }
+    return $count
+}
+
+proc channel_width {insts} {
+    global hold_buffers_per_input hold_buffer channel_density channel_escape site_width
+    set buffer [[ord::get_db] findMaster $hold_buffer]
+    set buffer_area [expr {[microns [$buffer getWidth]] * [microns [$buffer getHeight]]}]
+    set inputs 0
+    foreach inst $insts { incr inputs [live_inputs $inst] }
+    set height [microns [[[lindex $insts 0] getMaster] getHeight]]
+    set width [expr {$inputs * $hold_buffers_per_input * $buffer_area / ($channel_density * $height) + $channel_escape}]
+    return [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
+}
+
+# Each lane's macros, alignment delay first, by master and instance name
+set lanes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $macro_names} continue
+    if {![regexp {lane(\d)} [$inst getName] -> lane]} {
+        error "macro [$inst getName] belongs to no lane"
+    }
+    dict lappend lanes $lane [list [lsearch $macro_names $master] [$inst getName] $inst]
+}
+
+# West to east: a mirrored delay pair about a shared channel, a mirrored
+# pair of single-port macros, then the last one facing east. Backs abut.
+set band_x0 [expr {$core_x0 + [lindex $macro_band 0] * $core_width}]
+set band_x1 [expr {$core_x0 + [lindex $macro_band 1] * $core_width}]
+set channels {}
+dict for {lane entries} $lanes {
+    set insts [lmap entry [lsort -integer -index 0 [lsort -index 1 $entries]] { lindex $entry 2 }]
+    set groups {}
+    set index 0
+    while {$index < [llength $insts]} {
+        set first [lindex $insts $index]
+        set second [lindex $insts [expr {$index + 1}]]
+        if {$second ne "" && [$first getMaster] eq [$second getMaster]} {
+            lappend groups [list $first $second]
+            incr index 2
+        } else {
+            lappend groups [list $first]
+            incr index
+        }
+    }
+
+    set x [snap $band_x0 $site_width]
+    foreach group $groups {
+        set inst [lindex $group 0]
+        set height [microns [[$inst getMaster] getHeight]]
+        set y [expr {$lane == 0 ? $core_y1 - $height : $core_y0}]
+        set channel [channel_width $group]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+        set box [$inst getBBox]
+        set x [microns [$box xMax]]
+        lappend channels [list $x [microns [$box yMin]] [expr {$x + $channel}] [microns [$box yMax]]]
+        set x [expr {$x + $channel}]
+        if {[llength $group] == 2} {
+            set inst [lindex $group 1]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+            set x [microns [[$inst getBBox] xMax]]
+        }
+    }
+    if {$x > $band_x1} {
+        puts [format "warning: lane %d macros end at %.2f um, past the band edge at %.2f um" $lane $x $band_x1]
+    }
+}
+
+# Soft blockages keep global placement out of the channels and leave them
+# to the hold buffers and the pin escape.
+foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    puts [format "channel: %.2f um wide at x %.2f" [expr {$x1 - $x0}] $x0]
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_names {pattern} { return [lmap port [get_ports $pattern] { get_full_name $port }] }
+
+set west_pins  [concat [port_names adc_*] [port_names rst_core_n]]
+set east_pins  [port_names rp_*]
+set north_pins [concat [port_names ring_*] [port_names rst_ring_n]]
+
+set die_mid_x [expr {$die_x1 / 2}]
+set_io_pin_constraint -pin_names $west_pins  -region left:*
+set_io_pin_constraint -pin_names $east_pins  -region right:*
+set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" $die_mid_x $die_x1]
+
+# A pin is placed by its centre, half its length inside the die.
+set pin_length 0.084
+set pin_width  0.024
+set horizontal_pin_size [list $pin_length $pin_width]
+set vertical_pin_size   [list $pin_width $pin_length]
+set west_edge  [expr {$pin_length / 2}]
+set north_edge [expr {$die_y1 - $pin_length / 2}]
+set south_edge [expr {$pin_length / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list $west_edge [expr {$die_y1 / 2}]] -pin_size $horizontal_pin_size
+place_pin -pin_name clk_ring -layer $pin_layer_vertical -location [list [expr {0.75 * $die_x1}] $north_edge] -pin_size $vertical_pin_size
+
+# Scan pins go in chain order along the south edge, each pair under the
+# column of flops that its chain is stitched from. The ring chain, whose
+# flops sit in the north-east, ends at the east corner.
+place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list $die_mid_x $south_edge] -pin_size $vertical_pin_size
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+    set center [expr {$core_x0 + ($chain + 0.5) / $scan_core_chains * $scan_core_span * $core_width}]
+    place_pin -pin_name scan_in\[$chain\]  -layer $pin_layer_vertical -location [list [expr {$center - 1.0}] $south_edge] -pin_size $vertical_pin_size
+    place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical -location [list [expr {$center + 1.0}] $south_edge] -pin_size $vertical_pin_size
+}
+set ring_chain $scan_core_chains
+set ring_center [expr {$core_x0 + (1 + $scan_core_span) / 2 * $core_width}]
+place_pin -pin_name scan_in\[$ring_chain\]  -layer $pin_layer_vertical -location [list [expr {$ring_center - 1.0}] $south_edge] -pin_size $vertical_pin_size
+place_pin -pin_name scan_out\[$ring_chain\] -layer $pin_layer_vertical -location [list [expr {$ring_center + 1.0}] $south_edge] -pin_size $vertical_pin_size
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+write_db  $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def

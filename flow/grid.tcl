@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# grid.tcl    Power grid of koel_rec from M1 rails to M9
+# ----------------------------------------------------------------------------
+
+source flow/settings/platform.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/grid.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_db $flow_dir/2_taps.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Standard cell grid
+# ============================================================================
+
+# M8 and M9 carry the block pins, at the pitch of the straps above it.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -pitch $grid_m5_pitch -offset [expr {$grid_m5_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch -offset [expr {$grid_m6_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset [expr {$grid_m7_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset [expr {$grid_m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch -offset [expr {$grid_m9_pitch / 4}]
+
+# The default via arrays break V6 spacing and the M8 to M9 cut rules, so
+# those two connections get wider cut pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# M5 straps cross the macros' M4 supply stripes and join the core M6.
+define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe  -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+write_db $flow_dir/3_grid.odb

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# grid.tcl    Power grid settings
+# ----------------------------------------------------------------------------
+
+set grid_rail_width   0.018
+set grid_m5_width     0.120
+set grid_m5_pitch     4.320
+set grid_m6_width     0.288
+set grid_m6_pitch     8.640
+set grid_m7_width     0.544
+set grid_m7_pitch     10.800
+set grid_m8_width     1.600
+set grid_m8_pitch     21.600
+set grid_m9_width     1.600
+set grid_m9_pitch     21.600
+set macro_m5_width    0.120
+set macro_m5_pitch    2.160
