@@ -94,3 +94,173 @@ history memory is answered failed.
    0x100 to 0x1FF   RO      Pilot 0 history
    0x200 to 0x2FF   RO      Pilot 1 history
    ===============  ======  ===============================================
+
+3. Resets
+=========
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low at the
+pins. Each pin is sampled by two flip-flops of its own clock and then drives
+synchronous, active-high reset copies through one stage of distribution
+registers. No flip-flop has an asynchronous reset. Both clocks must run
+while either reset is asserted.
+
+3.1 Latency and minimum length
+------------------------------
+
+The logic behind a pin enters reset two to three cycles of its clock after
+the pin falls and leaves it two to three cycles after the pin rises. With
+``Tc`` the ``clk_core`` period and ``Tr`` the ``clk_ring`` period, the
+steps that a reset must cover are listed below, worst case.
+
+.. table:: Steps covered by a reset
+
+   ==================================================  ===============  ===============
+   Step                                                ``rst_core_n``   ``rst_ring_n``
+   ==================================================  ===============  ===============
+   Pin synchronizer and distribution register          3 Tc             3 Tr
+   In-reset flag register                              1 Tc             1 Tr
+   Flag synchronizer in the other domain               2 Tr             3 Tc
+   Other side drops its handshake line                 1 Tr             1 Tc
+   Synchronizer back to the reset domain               3 Tc             2 Tr
+   Release latency of the pin synchronizer, deducted   -2 Tc            -2 Tr
+   ==================================================  ===============  ===============
+
+The sums are ``5 Tc + 3 Tr`` and ``4 Tr + 4 Tc``. One more handshake cycle
+of the slower clock and a margin for synchronizer settling give one rule
+for both pins:
+
+.. table:: Minimum reset length
+
+   ===============  ==================  ====================================
+   Pin              Minimum low time    At 1.40 GHz and 100 MHz
+   ===============  ==================  ====================================
+   ``rst_core_n``   5 Tr + 8 Tc         55.7 ns
+   ``rst_ring_n``   5 Tr + 8 Tc         55.7 ns
+   ===============  ==================  ====================================
+
+A shorter pulse can be missed or can leave the crossing with an access that
+is executed after the reset ends.
+
+3.2 Reset of one domain
+-----------------------
+
+A reset of one domain clears that domain's own logic and handshake side. The
+other domain sees it through a synchronized in-reset flag and keeps its own
+state. The outcomes are given in the following table.
+
+.. table:: Effect of a reset of one domain alone
+
+   ==============================  ==================================================  ==================================================
+   Item                            ``rst_core_n`` alone                                ``rst_ring_n`` alone
+   ==============================  ==================================================  ==================================================
+   Registers (Section 2)           Return to their reset values                        Keep their values
+   Coefficient and history words   Keep their contents                                 Keep their contents
+   ADC words                       Not accepted while the core logic is in reset       Accepted as usual
+   Ring frames                     Forwarded as usual                                  Not forwarded, ``ring_out_valid`` low
+   New requests to this block      Answered not ready                                  Dropped without an answer
+   Outstanding access              Answered failed, or done with correct data if the   Lost without an answer, and never acknowledged
+                                   acknowledge was already seen
+   Pending switch                  Cleared                                             Kept, and commits as usual
+   ==============================  ==================================================  ==================================================
+
+A write that is answered failed, or that is lost in a ring reset, may or may
+not have been performed. A register write that reached the core is cleared
+by the core reset, but a coefficient memory write may have taken effect. The
+ring master must time out an access that is lost and issue it again.
+
+The ring sees the end of a core reset up to three ``clk_ring`` cycles after
+the core logic leaves reset, so a request that arrives in that period is
+still answered not ready. After a ring reset that met its minimum length,
+a request in the first ``clk_ring`` cycle out of reset is taken.
+
+4. Ring access
+==============
+
+The ring node registers both directions, so a frame passes the node in two
+``clk_ring`` cycles. A slot is *empty* when ``ring_in_valid`` is low or the
+frame kind is 0. The node handles each arriving frame as follows.
+
+.. table:: Frame handling
+
+   ===============================  =========================================================
+   Arriving frame                   Leaving frame two cycles later
+   ===============================  =========================================================
+   Request with hop 0, taken        Empty slot (valid, all bits 0)
+   Request with hop 0, refused      Busy or not-ready answer in the same slot
+   Request with another hop         The same request with hop less one
+   Answer, or unused frame          Unchanged
+   Empty slot, answer waiting       This node's answer
+   Ring logic in reset              Nothing (``ring_out_valid`` low)
+   ===============================  =========================================================
+
+4.1 Answers
+-----------
+
+Every request addressed to this block gets exactly one answer, except when
+the ring logic is reset first. An answer has kind 3, hop 0, the request's
+address and one of the status values below. Its data field holds the read
+data of a read answered done, and 0 in every other answer.
+
+.. table:: Answer status
+
+   ======  ===========  ==========================================================
+   Value   Status       Given when
+   ======  ===========  ==========================================================
+   0       done         The access was performed
+   1       busy         An access is outstanding or its answer waits, or the
+                        write is refused while a switch is pending
+   2       not ready    The core logic is in reset, as seen by the ring
+   3       failed       Write to a read-only register or history window,
+                        switch outside the window, or core reset during the access
+   ======  ===========  ==========================================================
+
+A request is refused in its own slot when the core logic is in reset (not
+ready, which takes precedence) or when an access is outstanding (busy).
+Otherwise it is taken, crosses to ``clk_core`` by a four-phase handshake,
+and is performed. The answer is sent in the first empty slot once the
+handshake has returned to idle. A request sent after this node's answer has
+arrived therefore finds the crossing free. An access to a coefficient word
+waits while a profile load runs, and a history read waits for a free memory
+cycle, so these answers can take a few ``clk_core`` cycles longer.
+
+4.2 Register accesses
+---------------------
+
+Reads of every address are always performed. The outcome of a write depends
+on the address and on ``SWITCH_PENDING``, as the following table gives.
+
+.. table:: Write outcomes
+
+   ===========================================  ===================  ===================
+   Write to                                     Switch not pending   Switch pending
+   ===========================================  ===================  ===================
+   Staged lane register (offsets 0x00 to 0x0A)  done                 busy, not written
+   Coefficient word                             done                 busy, not written
+   ``CONTROL`` with bit 0 set                   done or failed       busy
+   ``CONTROL`` with bit 0 clear                 done, no effect      done, no effect
+   Read-only register or history window         failed               failed
+   Unmapped address                             done, ignored        done, ignored
+   ===========================================  ===================  ===================
+
+A staged register keeps only its fields (Section 2) and reads them back with
+the other bits 0.
+
+4.3 Profile switch
+------------------
+
+A write of 1 to ``SWITCH`` checks the staged ``INT_COUNT`` and ``DELAY`` of
+both lanes against the commit window of the Koel-REC specification, section
+5.4, with ``INT_old`` the active ``INT_COUNT``. If either lane is outside it,
+the write is answered failed, ``SWITCH_REFUSED`` is set and nothing else
+changes. Otherwise the write is answered done, ``SWITCH_PENDING`` is set and
+``SWITCH_REFUSED`` is cleared.
+
+While the switch is pending each lane loads the profile given by its staged
+``PROFILE``, and ``B = 2 * DELAY * F`` (mod ``2**32``) is formed from the
+staged ``DELAY`` and ``NCO_FREQ`` in nine ``clk_core`` cycles. The switch
+commits once both loads and ``B`` are done and at least 64 run cycles have
+passed since the previous commit, or since the core reset for the first one.
+The commit copies every staged setting and ``B`` into the active set, clears
+``SWITCH_PENDING`` and adds one to ``COMMIT_COUNT``. ``PROFILE`` has no
+active copy. A request that meets the commit in the same ``clk_core`` cycle
+sees the switch still pending.
