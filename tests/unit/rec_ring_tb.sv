@@ -756,7 +756,7 @@ module rec_ring_tb;
         repeat (3) @(posedge clk_core);
       end
       default: begin
-        repeat (parameter_value) @(posedge clk_ring);
+        fail($sformatf("op %0d: unknown code %0d", index, code));
       end
     endcase
   endtask
