@@ -193,8 +193,8 @@ The mixer NCO keeps a 32-bit accumulator ``acc`` that adds the frequency word
 where ``corr`` is the correction carried by the output's centre sample. ``B``
 ties the mixer phase to the source position of the sample, so a change of
 DELAY changes no output phase. After reset ``acc``, ``F`` and ``B`` are 0.
-At the output that carries the commit marker, ``F`` and ``B`` take their new
-values, and ``acc`` goes on from its old value. The mixer is::
+``F`` and ``B`` take their new values after the output that carries the
+commit marker, and ``acc`` goes on from its old value. The mixer is::
 
     out_i = sat16(rnd15(in_i * cos - in_q * sin))
     out_q = sat16(rnd15(in_i * sin + in_q * cos))
@@ -360,8 +360,8 @@ memory writes and further switches are answered busy, and reads go on.
 
 While the switch is pending, each lane loads its selected profile into its
 shadow coefficients and computes ``B`` for its staged DELAY and frequency.
-Once both are done and at least 64 run cycles have passed since the previous
-commit, the switch commits in the first run cycle whose word is a Q word. The
+Once both are done and at least 1,088 run cycles have passed since the
+previous commit, the switch commits in the first run cycle whose word is a Q word. The
 next accepted word, an I word, is the *commit word*, and the complex sample
 that it starts is the *commit sample* ``s_c``. Coefficients, pilot
 frequencies, loop gains, references, lock settings, INT_COUNT, DELAY, ``F``
@@ -415,7 +415,9 @@ the commit word. A unit applies new settings from the word after the marked
 one, and passes the marker on with that word. Units read new settings from
 the active configuration of ``rec_regs`` when their marker arrives, because
 ``rec_regs`` copies the staged set into the active set at the end of the
-port's marked run cycle and holds it for at least 64 run cycles.
+port's marked run cycle and holds it for at least 1,088 run cycles. That is
+longer than the marker takes to reach the mixer NCO at the largest DELAY
+(2 x 500 + 28 run cycles).
 
 10.2 Lane signals
 -----------------

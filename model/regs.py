@@ -10,7 +10,7 @@ STATUS_NOT_READY = 2
 STATUS_FAILED = 3
 
 BLOCK_ID = 0x4B520001
-COMMIT_SPACING = 64
+COMMIT_SPACING = 1088
 
 # Global offsets
 ID = 0x00
@@ -99,7 +99,7 @@ class RegisterBlock:
         self.pending = False
         self.refused = False
         self.commit_count = 0
-        self.run_count = 0
+        self.run_count = COMMIT_SPACING
         self.commit_ready = False
 
     # Firmware access

@@ -120,7 +120,9 @@ module rec_regs (
   localparam logic [15:0] RESET_LOCK_THRESH = 16'h0400;
   localparam logic [7:0]  RESET_LOCK_COUNT  = 8'd8;
 
-  localparam logic [6:0] COMMIT_SPACING = 7'd64;
+  // Run cycles from a commit to the next; the marker reaches the mixer NCO
+  // within 2 x 500 + 28 run cycles, and the active set must hold until then
+  localparam logic [10:0] COMMIT_SPACING = 11'd1088;
 
   // ==========================================================================
   // Lane signals as arrays
@@ -568,7 +570,7 @@ module rec_regs (
   logic [3:0]  multiply_count;
   logic [30:0] offset_product [2];
   logic [15:0] delay_bits     [2];
-  logic [6:0]  run_count;
+  logic [10:0] run_count;
   logic        load_start;
 
   assign commit = port_commit & run & commit_ready;
@@ -626,11 +628,11 @@ module rec_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      run_count <= 7'd0;
+      run_count <= COMMIT_SPACING;
     end else if (commit) begin
-      run_count <= 7'd0;
+      run_count <= 11'd0;
     end else if (run && run_count < COMMIT_SPACING) begin
-      run_count <= run_count + 7'd1;
+      run_count <= run_count + 11'd1;
     end
   end
 
