@@ -14,6 +14,7 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold  8   [get_clocks clk_ring]
 
+# Every flop shifts from SI in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/koel_rec_common.sdc
