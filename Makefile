@@ -87,7 +87,16 @@ early: $(FLOW_DIR)/7_placed.odb
 signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench
 
+# Every check runs, and the closing line counts them.
+CI_CHECKS = signoff-sources $(addprefix unit-,$(UNITS)) place report early check-floorplan
+
 ci:
-	.ci/run
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 FORCE:

@@ -112,8 +112,9 @@ foreach inst [$block getInsts] {
     dict lappend lanes $lane [list [lsearch $macro_names $master] [$inst getName] $inst]
 }
 
-# West to east: a mirrored delay pair about a shared channel, a mirrored
-# pair of single-port macros, then the last one facing east. Backs abut.
+# West to east: the alignment delay pair mirrored about a shared channel,
+# then the single-port macros, paired the same way where one unit holds two.
+# A macro without a partner faces its own channel on the east. Backs abut.
 set band_x0 [expr {$core_x0 + [lindex $macro_band 0] * $core_width}]
 set band_x1 [expr {$core_x0 + [lindex $macro_band 1] * $core_width}]
 set channels {}
@@ -124,7 +125,8 @@ dict for {lane entries} $lanes {
     while {$index < [llength $insts]} {
         set first [lindex $insts $index]
         set second [lindex $insts [expr {$index + 1}]]
-        if {$second ne "" && [$first getMaster] eq [$second getMaster]} {
+        set unit [file dirname [file dirname [$first getName]]]
+        if {$second ne "" && [$first getMaster] eq [$second getMaster] && [file dirname [file dirname [$second getName]]] eq $unit} {
             lappend groups [list $first $second]
             incr index 2
         } else {

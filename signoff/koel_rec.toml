@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# koel_rec.toml    Sign-off configuration of the recombiner block
+# ----------------------------------------------------------------------------
+
+include = "signoff/koel_rec.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/koel_rec.v"
+def   = "build/flow/7_placed.def"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/koel_rec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/koel_rec_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Scan ports get 30% of their clock's period in every mode, and the
+# functional ports the same while the tester shifts.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
