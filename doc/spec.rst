@@ -147,9 +147,16 @@ Each multiplier's first stage takes the port register's word directly. That
 stage is radix-4 Booth selection against coefficients held recoded in
 registers, compressed to two rows.
 
-``adc_clip[lane]`` is the registered ``clip`` of the FIR output word, and
-loads in run cycles like the datapath, so it shows ``clip[m - 5]`` after run
-cycle ``m``.
+The FIR's pipeline is as follows. Word ``m`` is in the port register in run
+cycle ``m``. Its two Booth rows are registered in ``m + 1``, its products in
+``m + 2`` and ``acc[m]`` in chain node 0 in ``m + 3``. Tap node ``k`` holds
+the exact sum of ``TAPS - k`` products. The recoded coefficients load only at
+the end of the run cycle with the port's commit marker and are 0 after reset,
+so the FIR outputs 0 until the first commit.
+
+``adc_clip[lane]`` is the registered ``clip`` of the FIR output word at the
+west edge, and loads in run cycles like the datapath, so it shows
+``clip[m - 4]`` after run cycle ``m``. At 8 taps the FIR cannot saturate.
 
 3.4 Alignment delay
 -------------------
@@ -165,27 +172,51 @@ reset. Lane sample ``n`` leaves the delay with source position
 
 Two samples share a 64-bit word (I of the even sample in bits 15:0, Q in
 31:16, the odd sample in 63:32) in two 128x64 1R1W macros, 512 samples in
-all. DELAY lies within Section 5.4's window, never above 500. With each lane
-word the delay gives the source position ``r`` to the correction lookup two
-run cycles ahead, so that the correction returns in step with the sample.
+all. Position ``p`` lies in macro ``p[8]``, word ``p[7:1]``. DELAY lies
+within Section 5.4's window, never above 500.
+
+Sample ``s`` is written by one masked write in run cycle ``2s + 6``. Lane
+sample ``n`` reads position ``r = n - D(n)`` in run cycle ``2n + 5``, and its
+I and Q words leave in run cycles ``2n + 8`` and ``2n + 9``. Writes fall in
+even run cycles and reads in odd ones, so no DELAY from 1 to 511 gives a
+collision. No read is issued for ``r < 0``. ``lookup_pos`` shows ``r`` in run
+cycles ``2n + 6`` and ``2n + 7``, two run cycles ahead of the I word, so that
+the correction returns in step with the sample. The DELAY register resets to
+128 and loads at the end of the run cycle with the FIR's commit marker.
 
 3.5 Halfband interpolator
 -------------------------
 
 The halfband has 31 taps, ``g[-15..15]``, with ``g[0] = 1.0`` after the
 interpolation gain of two and ``g[j] = 0`` for even ``j`` other than 0. The
-sixteen odd taps are symmetric, Q1.15, and listed in the model. For each lane
-sample ``n`` two complex outputs leave in consecutive run cycles: the even
-output passes the centre sample unchanged and the odd output is
-``sat16(rnd15(sum of the sixteen odd taps times their samples))``, for I and
-Q alike. The correction and the commit marker of the centre sample travel with
-both outputs.
+odd taps come from a 31-tap windowed sinc (Kaiser window, beta 4.5), scaled
+so that the sixteen sum to exactly 1.0.
+
+.. table:: Halfband odd taps (Q1.15)
+
+   ==========  ======  ======  ======  ======  ======  ======  ======  ======
+   Tap         g[1]    g[3]    g[5]    g[7]    g[9]    g[11]   g[13]   g[15]
+   ==========  ======  ======  ======  ======  ======  ======  ======  ======
+   Value       20692   -6424   3332    -1895   1065    -556    250     -80
+   ==========  ======  ======  ======  ======  ======  ======  ======  ======
+
+For each lane sample ``n`` two complex outputs leave in consecutive run
+cycles. The even output passes sample ``n`` unchanged, and the odd output is::
+
+    odd[n] = sat16(rnd15(sum(k = 0 .. 7) g[2k+1] * (x[n-k] + x[n+1+k])))
+
+for I and Q alike. If the I word of sample ``n`` is on the lane word in run
+cycle ``a``, the even output is on ``hb_*`` in ``a + 20`` and the odd one in
+``a + 21``. Both carry the correction of sample ``n``, and the commit marker
+of sample ``s_c - 1`` rides with its odd output. Images above 0.6 of the
+output Nyquist rate are at least 50 dB down.
 
 3.6 NCO and mixer
 -----------------
 
-The mixer NCO keeps a 32-bit accumulator ``acc`` that adds the frequency word
-``F`` once for each output. The phase used for output ``t`` is::
+The mixer NCO keeps a 32-bit accumulator ``acc``. With output ``t`` the one
+on ``hb_*`` in run cycle ``t``, ``acc[t] = acc[t-1] + F(t)`` and ``acc`` is 0
+in run cycle 0. The phase used for output ``t`` is::
 
     phi[t] = acc[t] - B - corr[t]          (mod 2**32)
     B      = 2 * DELAY * F                 (mod 2**32)
@@ -263,6 +294,10 @@ with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1,
 5.3 Loop
 --------
 
+The pilot NCO adds the frequency in force for each sample after using it,
+``base(s+1) = base(s) + F(s)``, so the commit sample keeps the phase reached
+with the old frequency.
+
 With pilot phases ``p1``, ``p2`` and the programmed references ``R1``, ``R2``
 (16-bit)::
 
@@ -278,7 +313,10 @@ The integrator starts at 0 after reset. Each dump is processed with the gains,
 references and lock settings in force when its window ended.
 
 Lock is set after ``LOCK_COUNT`` consecutive dumps with ``|e| <= LOCK_THRESH``
-and cleared by the first dump outside it.
+and cleared by the first dump outside it. The run of dumps saturates at 255,
+a LOCK_COUNT of 0 acts as 1, and a commit changes neither lock nor the run.
+``DUMP_COUNT`` counts complete windows and wraps at ``2**16``. A window that
+is complete at ``s_c - 1`` is dumped with the old settings.
 
 5.4 Correction queue and DELAY window
 -------------------------------------
@@ -289,7 +327,8 @@ the window's first sample. It enters the queue, and becomes the pilot NCOs'
 windows in between. The queue keeps the eight newest corrections. A lane
 sample with source position ``r`` is mixed with the correction of the newest
 queued window whose tag is at or before ``r`` (compared modulo ``2**16``), or
-with 0 if none is.
+with 0 if none is. The lookup for a sample sees every entry pushed at or
+before that sample.
 
 A commit keeps the queue, so finished corrections still reach the samples
 that they cover. A commit is accepted only if, in each lane::
@@ -306,7 +345,8 @@ the sample is read.
 Each dump writes one word to each pilot's history memory, at address
 ``dump_count mod 256``: the pilot phase ``p`` in bits 31:16 and the loop
 error ``e`` in bits 15:0. The dump write goes first, and a ring read waits
-for the next free cycle.
+for the next free cycle. A history word that was never written since power-up
+reads as undefined data.
 
 6. Register ring and crossing
 =============================
