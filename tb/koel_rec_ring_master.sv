@@ -65,7 +65,7 @@ module koel_rec_ring_master (
   localparam int SLOT_LOOSE   = 3;
 
   localparam int ANSWER_TIMEOUT  = 400;
-  localparam int SILENCE_TIMEOUT = 60;
+  localparam int SILENCE_TIMEOUT = 30;
   localparam int PROBE_TIMEOUT   = 8;
 
   function automatic logic [51:0] make_frame(logic [1:0] kind, logic [3:0] hop, logic [1:0] status,
@@ -105,7 +105,10 @@ module koel_rec_ring_master (
   int          flood_end_time;
   logic        busy_command;
 
+  logic trace;
+
   initial begin
+    trace           = $test$plusargs("trace");
     ring_in_valid   = 1'b0;
     ring_in_data    = '0;
     ready           = 1'b0;
@@ -153,12 +156,19 @@ module koel_rec_ring_master (
     if (!own_mask[index][status]) begin
       fail($sformatf("address %03h answered status %0d, allowed mask %02h", own_address[index], status, own_mask[index]));
     end
-    if (own_kind[index] == KIND_READ && status == STATUS_DONE && frame[31:0] !== own_expected[index]) begin
-      fail($sformatf("read %03h gave %08h with done, expected %08h", own_address[index], frame[31:0], own_expected[index]));
+    if (frame[49:46] != 4'd0) fail($sformatf("answer %013h has a hop other than 0", frame));
+    if (own_kind[index] == KIND_READ && status == STATUS_DONE) begin
+      if (frame[31:0] !== own_expected[index]) begin
+        fail($sformatf("read %03h gave %08h with done, expected %08h", own_address[index], frame[31:0], own_expected[index]));
+      end
+    end else if (frame[31:0] != 32'd0) begin
+      fail($sformatf("answer %013h carries data without a read done", frame));
     end
-    if ((status == STATUS_BUSY || status == STATUS_NOT_READY) && slot_owner != index) begin
+    // Refusals in the node come in the request's own slot, but a busy write during a switch crosses first
+    if ((status == STATUS_NOT_READY || (status == STATUS_BUSY && index == 1)) && slot_owner != index) begin
       fail($sformatf("address %03h answered status %0d outside its own slot", own_address[index], status));
     end
+    if (trace) $display("TRACE %0t ring answer %013h after %0d ring cycles", $realtime, frame, ring_cycle - own_sent[index]);
     answered[index] = 1'b1;
     pending[index]  = 1'b0;
   endtask
@@ -175,6 +185,15 @@ module koel_rec_ring_master (
         fail($sformatf("forwarded frame %013h came out as valid %0b frame %013h", expected_frame, ring_out_valid, ring_out_data));
       end else begin
         forwarded_count++;
+      end
+      return;
+    end
+
+    // A taken request leaves an empty slot with every bit 0
+    if (expectation == SLOT_REQUEST && !(ring_out_valid && kind == KIND_ANSWER)) begin
+      if (!ring_out_valid || ring_out_data !== 52'd0) begin
+        fail($sformatf("slot of the request to %03h came out as valid %0b frame %013h", own_address[owner_slot],
+                       ring_out_valid, ring_out_data));
       end
       return;
     end
@@ -305,6 +324,7 @@ module koel_rec_ring_master (
     pending[index]  = 1'b1;
     answered[index] = 1'b0;
     own_sent[index] = ring_cycle;
+    if (trace) $display("TRACE %0t ring request %03h kind %0d sent in ring cycle %0d", $realtime, own_address[index], own_kind[index], ring_cycle);
     if (index == 0) sent_toggle <= ~sent_toggle;
   endtask
 

@@ -200,6 +200,7 @@ module koel_rec_tb;
     if (which & 2) wait_ring_cycles(1);
     if (which & 1) rst_core_n = level;
     if (which & 2) rst_ring_n = level;
+    if (trace) $display("TRACE %0t resets core %b ring %b", $realtime, rst_core_n, rst_ring_n);
   endtask
 
   logic done_seen;
