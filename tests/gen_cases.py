@@ -76,9 +76,10 @@ STATUS_NAMES = {"done": DONE, "busy": BUSY, "not ready": NOT_READY, "not_ready":
 CORE_PERIOD_NS = 0.714
 RING_PERIOD_NS = 10.0
 
-# Minimum reset lengths of the Koel-REC interface, section 3, in cycles of the own clock
-CORE_RESET_CYCLES = 100
-RING_RESET_CYCLES = 4
+# Minimum reset length of the Koel-REC interface, section 3.1, 5 Tr + 8 Tc = 55.7 ns,
+# rounded up to whole cycles of the own clock
+CORE_RESET_CYCLES = 79
+RING_RESET_CYCLES = 6
 
 # Cycles after a core reset release during which no word may be accepted
 CORE_RELEASE_SETTLE = 8
@@ -191,12 +192,24 @@ class Case:
     def read(self, address, expect=DONE):
         return self.access(READ, address, 0, expect)[1]
 
-    def access_after_reset(self, address, expected, allow_silence=False):
-        """A read in the first ring cycle after a release, which may still find the logic in reset."""
-        mask = mask_of(DONE, NOT_READY) | ((1 << NO_ANSWER) if allow_silence else 0)
-        self.lines.append(f"A {READ:x} {address:03x} 00000000 {mask:02x} {expected:08x}")
+    def access_after_reset(self, address, expected, core=True, ring=False):
+        """Reads from the first ring cycle after a release on.
+
+        The logic behind a pin leaves reset two to three cycles after the pin rises, so a request
+        that the ring logic captures before then may be dropped. The ring may also still see the
+        core in reset. The second read is captured in the fourth ring cycle after the release.
+        """
+        mask = mask_of(DONE)
+        if core:
+            mask |= mask_of(NOT_READY)
+        first_mask = mask | (mask_of(NO_ANSWER) if ring else 0)
+        self.lines.append(f"A {READ:x} {address:03x} 00000000 {first_mask:02x} {expected:08x}")
         self.accesses += 1
         self.ring_cycles += 60
+        if ring:
+            self.ring_wait(2)
+            self.lines.append(f"A {READ:x} {address:03x} 00000000 {mask:02x} {expected:08x}")
+            self.accesses += 1
         self.ring_wait(RING_RELEASE_SETTLE)
 
     def pair(self, first, second):
@@ -363,14 +376,14 @@ def frequency_word(cycles_per_sample):
     return int(round(cycles_per_sample * (1 << 32))) & 0xFFFFFFFF
 
 
-def random_gaps(generator, rate=0.08):
+def random_gaps(generator, rate=0.05):
     def insert(case):
         if generator.random() >= rate:
             return
         choice = generator.random()
         if choice < 0.6:
             length = generator.randint(1, 4)
-        elif choice < 0.9:
+        elif choice < 0.95:
             length = generator.randint(5, 60)
         else:
             length = generator.randint(100, 400)
@@ -384,7 +397,24 @@ def random_gaps(generator, rate=0.08):
     return insert
 
 
-def standard_setup(case, half=None, nco=(0, 0), pilots=((0, 0), (0, 0)), int_count=64, delay=128, extra=None):
+def window_gaps(generator, int_count):
+    """Random gaps, plus one gap per window that walks across the window's words."""
+    state = {"word": 0}
+    background = random_gaps(generator)
+
+    def insert(case):
+        word = state["word"]
+        state["word"] += 1
+        window, position = divmod(word, 2 * int_count)
+        if position == (window * 5) % (2 * int_count):
+            case.idle(1 + window % 24)
+        else:
+            background(case)
+    return insert
+
+
+def standard_setup(case, half=None, nco=(0, 0), pilots=((0, 0), (0, 0)), int_count=64, delay=128, extra=None,
+                   switch=True):
     if half is None:
         half = lowpass(case.taps, 0.35)
     for lane in range(2):
@@ -394,26 +424,35 @@ def standard_setup(case, half=None, nco=(0, 0), pilots=((0, 0), (0, 0)), int_cou
         if extra:
             settings.update(extra[lane])
         case.set_lane(lane, **settings)
-    case.switch()
+    if switch:
+        case.switch()
 
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-def case_workload(seed):
+def case_workload(seed, impulse=True, latency_only=False):
     case = Case("workload", seed)
     pilots = ((frequency_word(0.31), frequency_word(-0.29)), (frequency_word(0.27), frequency_word(-0.33)))
-    standard_setup(case, nco=(frequency_word(-0.125), frequency_word(0.125)), pilots=pilots, int_count=64, delay=128)
+
+    # A strong outer tap keeps the impulse visible at the first output that it reaches
+    half = lowpass(case.taps, 0.35)
+    half[0] = 16384
+    standard_setup(case, half=half, nco=(frequency_word(-0.125), frequency_word(0.125)), pilots=pilots,
+                   int_count=64, delay=128)
 
     # Zero stream, then one impulse for the latency figure
     for _ in range(200):
         case.sample(0, 0, 0, 0)
-    case.command(f"M {case.delay[0]:x}")
-    case.word(0, 2047, 0)
+    if impulse:
+        case.command(f"M {case.delay[0]:x}")
+    case.word(0, 2047 if impulse else 0, 0)
     case.word(1, 0, 0)
     for _ in range(250):
         case.sample(0, 0, 0, 0)
+    if latency_only:
+        return case
 
     source = Source(case.random, tones=[(0, 500, 0.31, 0.0), (0, 400, -0.29, 1.0), (0, 300, 0.05, 0.0),
                                         (1, 500, 0.27, 2.0), (1, 400, -0.33, 0.5), (1, 300, -0.11, 0.0)],
@@ -423,6 +462,14 @@ def case_workload(seed):
     stream(case, source, 5000)
     case.command("W 0")
     stream(case, source, 20)
+
+    # The bench takes the first nonzero output after the impulse, which must be the first that differs
+    quiet = case_workload(seed, impulse=False, latency_only=True).model.rp
+    loud = case.model.rp
+    differs = next(index for index, (a, b) in enumerate(zip(quiet, loud)) if a != b)
+    nonzero = next(index for index, value in enumerate(loud) if value != (0, 0))
+    if differs != nonzero:
+        raise RuntimeError(f"workload: first output reached by the impulse is {differs}, first nonzero {nonzero}")
     return case
 
 
@@ -433,8 +480,7 @@ def case_gaps(name, seed, first, second):
     standard_setup(case, **first)
     source = Source(case.random, tones=[(0, 600, 0.3, 0.0), (0, 500, -0.3, 2.0),
                                         (1, 600, 0.28, 1.0), (1, 500, -0.31, 0.3)], noise=250)
-    gaps = random_gaps(generator)
-    stream(case, source, 2500, gaps)
+    stream(case, source, 2500, window_gaps(generator, first["int_count"]))
 
     # Profile switch in traffic, gaps around the commit
     case.load_profile(0, 3, lowpass(case.taps, 0.42, 1.3))
@@ -444,7 +490,7 @@ def case_gaps(name, seed, first, second):
     case.switch()
     dense = random_gaps(generator, rate=0.5)
     stream(case, source, 60, dense)
-    stream(case, source, 2500, gaps)
+    stream(case, source, 2500, window_gaps(generator, second[0]["int_count"]))
     case.read(COMMIT_COUNT)
     for lane in range(2):
         case.read(lane_register(lane, DUMP_COUNT))
@@ -454,7 +500,7 @@ def case_gaps(name, seed, first, second):
 
 def case_window(name, seed, steps):
     case = Case(name, seed)
-    standard_setup(case, pilots=((frequency_word(0.3), frequency_word(-0.3)),) * 2)
+    standard_setup(case, pilots=((frequency_word(0.3), frequency_word(-0.3)),) * 2, switch=False)
     source = Source(case.random, tones=[(0, 600, 0.3, 0.5), (0, 500, -0.3, 2.5),
                                         (1, 600, 0.3, 1.5), (1, 500, -0.3, 0.3)], noise=200)
     gaps = random_gaps(random.Random(seed), rate=0.01)
@@ -512,7 +558,7 @@ def case_acquire(seed):
 def case_saturate(seed):
     case = Case("saturate", seed)
     open_loop = [dict(loop_gain=0x1F1F) for _ in range(2)]
-    standard_setup(case, half=lowpass(case.taps, 0.2, 13.0), int_count=64, delay=128, extra=open_loop)
+    standard_setup(case, half=[17000] * (case.taps // 2), int_count=64, delay=128, extra=open_loop)
 
     # Same-phase DC near full scale in both lanes saturates the band sum
     for index in range(1500):
@@ -559,13 +605,13 @@ def case_registers(seed):
 
     # Read-only registers and history refuse writes
     for address in (ID, STATUS, COMMIT_COUNT):
-        case.write(address, 0x12345678)
+        case.write(address, 0x12345678, expect=FAILED)
         case.read(address)
     for lane in range(2):
         for offset in READ_ONLY:
-            case.write(lane_register(lane, offset), 0xFFFFFFFF)
-        case.write(lane_memory(lane, HISTORY0_WINDOW + 5), 0x1234)
-        case.write(lane_memory(lane, HISTORY1_WINDOW + 0xFF), 0x1234)
+            case.write(lane_register(lane, offset), 0xFFFFFFFF, expect=FAILED)
+        case.write(lane_memory(lane, HISTORY0_WINDOW + 5), 0x1234, expect=FAILED)
+        case.write(lane_memory(lane, HISTORY1_WINDOW + 0xFF), 0x1234, expect=FAILED)
 
     # Unmapped addresses read 0 and take writes
     for address in (0x004, 0x0FF, 0x013, 0x10B, 0x1FF, 0x213, 0x300, 0x3FF, 0x700, 0xC00, 0xFFF):
@@ -602,6 +648,8 @@ def case_registers(seed):
     case.write(lane_register(0, DELAY), 200, expect=BUSY)
     case.write(lane_memory(1, PROFILE_WINDOW + 3), 0x1111, expect=BUSY)
     case.write(CONTROL, 1, expect=BUSY)
+    case.write(CONTROL, 0)
+    case.read(CONTROL)
     case.read(lane_register(0, DELAY))
     case.read(lane_memory(1, PROFILE_WINDOW + 3))
 
@@ -637,7 +685,7 @@ def case_reset_traffic(seed):
     case.command("U 1")
     source = Source(generator, tones=[(0, 600, 0.3, 0.0), (0, 500, -0.3, 2.0), (1, 600, 0.28, 1.0)], noise=200)
     setup = dict(nco=(frequency_word(0.1), frequency_word(-0.1)),
-                 pilots=((frequency_word(0.3), frequency_word(-0.3)),) * 2, int_count=32, delay=80)
+                 pilots=((frequency_word(0.3), frequency_word(-0.3)),) * 2, int_count=32, delay=96)
     standard_setup(case, **setup)
     traffic(case, source, 700)
 
@@ -667,19 +715,19 @@ def case_reset_traffic(seed):
     case.write(lane_register(1, PILOT1_REF), 0x2468)
     case.command("r 2 0")
     case.model.reset_ring()
-    traffic(case, source, 40)
+    traffic(case, source, 60)
     case.command("r 2 1")
     traffic(case, source, 400)
     case.read(lane_register(1, PILOT1_REF))
 
     # Ring reset alone at its minimum length, ADC idle
     case.reset_ring(settle_ring=False)
-    case.access_after_reset(lane_register(1, PILOT1_REF), 0x2468, allow_silence=True)
+    case.access_after_reset(lane_register(1, PILOT1_REF), 0x2468, core=False, ring=True)
     traffic(case, source, 400)
 
     # Both together
     case.reset_both(settle_ring=False)
-    case.access_after_reset(ID, 0x4B520001, allow_silence=True)
+    case.access_after_reset(ID, 0x4B520001, ring=True)
     standard_setup(case, **setup)
     traffic(case, source, 700)
 
@@ -711,14 +759,15 @@ def case_reset_sweep(seed):
     target = lane_register(1, PILOT0_REF)
     value = 0x00001234
 
-    # One read for each reset position across a transfer between the clocks
-    steps = [(1, 0, offset) for offset in range(0, 120, 3)]
-    steps += [(2, 1, offset) for offset in range(0, 10)]
-    steps += [(3, 1, offset) for offset in range(0, 10, 2)]
+    # One read for each reset position across a transfer between the clocks, which takes about
+    # 12 ring cycles from the request to its answer
+    steps = [(1, 0, offset) for offset in range(0, 180)]
+    steps += [(2, 1, offset) for offset in range(0, 16)]
+    steps += [(3, 1, offset) for offset in range(0, 16)]
     for which, clock, offset in steps:
         case.write(target, value)
         case.quiet()
-        mask = mask_of(DONE, FAILED) if which == 1 else mask_of(DONE, FAILED, NO_ANSWER)
+        mask = mask_of(DONE, FAILED) if which == 1 else mask_of(DONE, NO_ANSWER)
         case.command(f"X {READ:x} {target:03x} 00000000 {mask:02x} {value:08x} {which:x} {clock:x} {offset:x} "
                      f"{CORE_RESET_CYCLES:x} {RING_RESET_CYCLES:x}")
         case.accesses += 1
@@ -735,7 +784,7 @@ def case_reset_sweep(seed):
     # A write cut by a reset, then written again so that its outcome is fixed
     for which, offset in ((2, 2), (2, 5), (1, 30), (1, 60)):
         case.quiet()
-        mask = mask_of(DONE, FAILED) if which == 1 else mask_of(DONE, FAILED, NO_ANSWER)
+        mask = mask_of(DONE, FAILED) if which == 1 else mask_of(DONE, NO_ANSWER)
         clock = 0 if which == 1 else 1
         case.command(f"X {WRITE:x} {target:03x} 00005555 {mask:02x} 0 {which:x} {clock:x} {offset:x} "
                      f"{CORE_RESET_CYCLES:x} {RING_RESET_CYCLES:x}")
@@ -765,7 +814,7 @@ def all_cases():
     ]
     first_a = dict(nco=(frequency_word(0.07), frequency_word(-0.19)),
                    pilots=((frequency_word(0.3), frequency_word(-0.3)), (frequency_word(0.28), frequency_word(-0.31))),
-                   int_count=32, delay=70)
+                   int_count=32, delay=96)
     second_a = [dict(profile=3, int_count=40, delay=120, nco_freq=frequency_word(0.11)),
                 dict(profile=3, int_count=48, delay=90, nco_freq=frequency_word(-0.23))]
     first_b = dict(nco=(frequency_word(-0.2), frequency_word(0.2)),
