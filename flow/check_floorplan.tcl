@@ -95,7 +95,8 @@ foreach inst $macros {
     regexp {lane(\d)} $name -> lane
 
     check "macro_orient" [expr {$orient in {R0 MY}}] "$name $orient (N or FN)"
-    set flush [expr {$lane == 0 ? abs($y1 - $core_y1) < 0.01 : abs($y0 - $core_y0) < 0.01}]
+    set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+    set flush [expr {$lane == 0 ? $core_y1 - $y1 < $m4_pitch && $y1 <= $core_y1 : $y0 - $core_y0 < $m4_pitch && $y0 >= $core_y0}]
     check "macro_edge" $flush [format "%s lane %d, y %.2f to %.2f" $name $lane $y0 $y1]
     check "macro_band" [expr {$x0 >= $band_x0 - 0.01 && $x1 <= $band_x1 + 0.01}] \
         [format "%s x %.2f to %.2f in %.2f to %.2f" $name $x0 $x1 $band_x0 $band_x1]
@@ -208,8 +209,8 @@ proc through_buffers {net {inversions 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
-            set step [string match INV* $master]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set step [regexp {INV} $master]
             lappend loads {*}[through_buffers [[$inst findITerm Y] getNet] [expr {$inversions + $step}]]
         } else {
             lappend loads [list $iterm $inversions]
@@ -227,7 +228,7 @@ proc driving_flop {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} { return $inst }
-            if {[string match BUF* $master] || [string match INV* $master]} { set next [[$inst findITerm A] getNet] }
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} { set next [[$inst findITerm A] getNet] }
         }
         set net $next
     }

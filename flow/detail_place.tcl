@@ -22,6 +22,9 @@ estimate_parasitics -placement
 run_hook detail_place
 repair_design
 
+# Setup repair at placement, with ideal clocks. Hold waits for the tree.
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

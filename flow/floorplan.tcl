@@ -27,9 +27,20 @@ proc snap {value step} { return [expr {round($value / $step) * $step}] }
 # holds the design as it will stand after the swap.
 set cell_area  0.0
 set macro_area 0.0
+set unit_cells [dict create]
+set unit_area  [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+    # Units are two levels deep inside the lanes and one level elsewhere.
+    set path  [split [string map {\\ {}} [$inst getName]] /]
+    set depth [expr {[string match u_lane* [lindex $path 0]] ? 2 : 1}]
+    set unit  [expr {[llength $path] > $depth ? [join [lrange $path 0 [expr {$depth - 1}]] /] : "(top)"}]
+    if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
+    dict incr unit_cells $unit
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         continue
@@ -44,10 +55,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set units [open $report_dir/units.rpt w]
+puts $units [format "%-28s %8s %12s" unit cells "area (um2)"]
+foreach unit [lsort [dict keys $unit_cells]] {
+    puts $units [format "%-28s %8d %12.1f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+}
+close $units
+
 set derived_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-# The height is a whole number of 2.16 um steps (eight rows), so the core
-# edges sit on the M4 track pitch and macros flush with them land on track.
-set derived_height [snap [expr {sqrt($derived_area / $core_aspect)}] [expr {8 * $row_height}]]
+set derived_height [snap [expr {sqrt($derived_area / $core_aspect)}] [expr {2 * $row_height}]]
 set derived_width  [snap [expr {$derived_height * $core_aspect}] [expr {4 * $site_width}]]
 if {$core_width eq ""}  { set core_width  $derived_width }
 if {$core_height eq ""} { set core_height $derived_height }
@@ -115,6 +133,7 @@ foreach inst [$block getInsts] {
 # West to east: the alignment delay pair mirrored about a shared channel,
 # then the single-port macros, paired the same way where one unit holds two.
 # A macro without a partner faces its own channel on the east. Backs abut.
+set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set band_x0 [expr {$core_x0 + [lindex $macro_band 0] * $core_width}]
 set band_x1 [expr {$core_x0 + [lindex $macro_band 1] * $core_width}]
 set channels {}
@@ -139,7 +158,9 @@ dict for {lane entries} $lanes {
     foreach group $groups {
         set inst [lindex $group 0]
         set height [microns [[$inst getMaster] getHeight]]
-        set y [expr {$lane == 0 ? $core_y1 - $height : $core_y0}]
+        # Macro origins sit on the M4 pitch, which puts their pins on track.
+        # A north macro may so stand up to one pitch below the core edge.
+        set y [expr {$lane == 0 ? floor(($core_y1 - $height) / $m4_pitch) * $m4_pitch : ceil($core_y0 / $m4_pitch) * $m4_pitch}]
         set channel [channel_width $group]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
         set box [$inst getBBox]

@@ -45,7 +45,8 @@ proc tree_fanout {pins} {
         set largest [expr {max($largest, [llength $loads])}]
         foreach load $loads {
             set cell [get_cells -of_objects $load]
-            if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            set master [get_lib_cells -of_objects $cell]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
                 lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             }
         }

@@ -70,7 +70,7 @@ proc bad_end {inst clock} {
             if {[string match SDFH* $master]} {
                 return [expr {[clock_source [[$driver findITerm CLK] getNet]] ne $clock}]
             }
-            if {[string match BUF* $master] || [string match INV* $master]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 set next [[$driver findITerm A] getNet]
             }
         }

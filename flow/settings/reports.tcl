@@ -3,5 +3,5 @@
 # ----------------------------------------------------------------------------
 
 # Registers that start the two one-cycle paths of the architecture
-set stall_registers     {*run*_reg*}
-set broadcast_registers {*port_word*_reg*}
+set stall_registers     {run_*}
+set broadcast_registers {port_word*}
