@@ -62,8 +62,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/koel_rec_func.sdc",
-      "constraints/koel_rec_shift.sdc"
+      "constraints/koel_rec_func.sdc"
     ]
   },
   "goal": {

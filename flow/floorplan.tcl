@@ -29,6 +29,7 @@ set cell_area  0.0
 set macro_area 0.0
 set unit_cells [dict create]
 set unit_area  [dict create]
+set unit_macro [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -37,9 +38,12 @@ foreach inst [$block getInsts] {
     set path  [split [string map {\\ {}} [$inst getName]] /]
     set depth [expr {[string match u_lane* [lindex $path 0]] ? 2 : 1}]
     set unit  [expr {[llength $path] > $depth ? [join [lrange $path 0 [expr {$depth - 1}]] /] : "(top)"}]
-    if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
+    foreach table {unit_area unit_macro} {
+        if {![dict exists [set $table] $unit]} { dict set $table $unit 0.0 }
+    }
+    set table [expr {[$master isBlock] ? "unit_macro" : "unit_area"}]
+    dict set $table $unit [expr {[dict get [set $table] $unit] + $area}]
     dict incr unit_cells $unit
-    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
 
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -58,9 +62,9 @@ foreach inst [$block getInsts] {
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 set units [open $report_dir/units.rpt w]
-puts $units [format "%-28s %8s %12s" unit cells "area (um2)"]
+puts $units [format "%-24s %8s %14s %14s" unit cells "cells (um2)" "macros (um2)"]
 foreach unit [lsort [dict keys $unit_cells]] {
-    puts $units [format "%-28s %8d %12.1f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+    puts $units [format "%-24s %8d %14.1f %14.1f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit] [dict get $unit_macro $unit]]
 }
 close $units
 
@@ -116,7 +120,9 @@ proc channel_width {insts} {
     foreach inst $insts { incr inputs [live_inputs $inst] }
     set height [microns [[[lindex $insts 0] getMaster] getHeight]]
     set width [expr {$inputs * $hold_buffers_per_input * $buffer_area / ($channel_density * $height) + $channel_escape}]
-    return [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
+    set width [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
+    puts [format "channel: %s, %d live inputs, %.2f um wide" [lmap inst $insts { $inst getName }] $inputs $width]
+    return $width
 }
 
 # Each lane's macros, alignment delay first, by master and instance name
@@ -185,7 +191,6 @@ foreach box $channels {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
-    puts [format "channel: %.2f um wide at x %.2f" [expr {$x1 - $x0}] $x0]
 }
 
 # ============================================================================

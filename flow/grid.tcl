@@ -51,5 +51,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $flow_dir/3_grid.odb
