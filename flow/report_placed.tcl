@@ -29,25 +29,37 @@ set summary [open $report_dir/placed_summary.rpt w]
 puts $summary [format "setup WNS  %10.1f ps" [sta::worst_slack -max]]
 puts $summary [format "setup TNS  %10.1f ps" [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS   %10.1f ps" [sta::worst_slack -min]]
+puts $summary [format "design rule violations: slew %d, capacitance %d, fanout %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # ============================================================================
 # Stall and broadcast paths
 # ============================================================================
 
-# Largest fanout of any net from a start register through its buffer tree
-proc tree_fanout {pins} {
+# Largest fanout of any net in the logic between the start registers and
+# the next registers, clock gates or macros
+proc cone_fanout {starts} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach start $starts {
+        foreach iterm [[$block findInst [get_full_name $start]] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+    }
+    set seen [dict create]
     set largest 0
-    set nets [lmap pin $pins { get_nets -of_objects $pin }]
     while {[llength $nets]} {
         set net  [lindex $nets 0]
         set nets [lrange $nets 1 end]
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        set largest [expr {max($largest, [llength $loads])}]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set largest [expr {max($largest, [llength $loads] + [llength [$net getBTerms]])}]
         foreach load $loads {
-            set cell [get_cells -of_objects $load]
-            set master [get_lib_cells -of_objects $cell]
-            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            set inst [$load getInst]
+            if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
         }
     }
@@ -62,11 +74,10 @@ foreach {path pattern} [list stall $stall_registers broadcast $broadcast_registe
         puts $summary [format "%-10s no start registers match %s" $path $pattern]
         continue
     }
-    set outputs [get_pins -of_objects $starts -filter "direction == output"]
     report_checks -from $starts -path_delay max -group_path_count 20 -endpoint_path_count 1 > $report_dir/placed_$path.rpt
     set slack [get_property [lindex [find_timing_paths -from $starts -path_delay max] 0] slack]
     puts $summary [format "%-10s %4d start registers, worst slack %8.1f ps, largest fanout %d" \
-        $path [llength $starts] $slack [tree_fanout $outputs]]
+        $path [llength $starts] $slack [cone_fanout $starts]]
     if {$path eq "stall" && [llength $clock_gate_enables]} {
         set gate_slack [get_property [lindex [find_timing_paths -from $starts -to $clock_gate_enables -path_delay max] 0] slack]
         puts $summary [format "%-10s to %d clock-gate enables, worst slack %8.1f ps" $path [llength $clock_gate_enables] $gate_slack]

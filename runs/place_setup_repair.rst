@@ -57,8 +57,10 @@ The results of both runs are compared below.
    Hold WNS (ps), before the tree        -8.2       -8.2
    Stall, worst slack (ps)               +244.9     +273.6
    Stall to 42 clock-gate enables (ps)   +359.3     +386.9
+   Stall, largest fanout                 14         14
    Broadcast, worst slack (ps)           +33.8      +60.1
    Broadcast, largest fanout             45         64
+   Slew, load or fanout violations       0          0
    Placed cells                          84,352     83,872
    Placed cell area (um2)                13,075     13,042
    Utilization of the core               64.4%      63.7%
