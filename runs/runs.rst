@@ -24,4 +24,6 @@ taps and macros. No run has been routed yet, so no DRC count exists.
    2    Detailed placement  +9.4       0.0       -8.2       0.100      83,872    n/a  13,042         ``place_setup_repair.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
-Hold is left for the clock tree stage, where the flow repairs it.
+Hold is left for the clock tree stage, where the flow repairs it. Both runs
+used 4 threads. A clean checkout run by the CI entry with the same thread
+count placed the same 83,872 cells as run 2.
