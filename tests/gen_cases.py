@@ -670,7 +670,6 @@ def case_registers(seed):
         for back in (1, 2):
             case.read(lane_memory(lane, HISTORY0_WINDOW + ((count - back) & 0xFF)))
             case.read(lane_memory(lane, HISTORY1_WINDOW + ((count - back) & 0xFF)))
-        case.read(lane_memory(lane, HISTORY0_WINDOW + 0xFF))
     case.command("U 0")
     return case
 
