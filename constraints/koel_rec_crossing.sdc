@@ -22,22 +22,39 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # Ring and core handshake
 # ============================================================================
 
-# The handshake's hold registers and synchronizers, by clock until their
-# register lists are filled in.
-set ring_to_core_from [get_clocks clk_ring]
-set ring_to_core_to   [get_clocks clk_core]
-set core_to_ring_from [get_clocks clk_core]
-set core_to_ring_to   [get_clocks clk_ring]
+# Ring to core: the request toggle and the ring's in-reset flag enter
+# two-flop synchronizers on clk_core. One clk_core period bounds them.
+set request_sync   [get_cells -hierarchical u_handshake/u_request_sync/stage1*]
+set ring_flag_sync [get_cells -hierarchical u_handshake/u_ring_reset_sync/stage1*]
+set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/request*] -to $request_sync
+set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/ring_in_reset*] -to $ring_flag_sync
+# Synchronizer inputs are asynchronous to their clock, so they have no hold check.
+set_false_path -hold -to [list $request_sync $ring_flag_sync]
 
-# Request, address and write data reach clk_core through a two-flop
-# synchronizer or a hold register that it qualifies. One clk_core period
-# bounds the skew between their bits.
-set_max_delay 714 -ignore_clock_latency -from $ring_to_core_from -to $ring_to_core_to
-# The clocks are asynchronous, so hold between them has no meaning.
-set_false_path -hold -from $ring_to_core_from -to $ring_to_core_to
+# Ring to core: address and write data are held on clk_ring from before the
+# request toggles until the acknowledge returns, and clk_core takes them two
+# cycles after its synchronizer sees the request. One clk_core period bounds
+# the skew between their bits.
+set ring_hold [get_cells -hierarchical {u_handshake/hold_write* u_handshake/hold_address* u_handshake/hold_write_data*}]
+set core_take [get_cells -hierarchical {u_handshake/bus_write* u_handshake/bus_address* u_handshake/bus_write_data*}]
+set_max_delay 714 -ignore_clock_latency -from $ring_hold -to $core_take
+# The held data is stable for two clk_core cycles before it is taken, so the hold check has no meaning.
+set_false_path -hold -from $ring_hold -to $core_take
 
-# Acknowledge and read data return to clk_ring the same way, with the same
-# bound of one clk_core period.
-set_max_delay 714 -ignore_clock_latency -from $core_to_ring_from -to $core_to_ring_to
-# The clocks are asynchronous, so hold between them has no meaning.
-set_false_path -hold -from $core_to_ring_from -to $core_to_ring_to
+# Core to ring: the acknowledge and the core's in-reset flag enter
+# two-flop synchronizers on clk_ring, bounded like the request.
+set acknowledge_sync [get_cells -hierarchical u_handshake/u_acknowledge_sync/stage1*]
+set core_flag_sync   [get_cells -hierarchical u_handshake/u_core_reset_sync/stage1*]
+set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/acknowledge*] -to $acknowledge_sync
+set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/core_in_reset*] -to $core_flag_sync
+# Synchronizer inputs are asynchronous to their clock, so they have no hold check.
+set_false_path -hold -to [list $acknowledge_sync $core_flag_sync]
+
+# Core to ring: status and read data are held on clk_core until the
+# acknowledge falls, and clk_ring takes them after its synchronizer sees the
+# acknowledge. The same bound holds their skew.
+set core_hold   [get_cells -hierarchical {u_handshake/core_hold_status* u_handshake/core_hold_data*}]
+set ring_take   [get_cells -hierarchical {u_handshake/answer_status* u_handshake/answer_data*}]
+set_max_delay 714 -ignore_clock_latency -from $core_hold -to $ring_take
+# The held data is stable for two clk_ring cycles before it is taken, so the hold check has no meaning.
+set_false_path -hold -from $core_hold -to $ring_take

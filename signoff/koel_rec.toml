@@ -53,6 +53,16 @@ from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_handshake/request*", "u_handshake/ring_in_reset*", "u_handshake/acknowledge*", "u_handshake/core_in_reset*"]
+reason = "four-phase handshake lines and in-reset flags, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_handshake/hold_write*", "u_handshake/hold_address*", "u_handshake/hold_write_data*", "u_handshake/core_hold_status*", "u_handshake/core_hold_data*"]
+reason = "held from before the request or acknowledge toggles until it is answered, and taken only after the synchronized toggle"
+
 # ============================================================================
 # Port budgets beyond the specification's
 # ============================================================================
