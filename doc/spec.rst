@@ -501,3 +501,90 @@ one-cycle ``mem_req`` with ``mem_write``, ``mem_addr`` (8 bits) and
 ``load_start`` (one cycle) with ``profile`` (4 bits) and gives ``load_done``
 (high from the end of the load to the next start). Profile ``p`` holds
 ``h[k]`` in bits 15:0 of word ``16p + k``.
+
+11. Floorplan and clocking
+==========================
+
+11.1 Outline
+------------
+
+The outline is derived from the first full synthesis at ``TAPS`` 24, with
+every flip-flop counted at the size of its scan twin. The figures are given
+below.
+
+.. table:: Outline derivation
+
+   ====================================  ==================
+   Item                                  Value
+   ====================================  ==================
+   Standard cells, scan flops counted    12,856.5 um2
+   Macros (4 x 280.9, 6 x 351.1)         3,230.3 um2
+   Starting utilization                  63%
+   Core area                             25,547 um2
+   Core, west to east x south to north   202.176 x 126.360 um
+   Aspect ratio                          1.60
+   Die (2.16 um margin)                  206.496 x 130.680 um
+   ====================================  ==================
+
+The core height is a whole number of row pairs (0.54 um), and the width a
+whole number of sites.
+
+11.2 Regions
+------------
+
+Lane 0 takes the north half and lane 1 the south half, and data flows west
+to east in both. The port registers and the run and commit registers sit at
+the west edge, the FIRs in 4 to 38% of the width, the macros with the
+tracking logic in 36 to 68%, the halfband and mixer in 68 to 90%, and the
+band sum with the ``rp_*`` registers in the last tenth.
+
+Each lane's five macros stand upright (N or FN) flush with the lane's outer
+edge, west to east from 36% of the width (x = 74.94 um): the alignment-delay
+pair (FN, channel, N), the coefficient memory (FN) and the history pair (FN,
+channel, N). Their signal pins are on M4 along one long edge, and each pin
+edge faces a channel whose width is::
+
+    live inputs x 5 hold buffers x 0.0875 um2 / (0.5 x macro height) + 2 um
+
+rounded up to four sites. That gives 8.42 um for the alignment-delay pair
+(288 live inputs), 3.67 um for the history pair (84) and 2.81 um for the
+coefficient memory (42). The macros take 56.7 um of the 64.7 um band.
+
+11.3 Pins
+---------
+
+``adc_*`` and ``clk_core`` are on the west edge (the clock at mid-height),
+``rp_*`` on the east edge, ``ring_*`` and ``clk_ring`` on the east half of
+the north edge, and ``scan_*`` on the south edge. Scan pair ``k`` lies under
+core chain ``k``'s column and the ring pair at 97% of the width.
+
+11.4 Power grid
+---------------
+
+The grid has M1 and M2 rails and straps up to M9. The M8 and M9 straps carry
+the block's supply pins at the channel's pitch, so the static drop is
+analysed from the M9 pins down.
+
+.. table:: Power straps
+
+   =====  ==========  ==========
+   Layer  Width (um)  Pitch (um)
+   =====  ==========  ==========
+   M5     0.12        4.32
+   M6     0.288       8.64
+   M7     0.544       10.8
+   M8     1.6         21.6
+   M9     1.6         21.6
+   =====  ==========  ==========
+
+The macros join the grid by M5 straps (0.12 um on a 2.16 um pitch) over
+their M4 supply pins.
+
+11.5 Scan
+---------
+
+Scan replaces every flip-flop. Sixteen chains of 936 or 937 flip-flops run
+on ``clk_core`` and one of 200 on ``clk_ring``. They are stitched by location
+after global placement, and none ends on a synchronizer's first stage. The
+scan flop's output is inverted (QN), so each stage inverts the shifted data.
+The scan ports have 30% of their clock's period in every mode.
