@@ -548,6 +548,11 @@ def case_acquire(seed):
         lock = case.read(lane_register(lane, LOCK))
         if not lock & 1:
             raise RuntimeError("acquire: the model does not lock, so the case proves nothing")
+
+    # More than 255 dumps in lock, so that the run counter reaches its end
+    stream(case, source, 32 * 260)
+    for lane in range(2):
+        case.read(lane_register(lane, LOCK))
         count = case.read(lane_register(lane, DUMP_COUNT))
         for back in range(1, 4):
             case.read(lane_memory(lane, HISTORY0_WINDOW + ((count - back) & 0xFF)))
@@ -575,6 +580,12 @@ def case_saturate(seed):
     for index in range(1500):
         level = generator.choice([2047, -2048, 1200, -900, 0])
         case.sample(level, -level, generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+
+    # Long steps ramp the FIR between its limits, and the corners overshoot the halfband's odd outputs
+    for block in range(8):
+        level = 2047 if block % 2 == 0 else -2048
+        for _ in range(40):
+            case.sample(level, -level, 0, 0)
 
     rp_values = [value for pair in case.model.rp for value in pair]
     if 32767 not in rp_values or -32768 not in rp_values:
@@ -762,6 +773,9 @@ def case_reset_sweep(seed):
     # 12 ring cycles from the request to its answer
     steps = [(1, 0, offset) for offset in range(0, 180)]
     steps += [(2, 1, offset) for offset in range(0, 16)]
+
+    # A ring reset takes about three ring cycles to reach the core, so these cover the core's own cycles
+    steps += [(2, 0, offset) for offset in range(0, 60)]
     steps += [(3, 1, offset) for offset in range(0, 16)]
     for which, clock, offset in steps:
         case.write(target, value)
