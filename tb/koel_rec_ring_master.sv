@@ -89,7 +89,6 @@ module koel_rec_ring_master (
 
   // Own requests of the current command, index 0 and 1
   logic        pending [2];
-  logic        answered [2];
   logic [1:0]  own_kind [2];
   logic [11:0] own_address [2];
   logic [31:0] own_data [2];
@@ -102,7 +101,6 @@ module koel_rec_ring_master (
   int          flood_left;
   int          flood_second_at;
   logic        flood_over;
-  int          flood_end_time;
   logic        busy_command;
 
   logic trace;
@@ -127,10 +125,8 @@ module koel_rec_ring_master (
     mode            = 0;
     flood_left      = 0;
     flood_over      = 1'b0;
-    flood_end_time  = 0;
     for (int index = 0; index < 2; index++) begin
       pending[index]    = 1'b0;
-      answered[index]   = 1'b0;
       own_queued[index] = 1'b0;
     end
     for (int index = 0; index < 32; index++) begin
@@ -169,7 +165,6 @@ module koel_rec_ring_master (
       fail($sformatf("address %03h answered status %0d outside its own slot", own_address[index], status));
     end
     if (trace) $display("TRACE %0t ring answer %013h after %0d ring cycles", $realtime, frame, ring_cycle - own_sent[index]);
-    answered[index] = 1'b1;
     pending[index]  = 1'b0;
   endtask
 
@@ -322,7 +317,6 @@ module koel_rec_ring_master (
   task automatic send_own(int slot, int index);
     drive_slot(slot, 1'b1, make_frame(own_kind[index], 4'd0, 2'd0, own_address[index], own_data[index]), SLOT_REQUEST, index);
     pending[index]  = 1'b1;
-    answered[index] = 1'b0;
     own_sent[index] = ring_cycle;
     if (trace) $display("TRACE %0t ring request %03h kind %0d sent in ring cycle %0d", $realtime, own_address[index], own_kind[index], ring_cycle);
     if (index == 0) sent_toggle <= ~sent_toggle;

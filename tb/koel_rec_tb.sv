@@ -242,7 +242,6 @@ module koel_rec_tb;
   string line;
   string operation;
   logic [31:0] field [12];
-  int    field_count;
   logic  trace;
 
   initial begin
@@ -300,9 +299,9 @@ module koel_rec_tb;
       if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n") continue;
       for (int index = 0; index < 12; index++) field[index] = '0;
       if (trace) $write("TRACE %0t %s", $realtime, line);
-      field_count = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h %h", operation,
-                            field[0], field[1], field[2], field[3], field[4], field[5],
-                            field[6], field[7], field[8], field[9], field[10], field[11]);
+      void'($sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h %h", operation,
+                  field[0], field[1], field[2], field[3], field[4], field[5],
+                  field[6], field[7], field[8], field[9], field[10], field[11]));
 
       case (operation)
 

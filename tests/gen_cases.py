@@ -70,9 +70,6 @@ NOT_READY = 2
 FAILED    = 3
 NO_ANSWER = 4
 
-STATUS_NAMES = {"done": DONE, "busy": BUSY, "not ready": NOT_READY, "not_ready": NOT_READY,
-                "notready": NOT_READY, "failed": FAILED, "fail": FAILED}
-
 CORE_PERIOD_NS = 0.714
 RING_PERIOD_NS = 10.0
 
@@ -95,12 +92,6 @@ def mask_of(*statuses):
     for status in statuses:
         value |= 1 << status
     return value
-
-
-def status_code(status):
-    if isinstance(status, str):
-        return STATUS_NAMES[status.strip().lower()]
-    return int(status)
 
 
 def to_word(value, bits):
@@ -175,7 +166,7 @@ class Case:
     # Ring accesses through the model
     def model_access(self, kind, address, data):
         status, value = self.model.ring("write" if kind == WRITE else "read", address, data)
-        return status_code(status), (value or 0) & 0xFFFFFFFF
+        return int(status), (value or 0) & 0xFFFFFFFF
 
     def access(self, kind, address, data=0, expect=None):
         self.quiet()
@@ -685,10 +676,6 @@ def case_registers(seed):
     return case
 
 
-def traffic(case, source, count, gaps=None):
-    stream(case, source, count, gaps)
-
-
 def case_reset_traffic(seed):
     case = Case("reset_traffic", seed)
     generator = case.random
@@ -697,20 +684,20 @@ def case_reset_traffic(seed):
     setup = dict(nco=(frequency_word(0.1), frequency_word(-0.1)),
                  pilots=((frequency_word(0.3), frequency_word(-0.3)),) * 2, int_count=32, delay=96)
     standard_setup(case, **setup)
-    traffic(case, source, 700)
+    stream(case, source, 700)
 
     # Core reset alone in mid-traffic, ADC idle, then an access in the first ring cycle after it
     case.reset_core(settle_ring=False)
     case.access_after_reset(ID, 0x4B520001)
     standard_setup(case, **setup)
-    traffic(case, source, 700)
+    stream(case, source, 700)
 
     # Core reset released on an I word, then Q words with no I word before them
     case.reset_core(release_word=(0, 1000, -1000))
     for _ in range(CORE_RELEASE_SETTLE + 2):
         case.word(1, generator.randint(-2048, 2047), generator.randint(-2048, 2047))
     standard_setup(case, **setup)
-    traffic(case, source, 600)
+    stream(case, source, 600)
 
     # Core reset released on a Q word
     case.reset_core(release_word=(1, -700, 700))
@@ -719,27 +706,27 @@ def case_reset_traffic(seed):
     case.write(lane_register(0, PILOT0_REF), 0x1357)
     case.read(lane_register(0, PILOT0_REF))
     standard_setup(case, **setup)
-    traffic(case, source, 600)
+    stream(case, source, 600)
 
     # Ring reset alone in mid-traffic keeps the datapath and the staged settings
     case.write(lane_register(1, PILOT1_REF), 0x2468)
     case.command("r 2 0")
     case.model.reset_ring()
-    traffic(case, source, 60)
+    stream(case, source, 60)
     case.command("r 2 1")
-    traffic(case, source, 400)
+    stream(case, source, 400)
     case.read(lane_register(1, PILOT1_REF))
 
     # Ring reset alone at its minimum length, ADC idle
     case.reset_ring(settle_ring=False)
     case.access_after_reset(lane_register(1, PILOT1_REF), 0x2468, core=False, ring=True)
-    traffic(case, source, 400)
+    stream(case, source, 400)
 
     # Both together
     case.reset_both(settle_ring=False)
     case.access_after_reset(ID, 0x4B520001, ring=True)
     standard_setup(case, **setup)
-    traffic(case, source, 700)
+    stream(case, source, 700)
 
     # Requests while the core is held in reset are answered not ready
     case.quiet()
@@ -759,7 +746,7 @@ def case_reset_traffic(seed):
     case.access_after_reset(ID, 0x4B520001)
     case.read(lane_register(1, DELAY))
     standard_setup(case, **setup)
-    traffic(case, source, 500)
+    stream(case, source, 500)
     return case
 
 
