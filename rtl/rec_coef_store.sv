@@ -133,11 +133,15 @@ module rec_coef_store #(
   // Shadow set and ring answer
   // ==========================================================================
 
+  // One decoded enable per tap; a variable part-select on the shadow was
+  // read with a different width by synthesis than by the simulator
   always_ff @(posedge clk) begin
-    if (rst) begin
-      coef_shadow <= '0;
-    end else if (tag_load[1]) begin
-      coef_shadow[16 * tag_index[1] +: 16] <= read_data[15:0];
+    for (int tap = 0; tap < TAPS / 2; tap++) begin
+      if (rst) begin
+        coef_shadow[16 * tap +: 16] <= '0;
+      end else if (tag_load[1] && tag_index[1] == 4'(tap)) begin
+        coef_shadow[16 * tap +: 16] <= read_data[15:0];
+      end
     end
   end
 
