@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: unit synth floorplan place report check-floorplan early signoff-sources ci FORCE
+.PHONY: unit synth floorplan place report check-floorplan early signoff-sources reset-xcheck ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -78,6 +78,11 @@ report:    $(FLOW_DIR)/reports/placed_summary.rpt
 # Checks
 # ============================================================================
 
+# Four-state reset check of the control outputs
+reset-xcheck:
+	mkdir -p $(BUILD)/bench/reset_xcheck
+	cd $(BUILD)/bench/reset_xcheck && $(SIM_RUN) $(addprefix $(CURDIR)/,$(RTL_FILES) $(wildcard tests/models/*.sv) tests/reset_xcheck/reset_xcheck_tb.sv) --top reset_xcheck_tb
+
 check-floorplan: $(FLOW_DIR)/7_placed.odb
 	$(PNR_RUN) flow/check_floorplan.tcl
 
@@ -85,10 +90,10 @@ early: $(FLOW_DIR)/7_placed.odb
 	signoff run signoff/koel_rec.toml --early $(FLOW_DIR)/7_placed.def
 
 signoff-sources:
-	signoff run signoff/koel_rec.toml --only lock,design,bench
+	signoff run signoff/koel_rec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources $(addprefix unit-,$(UNITS)) place report early check-floorplan
+CI_CHECKS = signoff-sources reset-xcheck $(addprefix unit-,$(UNITS)) place report early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

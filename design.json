@@ -51,7 +51,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "koel_rec_tb",
+    "files": [
+      "tb/koel_rec_tb.sv",
+      "tb/koel_rec_ring_master.sv",
+      "tb/koel_rec_output_checker.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps_a",
+      "+test=gaps_b",
+      "+test=window_small",
+      "+test=window_large",
+      "+test=acquire",
+      "+test=saturate",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_sweep"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/koel_rec_model.py",
   "macros": [
