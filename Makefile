@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: unit synth floorplan place report check-floorplan early signoff-sources reset-xcheck ci FORCE
+.PHONY: unit synth floorplan place report check-floorplan early signoff-sources reset-xcheck review-cases ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -78,6 +78,10 @@ report:    $(FLOW_DIR)/reports/placed_summary.rpt
 # Checks
 # ============================================================================
 
+# Directed checks of the review cases on the reference model
+review-cases:
+	$(PYTHON) tests/review_cases.py
+
 # Four-state reset check of the control outputs
 reset-xcheck:
 	mkdir -p $(BUILD)/bench/reset_xcheck
@@ -93,7 +97,7 @@ signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck $(addprefix unit-,$(UNITS)) place report early check-floorplan
+CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
