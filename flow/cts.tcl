@@ -1,0 +1,171 @@
+# ----------------------------------------------------------------------------
+# cts.tcl    Clock trees and post-tree repair of koel_rec
+# ----------------------------------------------------------------------------
+
+source flow/settings/platform.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $flow_dir/7_placed.odb
+read_sdc $timing_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+
+# The tree builder would put the macros on a tree of their own, clocked
+# well before the registers. Their pins are taken off here and hung on
+# the register tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off: [llength $macro_pins]"
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+run_hook cts
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_span
+
+# ============================================================================
+# Macro clock pins on the register tree
+# ============================================================================
+
+# Each macro gets a buffer of its own at its clock pins, fed from the input
+# net of the nearest leaf buffer of its clock, so it sees the latency of
+# that leaf's registers.
+proc leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKINV|INV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                set drives_register 1
+            }
+        }
+        if {$drives_register} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend leaves [$iterm getInst]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set groups [dict create]
+foreach entry $macro_pins {
+    lassign $entry iterm net_name
+    dict lappend groups "[[$iterm getInst] getName] $net_name" $iterm
+}
+set index 0
+dict for {key iterms} $groups {
+    lassign $key inst_name net_name
+    set leaves [leaf_buffers [$block findNet $net_name]]
+    if {![llength $leaves]} { error "no leaf buffer on $net_name for $inst_name" }
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+    }
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
+    set output [odb::dbNet_create $block "clock_macro_net_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms { $iterm connect $output }
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro %s on %s beside leaf %s, %.1f um away" $inst_name [$feed getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr index
+}
+detailed_placement
+global_connect
+
+# ============================================================================
+# Constraints again, on the built tree
+# ============================================================================
+
+# Port delays follow the mean register arrival only once the tree is
+# marked as built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $timing_sdc
+set_propagated_clock [all_clocks]
+
+# Shift paths get hold repair only with the scan enable free.
+unset_case_analysis [get_ports scan_en]
+
+# The macros have a typical view alone, so their input pins get a hold
+# margin on top of the clock uncertainty.
+set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set macro_clocks [get_pins -of_objects $macro_cells -filter "lib_pin_name =~ *clk"]
+set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clocks
+
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew_before_repair.rpt
+report_checks -path_delay max -group_path_count 5 > $report_dir/cts_setup_before_repair.rpt
+report_checks -path_delay min -group_path_count 5 > $report_dir/cts_hold_before_repair.rpt
+puts [format "before repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# ============================================================================
+# Repair on the tree
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $report_dir/cts_hold.rpt
+puts [format "after repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db $flow_dir/8_cts.odb
