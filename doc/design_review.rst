@@ -12,7 +12,8 @@ Koel-REC Design Review
 The plan was worked through case by case against the requirements before the
 RTL was written. The table lists each fault that a concrete case showed, the
 fix taken into the specification, and the test or run that covers it. Bench
-runs are named by their ``+test`` argument.
+runs are named by their ``+test`` argument, and the review checks are
+the directed model checks of ``make review-cases``.
 
 .. table:: Review findings
 
@@ -25,10 +26,10 @@ runs are named by their ``+test`` argument.
    R2    INT_COUNT 64, DELAY 300. Four corrections are   Serious   Corrections are tagged with their window's first     ``delay_window``
          ready before window 0 reaches the mixer, and              position and queued (eight entries). DELAY has a
          one register applies the wrong one.                       lower and an upper bound (specification 5.4).
-   R3    DELAY 130 to 160. A free-running window         Serious   Tags replace the counter. A commit restarts the       ``profile_switch``
+   R3    DELAY 130 to 160. A free-running window         Serious   Tags replace the counter. A commit restarts the       ``gaps_a``, ``gaps_b``
          counter then marks every boundary 30 samples              windows at the commit sample.
          late.
-   R4    TAPS 24. A transposed FIR cannot switch all     Serious   New coefficients apply to the products of words       ``profile_switch``
+   R4    TAPS 24. A transposed FIR cannot switch all     Serious   New coefficients apply to the products of words       ``gaps_a``, ``gaps_b``
          taps at one boundary, so a direct-form model              from the commit word on. The model is transposed.
          disagrees on 23 samples.
    R5    Pilots at m +/- 40 degrees, m near 180. The     Serious   ``e = d1 + wrap(d2 - d1)/2``.                         ``acquire``
@@ -54,15 +55,16 @@ runs are named by their ``+test`` argument.
 2. Second review
 ================
 
-A second reading of the plan found four more cases. Each is settled in the
-specification and the reference model.
+A second reading of the plan found four more cases, and writing the units
+found a fifth. Each is settled in the specification and the reference
+model.
 
 .. table:: Second review findings
 
    ====  ==============================================  ========  ====================================================  ===============================
    Id    Failing case                                    Severity  Fix                                                   Covered by
    ====  ==============================================  ========  ====================================================  ===============================
-   S1    NCOs at +/-300 MHz, DELAY 200 to 204 in both    Serious   The mixer phase subtracts ``B = 2 DELAY F``, so the   ``profile_switch``
+   S1    NCOs at +/-300 MHz, DELAY 200 to 204 in both    Serious   The mixer phase subtracts ``B = 2 DELAY F``, so the   ``window_*``, review checks
          lanes. The relative phase of the subbands                 phase follows the source position and not DELAY.
          moves by 154 degrees and the crossover
          cancels.
@@ -70,12 +72,16 @@ specification and the reference model.
          by 180 degrees at the FIR output, so the                  pilot's phase before the half difference. Pilot NCOs
          half difference flips by 180 degrees with                 start at 0 after reset.
          noise and the loop cannot settle.
-   S3    INT_COUNT 64, DELAY 400. A commit that only     Serious   A commit keeps the queue. Only the partly filled      ``profile_switch``
+   S3    INT_COUNT 64, DELAY 400. A commit that only     Serious   A commit keeps the queue. Only the partly filled      ``gaps_*``, review checks
          changes coefficients flushes five finished                window is discarded.
          corrections, and 400 samples lose their
          correction.
-   S4    A switch written with the ADC idle never        Serious   The switch is answered done at once and shows         ``registers``, ``profile_switch``
+   S4    A switch written with the ADC idle never        Serious   The switch is answered done at once and shows         ``registers``
          commits. Acknowledged at once it lets                     ``SWITCH_PENDING``. Until the commit, staging
          firmware restage DELAY before the commit.                 writes, profile writes and further switches are
                                                                    answered busy, and reads go on.
+   S5    DELAY 500. The commit marker reaches the        Serious   Commits are at least 1,088 run cycles apart, longer   no directed test yet           
+         mixer NCO 1,028 run cycles after the port,                than the marker's path at the largest DELAY.
+         but a second commit 64 run cycles later
+         hands the NCO the newer frequency.
    ====  ==============================================  ========  ====================================================  ===============================
