@@ -86,6 +86,7 @@ class KoelRec:
         self.regs = RegisterBlock()
         self.rp = []
         self.clip = []
+        self.rp_register = []
         self.reset_core()
 
     # Resets
@@ -170,6 +171,7 @@ class KoelRec:
         self.run_cycles += 1
         self.clip.append(tuple(clips))
         band = self.band.outputs()
+        self.rp_register.append((band["rp_valid"], band["rp_i"], band["rp_q"]))
         if band["rp_valid"]:
             self.rp.append((band["rp_i"], band["rp_q"]))
         self._status()

@@ -40,9 +40,9 @@ module koel_rec_output_checker (
   logic        after_run;
   int          reset_window;
   logic        started;
-  logic [1:0]  last_clip;
-  logic [15:0] last_i;
-  logic [15:0] last_q;
+  logic [1:0]  held_clip;
+  logic [15:0] held_i;
+  logic [15:0] held_q;
 
   int          impulse_port_cycle;
   logic        impulse_waiting;
@@ -60,6 +60,9 @@ module koel_rec_output_checker (
     after_run          = 1'b0;
     reset_window       = 0;
     started            = 1'b0;
+    held_clip          = 2'b00;
+    held_i             = '0;
+    held_q             = '0;
     impulse_waiting    = 1'b0;
     impulse_port_cycle = 0;
     latency            = -1;
@@ -89,6 +92,7 @@ module koel_rec_output_checker (
 
   always @(negedge clk_core) begin
     int          count;
+    logic        expected_valid;
     logic [15:0] expected_i;
     logic [15:0] expected_q;
     logic [1:0]  expected_clip;
@@ -99,45 +103,58 @@ module koel_rec_output_checker (
     after_run     = accepted_last[1];
     accepted_last = {accepted_last[0], word_accepted};
 
-    if (!rst_core_n) reset_window = RESET_SETTLE;
-    else if (reset_window > 0) reset_window--;
-
-    if (judge && !started) begin
-      started   = 1'b1;
-      last_clip = adc_clip;
-      last_i    = rp_i;
-      last_q    = rp_q;
+    // A core reset clears the output registers until the next run cycle
+    if (!rst_core_n) begin
+      reset_window = RESET_SETTLE;
+      held_clip    = 2'b00;
+      held_i       = '0;
+      held_q       = '0;
+    end else if (reset_window > 0) begin
+      reset_window--;
     end
+
+    if (judge) started = 1'b1;
 
     if (started && !closed) begin
       if (rp_valid && !after_run) fail("rp_valid is high in a cycle that follows no run cycle");
 
-      if (rp_valid) begin
-        count = $fscanf(output_file, "%h %h\n", expected_i, expected_q);
-        if (count != 2) begin
-          fail($sformatf("output %0d (%04h %04h) is beyond the model's last", output_count, rp_i, rp_q));
-        end else if (rp_i !== expected_i || rp_q !== expected_q) begin
-          fail($sformatf("output %0d is (%04h %04h), model gives (%04h %04h)", output_count, rp_i, rp_q, expected_i, expected_q));
-        end
-        output_count++;
-      end
-
+      // Output register and flags after every run cycle, valid or not
       if (after_run) begin
+        count = $fscanf(output_file, "%h %h %h\n", expected_valid, expected_i, expected_q);
+        if (count != 3) begin
+          fail($sformatf("run cycle %0d (%04h %04h) is beyond the model's last output line", run_count, rp_i, rp_q));
+        end else begin
+          if (rp_valid !== expected_valid) begin
+            fail($sformatf("rp_valid after run cycle %0d is %b, model gives %b", run_count, rp_valid, expected_valid));
+          end
+          if (rp_i !== expected_i || rp_q !== expected_q) begin
+            fail($sformatf("output register after run cycle %0d is (%04h %04h), model gives (%04h %04h)%s",
+                           run_count, rp_i, rp_q, expected_i, expected_q, expected_valid ? "" : ", not valid"));
+          end
+          held_i = expected_i;
+          held_q = expected_q;
+        end
+        output_count += int'(rp_valid === 1'b1);
+
         count = $fscanf(clip_file, "%h\n", expected_clip);
         if (count != 1) begin
           fail($sformatf("run cycle %0d is beyond the model's last", run_count));
-        end else if (adc_clip !== expected_clip) begin
-          fail($sformatf("adc_clip after run cycle %0d is %0d, model gives %0d", run_count, adc_clip, expected_clip));
+        end else begin
+          if (adc_clip !== expected_clip) begin
+            fail($sformatf("adc_clip after run cycle %0d is %0d, model gives %0d", run_count, adc_clip, expected_clip));
+          end
+          held_clip = expected_clip;
         end
         run_count++;
       end else if (reset_window == 0) begin
-        if (adc_clip !== last_clip) fail("adc_clip changed in a cycle that follows no run cycle");
-        if (rp_i !== last_i || rp_q !== last_q) fail("rp_i or rp_q changed in a cycle that follows no run cycle");
+        if (adc_clip !== held_clip) begin
+          fail($sformatf("adc_clip is %0d after run cycle %0d, model holds %0d", adc_clip, run_count, held_clip));
+        end
+        if (rp_i !== held_i || rp_q !== held_q) begin
+          fail($sformatf("output register is (%04h %04h) after run cycle %0d, model holds (%04h %04h)",
+                         rp_i, rp_q, run_count, held_i, held_q));
+        end
       end
-
-      last_clip = adc_clip;
-      last_i    = rp_i;
-      last_q    = rp_q;
 
       // Latency of an impulse in a zero stream
       if (impulse) begin
@@ -158,8 +175,8 @@ module koel_rec_output_checker (
 
     if (closing && !closed) begin
       count = 0;
-      while ($fscanf(output_file, "%h %h\n", expected_i, expected_q) == 2) count++;
-      if (count > 0) fail($sformatf("the model has %0d more outputs after output %0d", count, output_count));
+      while ($fscanf(output_file, "%h %h %h\n", expected_valid, expected_i, expected_q) == 3) count++;
+      if (count > 0) fail($sformatf("the model has %0d more output lines after run cycle %0d", count, run_count));
       count = 0;
       while ($fscanf(clip_file, "%h\n", expected_clip) == 1) count++;
       if (count > 0) fail($sformatf("the model has %0d more run cycles after run cycle %0d", count, run_count));

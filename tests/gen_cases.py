@@ -300,8 +300,8 @@ class Case:
             handle.write("\n".join(body) + "\n")
         with open(os.path.join(directory, self.name + ".rp"), "w") as handle:
             handle.write(HEADER + "\n")
-            for value_i, value_q in self.model.rp:
-                handle.write(f"{to_word(value_i, 16):04x} {to_word(value_q, 16):04x}\n")
+            for valid, value_i, value_q in self.model.rp_register:
+                handle.write(f"{int(valid):x} {to_word(value_i, 16):04x} {to_word(value_q, 16):04x}\n")
         with open(os.path.join(directory, self.name + ".clip"), "w") as handle:
             handle.write(HEADER + "\n")
             for clip0, clip1 in self.model.clip:
