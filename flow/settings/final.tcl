@@ -19,4 +19,4 @@ set clock_slew_limit    60
 # Picture
 # ============================================================================
 
-set picture_width       1600
+set picture_width       640
