@@ -583,7 +583,82 @@ def case_saturate(seed):
         raise RuntimeError("saturate: the band sum never saturates in the model")
     if not any(clip0 for clip0, _ in case.model.clip):
         raise RuntimeError("saturate: the FIR never clips in the model")
+
+    # Full-range coefficient sets from a fresh core reset
+    case.reset_core()
+    coefficient_sweep(case)
     return case
+
+
+def booth_cover(mask):
+    """Eight coefficients in which every radix-4 Booth digit takes all eight bit patterns.
+
+    Digit i reads coefficient bits 2i+1, 2i and 2i-1, and neighbouring digits share their edge bits.
+    Edge bits therefore take bits 0 and 1 of the index in turn, and middle bits take bit 2.
+    """
+    values = []
+    for index in range(8):
+        value = 0
+        for digit in range(8):
+            middle = (index >> 2) & 1
+            edge = (index >> (digit & 1)) & 1
+            value |= middle << (2 * digit)
+            value |= edge << (2 * digit + 1)
+        value ^= mask
+        values.append(value - 0x10000 if value & 0x8000 else value)
+    return values
+
+
+def booth_patterns(value):
+    padded = (value & 0xFFFF) << 1
+    return [(padded >> (2 * digit)) & 7 for digit in range(8)]
+
+
+def coefficient_sweep(case):
+    generator = case.random
+    half_taps = case.taps // 2
+
+    # Digit-covering sets, one profile per rotation, then two full-range random sets with the extremes
+    covers = [booth_cover(generator.getrandbits(16)) for _ in range(2)]
+    profiles = [[[covers[lane][(profile + tap) % 8] for tap in range(half_taps)] for lane in range(2)]
+                for profile in range(8)]
+    for lane in range(2):
+        for tap in range(half_taps):
+            for digit in range(1, 8):
+                seen = {booth_patterns(profiles[profile][lane][tap])[digit] for profile in range(8)}
+                if len(seen) != 8:
+                    raise RuntimeError(f"saturate: multiplier {tap} of lane {lane} misses a pattern of digit {digit}")
+    for extremes in ((-32768, 32767), (32767, -32768)):
+        sets = []
+        for lane in range(2):
+            half = [generator.randint(-32768, 32767) for _ in range(half_taps)]
+            half[generator.randrange(half_taps)] = extremes[0]
+            half[generator.randrange(half_taps)] = extremes[1]
+            sets.append(half)
+        profiles.append(sets)
+
+    # A single tap of 127 and a DC word of 129 put acc at 16383, one below the rounding step, so that
+    # any stray chain value left by reset changes the FIR output
+    edge = [127] + [0] * (half_taps - 1)
+    for lane in range(2):
+        for profile, sets in enumerate(profiles, start=1):
+            case.load_profile(lane, profile, sets[lane])
+    open_loop = [dict(loop_gain=0x1F1F) for _ in range(2)]
+    standard_setup(case, half=edge, int_count=64, delay=128, extra=open_loop)
+    for _ in range(40):
+        case.sample(129, 129, 129, 129)
+    for _ in range(520):
+        case.sample(*(generator.randint(-1000, 1000) for _ in range(4)))
+
+    # Each later profile stays at least the commit spacing
+    nco = (frequency_word(0.11), frequency_word(-0.17))
+    for profile in range(1, len(profiles) + 1):
+        for lane in range(2):
+            case.set_lane(lane, profile=profile, nco_freq=nco[lane], loop_gain=0x0804)
+        case.switch()
+        for _ in range(560):
+            case.sample(*(generator.randint(-1000, 1000) for _ in range(4)))
+    case.read(COMMIT_COUNT)
 
 
 def case_registers(seed):
