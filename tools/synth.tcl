@@ -45,7 +45,7 @@ read_sdc -read_dir /opt/signoff $timing_sdc
 # Build
 # ============================================================================
 
-synthesize -effort $synth_effort
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/$design.v
 report_cell_usage       > $out_dir/cells_by_unit.rpt
