@@ -78,6 +78,9 @@ report:    $(FLOW_DIR)/reports/placed_summary.rpt
 # Checks
 # ============================================================================
 
+# Equivalence and scan shift on the flow's last netlist
+include tests/checks.mk
+
 # Directed checks of the review cases on the reference model
 review-cases:
 	$(PYTHON) tests/review_cases.py
@@ -97,7 +100,7 @@ signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report early check-floorplan
+CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report equiv scan-shift early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
