@@ -44,6 +44,38 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off: [llength $macro_pins]"
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches gets a buffer of its own between it and the
+# logic. Placement left scan ports, resets and some control inputs on logic
+# cells directly.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $name in {clk_core clk_ring}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+            -buffer_name port_buffer -net_name port_net
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
+            -buffer_name port_buffer -net_name port_net
+    }
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
+# Repairs would take hand-placed buffers out again.
+if {$port_buffers} { set_dont_touch [get_cells port_buffer*] }
+
+# ============================================================================
 # Trees
 # ============================================================================
 

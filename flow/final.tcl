@@ -122,6 +122,21 @@ foreach {name corner} $final_corners {
 }
 
 # ============================================================================
+# Routing
+# ============================================================================
+
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+set report [open $report_dir/final_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts $summary ""
+puts $summary "router violations $violations"
+if {$violations > 0} { lappend failures "router violations" }
+set antenna_violations [check_antennas -report_file $report_dir/final_antenna.rpt]
+puts $summary "antenna violations $antenna_violations"
+if {$antenna_violations > 0} { lappend failures "antenna violations" }
+
+# ============================================================================
 # Cells
 # ============================================================================
 

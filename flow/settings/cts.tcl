@@ -31,6 +31,9 @@ set clock_cluster_span  20
 set macro_clock_pins    {clk wclk rclk}
 set macro_clock_buffer  BUFx12f_ASAP7_75t_L
 
+# Buffer between a port and its logic
+set port_buffer         BUFx4_ASAP7_75t_L
+
 # ============================================================================
 # Repair
 # ============================================================================
