@@ -97,7 +97,7 @@ early: $(FLOW_DIR)/7_placed.odb
 	signoff run signoff/koel_rec.toml --early $(FLOW_DIR)/7_placed.def
 
 signoff-sources:
-	signoff run signoff/koel_rec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
+	signoff run signoff/koel_rec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
 # Every check runs, and the closing line counts them.
 CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report equiv scan-shift early check-floorplan

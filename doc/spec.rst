@@ -529,6 +529,11 @@ below.
 The core height is a whole number of row pairs (0.54 um), and the width a
 whole number of sites.
 
+The RTL was frozen at commit ``399fa35``, and the outline with it: a die of
+206.496 x 130.680 um (26,984.9 um2) around a core of 202.176 x 126.360 um
+(25,547.0 um2). Every later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in the run records.
+
 11.2 Regions
 ------------
 
