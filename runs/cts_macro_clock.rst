@@ -14,9 +14,9 @@ Each clock tree starts at its pin, ``clk_core`` on the west edge and
 BUFx12, BUFx8 and BUFx4 cells. Wire is estimated on M5, where the trunks
 are routed. The sizes of the tree are derived below.
 
-* A leaf drives at most 24 register clock pins within 20 um. At 0.6 fF a
-  pin and 0.17 fF/um of M5, that is about 18 fF, which a BUFx4 drives well
-  under the slew aim.
+* A leaf drives at most 24 register clock pins within 20 um. At 0.46 fF a
+  pin (SDFHx1 at SS) and 0.17 fF/um of M5, that is about 15 fF, which a
+  BUFx4 drives well under the slew aim.
 * The slew aim at the registers is 60 ps at SS, so the typical corner,
   whose limit is 60 ps, keeps a margin.
 * The skew limit is 25 ps. Registers on port paths must lie within 35.7 ps
@@ -53,7 +53,7 @@ register files' clock pins read 80 ps of slew at TT, over the limit of
        driver clock_macro_buffer_0/Y BUFx4_ASAP7_75t_L fanout 2
 
 Each register file has two clock pins (``wclk`` and ``rclk``) of 25 fF,
-which is 50 fF on one buffer, against about 18 fF on a register leaf.
+which is 50 fF on one buffer, against about 15 fF on a register leaf.
 
 3. Fix
 ======

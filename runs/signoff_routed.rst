@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. signoff_routed.rst    First sign-off of the routed block
+.. signoff_routed.rst    Sign-off of the routed block
 .. ----------------------------------------------------------------------------
 
 =====================================
@@ -10,14 +10,15 @@ Runs 7 and 8: Sign-off of the Layout
 =======
 
 Run 7 is the first layout that the final stage passed (see the record of
-the macro clock buffer). The whole sign-off was run on its final DEF and
-GDS, with the configuration's ``[files]`` pointed at them in a copy of the
-configuration outside the repository. It took 26 minutes with 6 cores.
+the macro clock buffer), and run 8 adds the port buffers of section 3. The
+whole sign-off was run on the final DEF and GDS of each, with the
+configuration's ``[files]`` pointed at them in a copy of the configuration
+outside the repository. Each run took about 26 minutes on 6 cores.
 
 2. Result
 =========
 
-The verdict was a fail, with 25 checks passed and four failed:
+The verdict on run 7 was a fail, with 25 checks passed and four failed:
 
 .. code-block:: text
 
@@ -33,9 +34,19 @@ The verdict was a fail, with 25 checks passed and four failed:
    SIGNOFF FAIL koel_rec (not signed off)
 
 Timing, clocks, routing, DRC, LVS, equivalence and the gate-level bench
-passed. Run 8, with the port buffers of section 3, was judged again on
-electrical, slack and clocks, which all passed. The figures of both runs
-are given below.
+passed. Run 8, with the port buffers of section 3, was signed off again in
+full. It passed 27 checks and failed two, the static drop and the missing
+row of the run table:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.7744 % (at most 3), 26.4 mV at u_lane1/u_align/g_bank[1].u_sram/u_macro
+           fail drop/VSS: 3.8003 % (at most 3), 26.6 mV at u_lane0/u_align/g_bank[1].u_sram/u_macro
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL koel_rec (not signed off): 27 passed; failed: ir, record
+
+The figures of both runs are given below.
 
 .. table:: Sign-off figures
 
@@ -52,9 +63,10 @@ are given below.
    Clock pin slew at TT (ps)             24.3        23.9
    Port registers off the mean (ps)      6.5         6.2
    Router violations                     0           0
-   DRC violations                        0           not run
+   DRC violations                        0           0
    Placed cells                          90,716      90,841
-   Power (mW)                            134.7       not run
+   Static drop, VSS                      3.80%       3.80%
+   Power (mW)                            134.7       134.8
    ====================================  ==========  ==========
 
 3. Cause and fix
@@ -70,12 +82,13 @@ hold at +4.4 ps at FF by its own reading.
 
 The static drop of 3.8% lies on the register files of the alignment delay,
 at 4 mW each, and belongs to the power grid over the macros. The mutant
-row and the missing row of ``runs/signoff.csv`` belong to the pending list
-and to the recorded run of the configuration itself.
+row was removed from the pending list between the two runs. The missing
+row of ``runs/signoff.csv`` comes from a recorded run of the configuration
+itself, which these copies were not.
 
 4. Unchecked
 ============
 
-Run 8 was judged again only on electrical, slack and clocks, not by a
-whole sign-off, so its DRC, LVS, power and drop are not yet read. The IR
-drop is not mended.
+The IR drop is not mended. Both runs read the layout from a copy of the
+configuration whose ``[files]`` name the back-end results, so neither is a
+recorded sign-off of the committed configuration.
