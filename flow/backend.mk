@@ -11,14 +11,15 @@ DESIGN_NAME  = koel_rec
 # The machine is shared, and the router's results follow its thread count,
 # so the back-end stages run on a fixed count of their own. The stage macro
 # expands the thread option when it is called, and the stage scripts read
-# the exported count, so both are set for these stages alone.
+# the exported count, so both are set for these stages alone. The count is
+# private, or placement stages rebuilt on the way would inherit it.
 BACKEND_THREADS ?= 6
 BACKEND_RESULTS  = 8_cts.odb 9_global_route.odb 10_routed.odb 11_eco.odb final/$(DESIGN_NAME).def
 PLACE_THREADS   := $(FLOW_THREADS)
 FLOW_THREADS    := $(BACKEND_THREADS)
 
-$(addprefix $(FLOW_DIR)/,$(BACKEND_RESULTS)): FLOW_THREADS = $(BACKEND_THREADS)
-$(FINAL_DIR)/$(DESIGN_NAME)_%.lib: FLOW_THREADS = $(BACKEND_THREADS)
+$(addprefix $(FLOW_DIR)/,$(BACKEND_RESULTS)): private FLOW_THREADS = $(BACKEND_THREADS)
+$(FINAL_DIR)/$(DESIGN_NAME)_%.lib: private FLOW_THREADS = $(BACKEND_THREADS)
 
 # ============================================================================
 # Stages
