@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: unit synth floorplan place report check-floorplan early signoff-sources reset-xcheck review-cases ci FORCE
+.PHONY: unit synth floorplan place report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -74,11 +74,15 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 place:     $(FLOW_DIR)/7_placed.odb
 report:    $(FLOW_DIR)/reports/placed_summary.rpt
 
+# Clock trees, routing, ECO, final database and hand-off views
+include flow/backend.mk
+
 # ============================================================================
 # Checks
 # ============================================================================
 
 # Equivalence and scan shift on the flow's last netlist
+CHECK_DB ?= $(FLOW_DIR)/11_eco.odb
 include tests/checks.mk
 
 # Directed checks of the review cases on the reference model
@@ -99,8 +103,21 @@ early: $(FLOW_DIR)/7_placed.odb
 signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
+# Whole sign-off of the routed block, then the project's own checks
+SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan equiv scan-shift
+
+signoff: gds views picture
+	signoff run signoff/koel_rec.toml -j 6 --out $(BUILD)/signoff/koel_rec
+	@passed=0; failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report equiv scan-shift early check-floorplan
+CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report early check-floorplan final equiv scan-shift
 
 ci:
 	@passed=0; failed=0; \

@@ -11,9 +11,11 @@ Koel-REC Flow Runs
 
 Every run of the full design is listed below with the last stage it
 reached. Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and
-3% setup uncertainty, with ideal clocks and placement parasitics. Overflow is
-that of global placement. Area is the placed standard cell area, without
-taps and macros. No run has been routed yet, so no DRC count exists.
+3% setup uncertainty. Runs 1 and 2 use ideal clocks and placement
+parasitics, and their overflow is that of global placement. Later runs use
+the built trees, and their overflow is that of global routing. DRC counts
+the router's violations. Area is the placed standard cell area, without
+taps and macros.
 
 .. table:: Flow runs
 
@@ -22,8 +24,16 @@ taps and macros. No run has been routed yet, so no DRC count exists.
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
    1    Detailed placement  -35.3      -228.7    -8.2       0.100      84,352    n/a  13,075         ``place_setup_repair.rst``
    2    Detailed placement  +9.4       0.0       -8.2       0.100      83,872    n/a  13,042         ``place_setup_repair.rst``
+   3    Detailed route      +16.2      0.0       +7.0       0          n/a       613  n/a            ``route_pin_access.rst``
+   4    Detailed route      +16.2      0.0       +7.0       0          n/a       35   n/a            ``route_pin_access.rst``
+   5    Detailed route      +16.6      0.0       +6.9       0          n/a       31   n/a            ``route_pin_access.rst``
+   6    Final               +7.6       0.0       +6.7       0          90,895    0    13,786         ``cts_macro_clock.rst``
+   7    Sign-off            +18.7      0.0       +7.1       0          90,716    0    13,756         ``signoff_routed.rst``
+   8    Sign-off            +24.3      0.0       +4.2       0          90,841    0    13,770         ``signoff_routed.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
-Hold is left for the clock tree stage, where the flow repairs it. Both runs
-used 4 threads. A clean checkout run by the CI entry with the same thread
+Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
+and used 4 threads. Runs 3 to 8 used 6 threads from placement on. Slack of
+runs 3 to 5 is read at global route, hold of runs 6 to 8 at FF, and runs 7
+and 8 give the sign-off command's figures. Run 4 was a scratch session. A clean checkout run by the CI entry with the same thread
 count placed the same 83,872 cells as run 2.

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/koel_rec.v"
-def   = "build/flow/7_placed.def"
+def   = "build/flow/final/koel_rec.def"
+gds   = "build/flow/final/koel_rec.gds"
 
 # ============================================================================
 # Modes
