@@ -67,7 +67,7 @@ $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/3_grid.odb,4_s
 $(eval $(call flow_stage,global_place,flow/global_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/4_scan.odb,5_global_place.odb,place))
 $(eval $(call flow_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_global_place.odb,6_scan_stitch.odb,scan))
 $(eval $(call flow_stage,detail_place,flow/detail_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/6_scan_stitch.odb,7_placed.odb,place))
-$(eval $(call flow_stage,report_placed,flow/report_placed.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.odb,reports/placed_summary.rpt,reports))
+$(eval $(call flow_stage,report_placed,flow/report_placed.tcl flow/stall_broadcast.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.odb,reports/placed_summary.rpt,reports))
 
 synth:     $(FLOW_DIR)/synth/koel_rec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb

@@ -29,7 +29,7 @@ $(eval $(call flow_stage,cts,flow/cts.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.od
 $(eval $(call flow_stage,global_route,flow/global_route.tcl $(CONSTRAINTS),$(FLOW_DIR)/8_cts.odb,9_global_route.odb,place cts route))
 $(eval $(call flow_stage,detail_route,flow/detail_route.tcl $(CONSTRAINTS),$(FLOW_DIR)/9_global_route.odb,10_routed.odb,place cts route))
 $(eval $(call flow_stage,eco,flow/eco.tcl $(CONSTRAINTS),$(FLOW_DIR)/10_routed.odb,11_eco.odb,place cts route))
-$(eval $(call flow_stage,final,flow/final.tcl $(CONSTRAINTS),$(FLOW_DIR)/11_eco.odb,final/$(DESIGN_NAME).def,place cts route synth final))
+$(eval $(call flow_stage,final,flow/final.tcl flow/stall_broadcast.tcl $(CONSTRAINTS),$(FLOW_DIR)/11_eco.odb,final/$(DESIGN_NAME).def,place cts route synth final reports))
 
 cts:          $(FLOW_DIR)/8_cts.odb
 global_route: $(FLOW_DIR)/9_global_route.odb

@@ -137,6 +137,19 @@ puts $summary "antenna violations $antenna_violations"
 if {$antenna_violations > 0} { lappend failures "antenna violations" }
 
 # ============================================================================
+# Stall, broadcast and design rules
+# ============================================================================
+
+set path_prefix final
+source flow/settings/reports.tcl
+source flow/stall_broadcast.tcl
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
+set design_rule_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts $summary [format "design rule violations %d" $design_rule_violations]
+if {$design_rule_violations > 0} { lappend failures "design rules" }
+
+# ============================================================================
 # Cells
 # ============================================================================
 
