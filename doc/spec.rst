@@ -568,22 +568,28 @@ core chain ``k``'s column and the ring pair at 97% of the width.
 
 The grid has M1 and M2 rails and straps up to M9. The M8 and M9 straps carry
 the block's supply pins at the channel's pitch, so the static drop is
-analysed from the M9 pins down.
+analysed from the M9 pins down. Each macro and its 1.08 um halo have M5 and
+M7 straps of their own in place of the core's. The M5 straps cross the
+macro's M4 supply pins, and the M7 straps join them through the core M6,
+which runs on over the macros, to the M8 straps. The widths and pitches of
+every strap are given below.
 
 .. table:: Power straps
 
-   =====  ==========  ==========
-   Layer  Width (um)  Pitch (um)
-   =====  ==========  ==========
-   M5     0.12        4.32
-   M6     0.288       8.64
-   M7     0.544       10.8
-   M8     1.6         21.6
-   M9     1.6         21.6
-   =====  ==========  ==========
+   =====  ==========  ==========  ==========
+   Layer  Region      Width (um)  Pitch (um)
+   =====  ==========  ==========  ==========
+   M5     Core        0.12        4.32
+   M5     Macros      0.216       1.08
+   M6     Core        0.288       8.64
+   M7     Core        0.544       10.8
+   M7     Macros      0.544       2.16
+   M8     Core        1.6         21.6
+   M9     Core        1.6         21.6
+   =====  ==========  ==========  ==========
 
-The macros join the grid by M5 straps (0.12 um on a 2.16 um pitch) over
-their M4 supply pins.
+A register file draws about eight times the core's mean power density, and
+the macro straps are sized for it.
 
 11.5 Scan
 ---------

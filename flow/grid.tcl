@@ -44,11 +44,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grid
 # ============================================================================
 
-# M5 straps cross the macros' M4 supply stripes and join the core M6.
+# The register files draw about eight times the core's mean power density.
+# Dense M5 straps tap each M4 supply stripe of a macro, and M7 straps join
+# them to the core M6 and M8. The core M6 runs on over the macros, because
+# it carries their current sideways from the M9 straps.
 define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe  -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
+add_pdn_stripe  -grid macros -layer M7 -width $macro_m7_width -pitch $macro_m7_pitch -offset $macro_m7_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -13,5 +13,12 @@ set grid_m8_width     1.600
 set grid_m8_pitch     21.600
 set grid_m9_width     1.600
 set grid_m9_pitch     21.600
-set macro_m5_width    0.120
-set macro_m5_pitch    2.160
+
+# Over the macros
+set macro_m5_width    0.216
+set macro_m5_pitch    1.080
+set macro_m7_width    0.544
+set macro_m7_pitch    2.160
+
+# Fits four pairs of M7 straps across the 8.36 um width of every macro
+set macro_m7_offset   0.300
