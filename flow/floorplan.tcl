@@ -90,6 +90,18 @@ initialize_floorplan -site $site \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Nearest track of a vertical layer, or the first one at or east of x
+proc track_x {layer x {rule nearest}} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set best {}
+    foreach track [$grid getGridX] {
+        set track [microns $track]
+        if {$rule eq "east" && $track < $x - 0.0005} continue
+        if {$best eq "" || abs($track - $x) < abs($best - $x)} { set best $track }
+    }
+    return $best
+}
+
 # ============================================================================
 # Macros
 # ============================================================================
@@ -174,7 +186,11 @@ dict for {lane entries} $lanes {
         lappend channels [list $x [microns [$box yMin]] [expr {$x + $channel}] [microns [$box yMax]]]
         set x [expr {$x + $channel}]
         if {[llength $group] == 2} {
+            # An upright macro has its pins on its west edge. It starts on the
+            # next M5 track, so a V4 dropped on that track keeps its M4
+            # enclosure clear of the supply stripes 48 nm inside the edge.
             set inst [lindex $group 1]
+            set x [track_x M5 $x east]
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
             set x [microns [[$inst getBBox] xMax]]
         }
@@ -217,21 +233,26 @@ set west_edge  [expr {$pin_length / 2}]
 set north_edge [expr {$die_y1 - $pin_length / 2}]
 set south_edge [expr {$pin_length / 2}]
 place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list $west_edge [expr {$die_y1 / 2}]] -pin_size $horizontal_pin_size
-place_pin -pin_name clk_ring -layer $pin_layer_vertical -location [list [expr {0.75 * $die_x1}] $north_edge] -pin_size $vertical_pin_size
+place_pin -pin_name clk_ring -layer $pin_layer_vertical -location [list [track_x $pin_layer_vertical [expr {0.75 * $die_x1}]] $north_edge] -pin_size $vertical_pin_size
 
 # Scan pins go in chain order along the south edge, each pair under the
 # column of flops that its chain is stitched from. The ring chain, whose
-# flops sit in the north-east, ends at the east corner.
-place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list $die_mid_x $south_edge] -pin_size $vertical_pin_size
+# flops sit in the north-east, ends at the east corner. Each pin stands on
+# the nearest M5 track, or the router flags the pin shape as off-grid wire.
+proc place_south_pin {name x} {
+    global pin_layer_vertical south_edge vertical_pin_size
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [track_x $pin_layer_vertical $x] $south_edge] -pin_size $vertical_pin_size
+}
+place_south_pin scan_en $die_mid_x
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
     set center [expr {$core_x0 + ($chain + 0.5) / $scan_core_chains * $scan_core_span * $core_width}]
-    place_pin -pin_name scan_in\[$chain\]  -layer $pin_layer_vertical -location [list [expr {$center - 1.0}] $south_edge] -pin_size $vertical_pin_size
-    place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical -location [list [expr {$center + 1.0}] $south_edge] -pin_size $vertical_pin_size
+    place_south_pin scan_in\[$chain\]  [expr {$center - 1.0}]
+    place_south_pin scan_out\[$chain\] [expr {$center + 1.0}]
 }
 set ring_chain $scan_core_chains
 set ring_center [expr {$core_x0 + (1 + $scan_core_span) / 2 * $core_width}]
-place_pin -pin_name scan_in\[$ring_chain\]  -layer $pin_layer_vertical -location [list [expr {$ring_center - 1.0}] $south_edge] -pin_size $vertical_pin_size
-place_pin -pin_name scan_out\[$ring_chain\] -layer $pin_layer_vertical -location [list [expr {$ring_center + 1.0}] $south_edge] -pin_size $vertical_pin_size
+place_south_pin scan_in\[$ring_chain\]  [expr {$ring_center - 1.0}]
+place_south_pin scan_out\[$ring_chain\] [expr {$ring_center + 1.0}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
