@@ -124,6 +124,9 @@ drop, under which nothing fails any more:
    FAIL  ir           2 of 3 items passed, 475 s
            fail pending/drop/VDD: nothing fails under the pending row koel_rec:ir:drop/VDD: remove the row
 
+The DRC group, run on its own afterwards, passed with no judged marker on
+the 59 of 294 windows that it draws.
+
 The figures of both runs are compared below. Slack is that of the final
 stage, as the sign-off's timing groups were not run on run 9.
 
@@ -154,9 +157,9 @@ from the M6 strap 5.7 um below.
 6. Unchecked
 ============
 
-DRC, LVS, equivalence and the sign-off's timing were not run on run 9, so
-the new V4 bars and the V6 and V7 arrays over the macros have not been
-through the deck. The drop rests on the macro powers of the limits, which
-the sign-off calls an estimate. The pending row ``koel_rec:ir:drop/VDD``
-must be removed before the sign-off can pass. The blockage on the macro
-pin strips is still part of the global-route stage.
+LVS, equivalence and the sign-off's timing were not run on run 9. The
+deck saw only its sample of windows, so not every via array of the macro
+grid has been through it. The drop rests on the macro powers of the
+limits, which the sign-off calls an estimate. The pending row
+``koel_rec:ir:drop/VDD`` must be removed before the sign-off can pass. The
+blockage on the macro pin strips is still part of the global-route stage.
