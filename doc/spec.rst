@@ -95,17 +95,17 @@ runs from the port register to the unit's output register, in run cycles.
 
 .. table:: Lane pipeline
 
-   ======================  ==================  ==========  =====================
-   Unit                    Module              Latency     Output
-   ======================  ==================  ==========  =====================
-   Port register           ``koel_rec``        0           word ``m``
-   Crossover FIR           ``rec_xover_fir``   4           FIR word ``m - 4``
-   Alignment delay         ``rec_align_delay`` 4 + 2 DELAY lane word
-   Halfband interpolator   ``rec_halfband``    Sec. 3.5    one complex sample
-   NCO and mixer           ``rec_nco``,        4           one complex sample
+   ======================  ====================  ============  =====================
+   Unit                    Module                Latency       Output
+   ======================  ====================  ============  =====================
+   Port register           ``koel_rec``          0             word ``m``
+   Crossover FIR           ``rec_xover_fir``     4             FIR word ``m - 4``
+   Alignment delay         ``rec_align_delay``   4 + 2 DELAY   lane word
+   Halfband interpolator   ``rec_halfband``      Sec. 3.5      one complex sample
+   NCO and mixer           ``rec_nco``,          4             one complex sample
                            ``rec_mixer``
-   Band sum and output     ``rec_band_sum``    2           ``rp_i``, ``rp_q``
-   ======================  ==================  ==========  =====================
+   Band sum and output     ``rec_band_sum``      2             ``rp_i``, ``rp_q``
+   ======================  ====================  ============  =====================
 
 Latencies of the interleaved stages are even, so the I/Q parity of every word
 stream equals that of the port register. The port-to-output latency is
