@@ -25,7 +25,7 @@ the directed model checks of ``make review-cases``.
          and drops the words behind it.                            Latency counts run cycles.
    R2    INT_COUNT 64, DELAY 300. Four corrections are   Serious   Corrections are tagged with the first position of     ``window_*``
          ready before window 0 reaches the mixer, and              their window and queued (eight entries). DELAY has
-         one register applies the wrong one.                       lower and an upper bound (specification 5.4).
+         one register applies the wrong one.                       a lower and an upper bound (specification 5.4).
    R3    DELAY 130 to 160. A free-running window         Serious   Tags replace the counter. A commit restarts the       ``gaps_a``, ``gaps_b``
          counter then marks every boundary 30 samples              windows at the commit sample.
          late.
