@@ -16,9 +16,10 @@ stages 6. The layout was judged by the sign-off groups grid, power, ir,
 placement, macros and routing, from a copy of the configuration whose
 ``[files]`` name the run's netlist, DEF and GDS.
 
-Synthesis ran again from unchanged sources and gave a netlist that differs
-from run 8's (SLVT share 10.1% against 12.5%), so the cell count and slack
-below are not a pure effect of the grid.
+Run 8's netlist was synthesized before the coefficient store's shadow write
+changed (commit ``399fa35``), so run 9's netlist differs from it (SLVT share
+10.1% against 12.5%), and the cell count and slack below are not a pure
+effect of the grid.
 
 2. Cause
 ========

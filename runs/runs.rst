@@ -30,6 +30,8 @@ taps and macros.
    6    Final               +7.6       0.0       +6.7       0          90,895    0    13,786         ``cts_macro_clock.rst``
    7    Sign-off            +18.7      0.0       +7.1       0          90,716    0    13,756         ``signoff_routed.rst``
    8    Sign-off            +24.3      0.0       +4.2       0          90,841    0    13,770         ``signoff_routed.rst``
+   9    Final               +11.7      0.0       +6.6       0          91,146    0    13,779         ``grid_ir_drop.rst``
+   10   Sign-off            +18.5      0.0       +7.0       0          91,146    0    13,779         ``signoff_pass.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
