@@ -103,11 +103,16 @@ foreach inst $macros {
     check "macro_status" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name [$inst getPlacementStatus]"
 
     # The pin edge (west when upright, east when flipped) faces a channel.
+    # An upright macro starts on the next M5 track, up to one pitch past the
+    # channel's end.
+    set m5_pitch [microns [[[ord::get_db_tech] findLayer M5] getPitch]]
     set pin_x [expr {$orient eq "R0" ? $x0 : $x1}]
     set faced 0
     foreach soft $soft_boxes {
         lassign $soft bx0 by0 bx1 by1
-        if {(abs($bx1 - $pin_x) < 0.01 || abs($bx0 - $pin_x) < 0.01) && $by0 <= $y0 + 0.01 && $by1 >= $y1 - 0.01} { set faced 1 }
+        set east_gap [expr {$pin_x - $bx1}]
+        set near [expr {$orient eq "R0" ? $east_gap > -0.01 && $east_gap < $m5_pitch : abs($bx0 - $pin_x) < 0.01}]
+        if {$near && $by0 <= $y0 + 0.01 && $by1 >= $y1 - 0.01} { set faced 1 }
     }
     check "macro_channel" $faced "$name pin edge at x [format %.2f $pin_x]"
 
