@@ -86,6 +86,9 @@ RING_RELEASE_SETTLE = 12
 
 SWITCH_IDLE = 72
 
+# Least run cycles between two commits
+COMMIT_SPACING = 1088
+
 
 def mask_of(*statuses):
     value = 0
@@ -747,8 +750,43 @@ def case_registers(seed):
         for back in (1, 2):
             case.read(lane_memory(lane, HISTORY0_WINDOW + ((count - back) & 0xFF)))
             case.read(lane_memory(lane, HISTORY1_WINDOW + ((count - back) & 0xFF)))
+
+    # Commit spacing
+    case.set_lane(1, nco_freq=frequency_word(-0.12))
+    case.switch()
+    commit = stream_to_commit(case, source)
+    stream(case, source, 160)
+    case.read(STATUS)
+    case.read(COMMIT_COUNT)
+    case.set_lane(0, nco_freq=frequency_word(0.12), pilot0_ref=0x2222)
+    case.switch()
+
+    # The model decides the staging answer, so that an early commit shows as a done write
+    for mark in (448, 640, 832, 1024, COMMIT_SPACING - 8):
+        stream_to(case, source, commit + mark)
+        case.read(STATUS)
+        case.read(COMMIT_COUNT)
+        if mark == 640:
+            case.access(WRITE, lane_register(0, PILOT0_REF), 0x3333)
+    stream_to(case, source, commit + COMMIT_SPACING + 24)
+    case.read(STATUS)
+    case.read(COMMIT_COUNT)
+    case.read(lane_register(0, PILOT0_REF))
     case.command("U 0")
     return case
+
+
+def stream_to_commit(case, source):
+    """Streams until the model commits and returns the run cycles up to the marked Q word."""
+    count = case.model.regs.commit_count
+    while case.model.regs.commit_count == count:
+        stream(case, source, 1)
+    return case.model.run_cycles - 2
+
+
+def stream_to(case, source, run_cycle):
+    while case.model.run_cycles < run_cycle:
+        stream(case, source, 1)
 
 
 def case_reset_traffic(seed):
