@@ -258,8 +258,9 @@ changes. Otherwise the write is answered done, ``SWITCH_PENDING`` is set and
 While the switch is pending each lane loads the profile given by its staged
 ``PROFILE``, and ``B = 2 * DELAY * F`` (mod ``2**32``) is formed from the
 staged ``DELAY`` and ``NCO_FREQ`` in nine ``clk_core`` cycles. The switch
-commits once both loads and ``B`` are done and at least 64 run cycles have
-passed since the previous commit, or since the core reset for the first one.
+commits once both loads and ``B`` are done and at least 1,088 run cycles
+have passed since the previous commit. The first commit after a core reset
+may come at once.
 The commit copies every staged setting and ``B`` into the active set, clears
 ``SWITCH_PENDING`` and adds one to ``COMMIT_COUNT``. ``PROFILE`` has no
 active copy. A request that meets the commit in the same ``clk_core`` cycle
