@@ -234,12 +234,17 @@ commit marker, and ``acc`` goes on from its old value. The mixer is::
 ------------
 
 ``rp_i = sat16(lane0_i + lane1_i)`` and likewise for Q. The output register
-loads in run cycles. ``rp_valid`` is high in the cycle after each run cycle,
-once the number of run cycles since reset is at least
-``LATENCY_FILL + 2 * DELAY``, where ``LATENCY_FILL`` is the fixed latency
-from the port register to the output register. It stays high in later run
-cycles until reset. A stalled sample stays inside the block until valid
-returns.
+loads in run cycles, and after reset holds 0. ``rp_valid`` is high in the
+cycle after run cycle ``n`` (counted from 0 after reset) once
+``n + 1 >= LATENCY_FILL + 2 * max(DELAY0, DELAY1)`` has held in some run
+cycle since reset, and low in every other cycle. ``LATENCY_FILL`` is 19, the
+run cycles from the port register to the first output register value that
+port word 0 reaches through the halfband's newest odd tap. A stalled sample
+stays inside the block until valid returns.
+
+Counted from the pins, the first output that a port word reaches leaves 19
+valid cycles plus ``2 * DELAY`` later, against the limit of 24 plus the
+programmed delay.
 
 4. Memories
 ===========
