@@ -242,9 +242,9 @@ run cycles from the port register to the first output register value that
 port word 0 reaches through the halfband's newest odd tap. A stalled sample
 stays inside the block until valid returns.
 
-Counted from the pins, the first output that a port word reaches leaves 19
-valid cycles plus ``2 * DELAY`` later, against the limit of 24 plus the
-programmed delay.
+Counted from the cycle in which the port register holds a word, the first
+output that the word reaches shows 19 valid cycles plus ``2 * DELAY`` later
+(20 from the pins), against the limit of 24 plus the programmed delay.
 
 4. Memories
 ===========
