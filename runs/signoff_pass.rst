@@ -60,6 +60,10 @@ fanout 14), the stall to the 42 clock-gate enables at +159.3 ps, the
 broadcast at +41.7 ps (largest fanout 48), no design rule violation and an
 SLVT share of 10.1%.
 
+A repeat of the whole sign-off at commit ``ebb9824``, with the bench's added
+commit spacing check, on the same layout rebuilt from the same files, gave
+SIGNOFF PASS with 29 checks, the record of runs/signoff.csv among them.
+
 3. Unchecked
 ============
 
