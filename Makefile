@@ -76,6 +76,8 @@ report:    $(FLOW_DIR)/reports/placed_summary.rpt
 
 # Clock trees, routing, ECO, final database and hand-off views
 include flow/backend.mk
+include flow/handoff.mk
+include flow/reports.mk
 
 # ============================================================================
 # Checks

@@ -88,3 +88,8 @@ min    = 100
 [[goal]]
 figure = "bench_fixed_latency_cycles"
 max    = 24
+
+# Outline frozen with the RTL: 206.496 x 130.680 um die, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 26985
