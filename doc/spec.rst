@@ -539,6 +539,25 @@ The RTL was frozen at commit ``399fa35``, and the outline with it: a die of
 (25,547.0 um2). Every later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in the run records.
 
+The block is planned at about 85,000 placed cells. The limits allow up to
+170,000 synthesized cells, twice that estimate, because the synthesis
+settings alone move the count by about half. The counts of the signed-off
+build stand against the estimate in the following table.
+
+.. table:: Cell count against the estimate
+
+   ==========================  ========  ===============================================
+   Stage                       Cells     Difference from the synthesized netlist
+   ==========================  ========  ===============================================
+   Synthesis                   82,323    none
+   First placement             83,872    port buffers and design repair
+   Routed, final               91,146    clock trees and about 5,900 hold buffers
+   ==========================  ========  ===============================================
+
+The synthesized netlist stays 3% under the estimate. The routed block is
+7% over it, almost all of it hold buffers, whose causes are given in the
+run record of the worst paths and hold buffers.
+
 11.2 Regions
 ------------
 
