@@ -63,19 +63,6 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/kl
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-VIEW_CORNERS = ss tt ff
-
-$(FINAL_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def flow/views.tcl flow/settings/final.tcl
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
-
-$(FINAL_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME)_ss.lib
-
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib) $(FINAL_DIR)/$(DESIGN_NAME).lef
-
-# ============================================================================
 # Picture
 # ============================================================================
 
