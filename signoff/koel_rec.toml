@@ -80,3 +80,15 @@ name       = "*"
 modes      = ["shift"]
 input_pct  = [0, 30]
 output_pct = [0, 30]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
