@@ -217,11 +217,11 @@ data of a read answered done, and 0 in every other answer.
 A request is refused in its own slot when the core logic is in reset (not
 ready, which takes precedence) or when an access is outstanding (busy).
 Otherwise it is taken, crosses to ``clk_core`` by a four-phase handshake,
-and is performed. The answer is sent in the first empty slot once the
-handshake has returned to idle. A request sent after this node's answer has
-arrived therefore finds the crossing free. An access to a coefficient word
-waits while a profile load runs, and a history read waits for a free memory
-cycle, so these answers can take a few ``clk_core`` cycles longer.
+and is performed at the ``clk_core`` edge that Section 4.4 gives. The answer
+is sent in the first empty slot once the handshake has returned to idle. A
+request sent after this node's answer has arrived therefore finds the
+crossing free. A history read waits for a free memory cycle, so its answer
+can take a few ``clk_core`` cycles longer.
 
 4.2 Register accesses
 ---------------------
@@ -265,3 +265,52 @@ The commit copies every staged setting and ``B`` into the active set, clears
 ``SWITCH_PENDING`` and adds one to ``COMMIT_COUNT``. ``PROFILE`` has no
 active copy. A request that meets the commit in the same ``clk_core`` cycle
 sees the switch still pending.
+
+4.4 Timing against the sample stream
+------------------------------------
+
+Ring accesses go on while the ADC words arrive, and each one takes effect at
+a known ``clk_core`` edge. The node takes a request at the ``clk_ring``
+edge after it arrives and raises it to the core at the next ``clk_ring``
+edge (edge ``R``). Counting the first rising ``clk_core`` edge after ``R``
+as edge 1, the core performs the access at edge 4 (edge ``E``). The outcomes
+relative to ``E`` are given in the following table.
+
+.. table:: Accesses relative to the edge E
+
+   ====================================  ==============================================================
+   Access                                Outcome
+   ====================================  ==============================================================
+   Register read                         The value held just before ``E``
+   Staged register or ``CONTROL`` write  Takes effect at ``E``
+   Switch accepted                       May commit from the Q word taken at edge ``E`` + 17 on
+   Coefficient word access               Memory cycle at ``E`` + 2
+   History read                          Memory cycle at ``E`` + 2, or ``E`` + 3 when a dump of the
+                                         same lane writes at ``E`` + 2
+   ====================================  ==============================================================
+
+A read at the edge where a status register changes therefore returns the
+old value. This holds for ``LOCK``, ``DUMP_COUNT`` and ``CORRECTION``, which
+change together at a dump, and for ``STATUS`` and ``COMMIT_COUNT`` at a
+commit (Section 4.3).
+
+A dump writes both history memories of its lane in the first run cycle after
+its status registers change. A history read returns the word that the memory
+holds at its memory cycle. A read of the address that a dump is writing
+therefore returns the new word when the dump writes at ``E`` + 2 or earlier,
+and the old word when it writes at ``E`` + 3 or later.
+
+The 16 cycles before a switch may commit cover the profile load, which reads
+one coefficient word in each of the 12 cycles from ``E`` + 1, and its read
+pipeline. ``B`` is ready after nine cycles. The commit then comes at the
+first Q word that follows these cycles and the commit spacing, so a switch
+that the spacing holds back commits at a run cycle that does not depend on
+when it was written. No ring access meets a profile load, because the next
+request reaches the core at least one ``clk_ring`` cycle after the switch.
+Coefficient writes are answered busy while the switch is pending, so a load
+always reads the words that stood at the switch.
+
+These counts hold when no edge ``R`` falls inside the setup and hold window
+of a ``clk_core`` synchronizer flip-flop, as in a simulation without delays.
+In silicon such an edge can move every later edge by one ``clk_core`` cycle,
+so firmware must not rely on the exact edge.

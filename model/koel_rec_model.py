@@ -107,13 +107,23 @@ class KoelRec:
 
     # Ring access with the ADC idle
     def ring(self, kind, address, data=0):
+        status, value = self.ring_now(kind, address, data)
+        for _ in range(ACCESS_CYCLES):
+            self._regs_cycle()
+        return status, value
+
+    def ring_now(self, kind, address, data=0):
+        """Access performed at the clk_core edge of the next cycle() call.
+
+        A read gives the registers as they stand before that edge. A history read
+        takes the memory two edges later (Koel-REC Interface, section 4.4), so the
+        caller reads its word from history after the next two cycle() calls.
+        """
         write = kind == "write"
         was_pending = self.regs.pending
         status, value = self.regs.access(write, address & 0xFFF, data & 0xFFFFFFFF)
         if self.regs.pending and not was_pending:
             self._load_shadows()
-        for _ in range(ACCESS_CYCLES):
-            self._regs_cycle()
         return status, value
 
     def _load_shadows(self):
@@ -126,6 +136,8 @@ class KoelRec:
             self.shadow[lane] = shadow
 
     def _regs_cycle(self):
+        # Lane status reaches the registers one edge after the lane step
+        self._status()
         self.regs.step({"run": self.run, "port_commit": self.commit})
         self.run = 0
         self.commit = 0
@@ -174,7 +186,6 @@ class KoelRec:
         self.rp_register.append((band["rp_valid"], band["rp_i"], band["rp_q"]))
         if band["rp_valid"]:
             self.rp.append((band["rp_i"], band["rp_q"]))
-        self._status()
 
     def _status(self):
         for lane in range(2):

@@ -12,6 +12,11 @@ STATUS_FAILED = 3
 BLOCK_ID = 0x4B520001
 COMMIT_SPACING = 1088
 
+# clk_core cycles from an accepted switch until it may commit: the profile
+# load of TAPS / 2 words and its read pipeline, which outlast the offset
+# multiplier
+SWITCH_SETTLE = 16
+
 # Global offsets
 ID = 0x00
 CONTROL = 0x01
@@ -83,8 +88,8 @@ class RegisterBlock:
     """Register map, profile switch and commit of rec_regs.
 
     Memories keep their contents through a reset. step() follows the RTL's
-    commit_ready register but takes the coefficient loads and the offset
-    multiplier as finished.
+    commit_ready register, with the coefficient loads and the offset
+    multiplier as a fixed settling time after the switch.
     """
 
     def __init__(self):
@@ -101,6 +106,7 @@ class RegisterBlock:
         self.commit_count = 0
         self.run_count = COMMIT_SPACING
         self.commit_ready = False
+        self.settle = 0
 
     # Firmware access
     def access(self, write, address, data=0):
@@ -156,6 +162,7 @@ class RegisterBlock:
             return STATUS_FAILED, 0
         self.refused = False
         self.pending = True
+        self.settle = SWITCH_SETTLE
         return STATUS_DONE, 0
 
     def _lane(self, write, lane, offset, data):
@@ -212,7 +219,8 @@ class RegisterBlock:
         """One clk_core cycle with the inputs run and port_commit."""
         run = bool(inputs.get("run", 0))
         commit = bool(inputs.get("port_commit", 0)) and run and self.commit_ready
-        ready = self.pending and not commit and self.run_count >= COMMIT_SPACING
+        ready = self.pending and not commit and self.run_count >= COMMIT_SPACING and self.settle == 0
+        self.settle = max(0, self.settle - 1)
         if commit:
             self.commit()
         elif run:
