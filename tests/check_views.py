@@ -19,6 +19,9 @@ SUPPLY_NETS = {"VDD", "VSS"}
 # Ports whose model arcs are held to the flat timing
 INPUT_PATTERN = re.compile(r"^(adc_|ring_)")
 OUTPUT_PATTERN = re.compile(r"^(adc_clip|rp_|ring_)")
+PORT_GROUPS = [("adc inputs", re.compile(r"^adc_(valid|iq|sb)")), ("ring inputs", re.compile(r"^ring_in")),
+               ("adc_clip", re.compile(r"^adc_clip")), ("rp outputs", re.compile(r"^rp_")),
+               ("ring outputs", re.compile(r"^ring_out"))]
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.02
 EDGE_SLACK_UM = 0.001
@@ -282,6 +285,9 @@ def liberty_figures(path, loads):
                 for edge in ("rise", "fall"):
                     if f"{edge}_constraint" in tables:
                         figures[(name, figure, edge)] = lookup(tables[f"{edge}_constraint"], templates, point)
+            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                point = {"input_net_transition": 0.0}
+                figures[(name, kind, "rise")] = lookup(tables["cell_rise"], templates, point)
             elif kind == "rising_edge":
                 if name not in loads:
                     raise Failure(f"{path}: no load for {name} in the constraints")
@@ -466,6 +472,22 @@ def check_liberty(arguments, corner, report):
                 problems.append(f"{key[0]} {key[1]} {key[2]}: model {model[key]:.2f} ps, flat {flat[key]:.2f} ps")
         worst = max((abs(model[key] - flat[key]) for key in expected if key in model), default=0.0)
         print(f"     {corner}: {compared} arcs compared, largest difference {worst:.2f} ps")
+        for clock in ("clk_core", "clk_ring"):
+            low = model.get((clock, "min_clock_tree_path", "rise"))
+            high = model.get((clock, "max_clock_tree_path", "rise"))
+            if low is None or high is None:
+                problems.append(f"{clock}: no clock tree path in the model")
+            else:
+                print(f"     {corner} {clock}: clock tree path {low:.1f} to {high:.1f} ps")
+        for group, pattern in PORT_GROUPS:
+            values = {figure: [value for (name, kind, _), value in model.items() if kind == figure and pattern.match(name)]
+                      for figure in ("setup", "hold", "output_max", "output_min")}
+            if values["setup"]:
+                print(f"     {corner} {group}: setup up to {max(values['setup']):.1f} ps, "
+                      f"hold up to {max(values['hold']):.1f} ps")
+            if values["output_max"]:
+                print(f"     {corner} {group}: clock to output {min(values['output_min']):.1f} to "
+                      f"{max(values['output_max']):.1f} ps")
         return problems
 
     report.item(f"Liberty {corner.upper()} header names its generator and corner", identity())
