@@ -17,6 +17,8 @@ module koel_rec_ring_master (
   input  logic [31:0] first_data,
   input  logic [4:0]  first_mask,
   input  logic [31:0] first_expected,
+  input  logic        first_either,
+  input  logic [31:0] first_alternate,
   input  logic [1:0]  second_kind,
   input  logic [11:0] second_address,
   input  logic [31:0] second_data,
@@ -94,6 +96,8 @@ module koel_rec_ring_master (
   logic [31:0] own_data [2];
   logic [4:0]  own_mask [2];
   logic [31:0] own_expected [2];
+  logic        own_either [2];
+  logic [31:0] own_alternate [2];
   int          own_sent [2];
   logic        own_queued [2];
 
@@ -154,7 +158,10 @@ module koel_rec_ring_master (
     end
     if (frame[49:46] != 4'd0) fail($sformatf("answer %013h has a hop other than 0", frame));
     if (own_kind[index] == KIND_READ && status == STATUS_DONE) begin
-      if (frame[31:0] !== own_expected[index]) begin
+      if (own_either[index] && frame[31:0] !== own_expected[index] && frame[31:0] !== own_alternate[index]) begin
+        fail($sformatf("read %03h gave %08h with done, expected %08h or %08h", own_address[index], frame[31:0],
+                       own_expected[index], own_alternate[index]));
+      end else if (!own_either[index] && frame[31:0] !== own_expected[index]) begin
         fail($sformatf("read %03h gave %08h with done, expected %08h", own_address[index], frame[31:0], own_expected[index]));
       end
     end else if (frame[31:0] != 32'd0) begin
@@ -342,11 +349,15 @@ module koel_rec_ring_master (
       own_data[0]       = first_data;
       own_mask[0]       = first_mask;
       own_expected[0]   = first_expected;
+      own_either[0]     = first_either;
+      own_alternate[0]  = first_alternate;
       own_kind[1]       = second_kind;
       own_address[1]    = second_address;
       own_data[1]       = second_data;
       own_mask[1]       = second_mask;
       own_expected[1]   = '0;
+      own_either[1]     = 1'b0;
+      own_alternate[1]  = '0;
       own_queued[0]     = 1'b0;
       own_sent[1]       = (mode == MODE_SINGLE) ? 0 : -1;
       flood_over        = 1'b0;

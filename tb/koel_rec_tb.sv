@@ -89,6 +89,8 @@ module koel_rec_tb;
   logic [31:0] first_data;
   logic [4:0]  first_mask;
   logic [31:0] first_expected;
+  logic        first_either;
+  logic [31:0] first_alternate;
   logic [1:0]  second_kind;
   logic [11:0] second_address;
   logic [31:0] second_data;
@@ -115,6 +117,8 @@ module koel_rec_tb;
     .first_data      (first_data),
     .first_mask      (first_mask),
     .first_expected  (first_expected),
+    .first_either    (first_either),
+    .first_alternate (first_alternate),
     .second_kind     (second_kind),
     .second_address  (second_address),
     .second_data     (second_data),
@@ -169,6 +173,7 @@ module koel_rec_tb;
 
   logic impulse_next;
   int   bench_errors;
+  logic command_busy;
 
   task automatic drive_word(logic valid, logic iq, logic accepted, logic [11:0] data0, logic [11:0] data1);
     @(posedge clk_core);
@@ -203,6 +208,13 @@ module koel_rec_tb;
     if (trace) $display("TRACE %0t resets core %b ring %b", $realtime, rst_core_n, rst_ring_n);
   endtask
 
+  // Core cycle count from time 0, for case lines that name an absolute cycle
+  int core_cycle;
+
+  initial core_cycle = 0;
+
+  always @(posedge clk_core) core_cycle++;
+
   logic done_seen;
 
   task automatic start_command(int mode);
@@ -213,6 +225,21 @@ module koel_rec_tb;
 
   task automatic wait_command();
     while (done_toggle == done_seen) drive_idle();
+  endtask
+
+  // An access in traffic is timed by the case file, which must leave the
+  // master idle when it starts one
+  function automatic logic command_open();
+    return command_busy && done_toggle == done_seen;
+  endfunction
+
+  task automatic start_in_traffic();
+    if (command_open()) begin
+      bench_errors++;
+      $display("ERROR line %0d starts an access while the previous one is still open", line_number);
+    end
+    start_command(1);
+    command_busy = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -263,6 +290,9 @@ module koel_rec_tb;
     first_data     = '0;
     first_mask     = '0;
     first_expected = '0;
+    first_either   = 1'b0;
+    first_alternate = '0;
+    command_busy   = 1'b0;
     second_kind    = '0;
     second_address = '0;
     second_data    = '0;
@@ -315,7 +345,40 @@ module koel_rec_tb;
 
         "J": wait_ring_cycles(field[0]);
 
+        // Wait for an absolute core cycle, so that later lines have known clock phases
+        "Y": begin
+          if (core_cycle > int'(field[0])) begin
+            bench_errors++;
+            $display("ERROR line %0d waits for core cycle %0d, already at %0d", line_number, field[0], core_cycle);
+          end
+          while (core_cycle < int'(field[0])) drive_idle();
+        end
+
+        // Access in traffic, and the wait for its answer
+        "N": begin
+          first_kind      = field[0][1:0];
+          first_address   = field[1][11:0];
+          first_data      = field[2];
+          first_mask      = field[3][4:0];
+          first_expected  = field[4];
+          first_either    = field[5][0];
+          first_alternate = field[6];
+          start_in_traffic();
+        end
+
+        "Q": begin
+          while (command_open()) drive_idle();
+          command_busy = 1'b0;
+        end
+
+        // Reset pins at once, without the ring cycle wait of "r"
+        "R": begin
+          if (field[0] & 1) rst_core_n = field[1][0];
+          if (field[0] & 2) rst_ring_n = field[1][0];
+        end
+
         "A", "P", "F", "X": begin
+          first_either   = 1'b0;
           first_kind     = field[0][1:0];
           first_address  = field[1][11:0];
           first_data     = field[2];
@@ -379,6 +442,11 @@ module koel_rec_tb;
     wait_ring_cycles(12);
     closing = 1'b1;
     wait_core_cycles(2);
+
+    if (command_open()) begin
+      bench_errors++;
+      $display("ERROR the last access in traffic has no answer at the end of the case file");
+    end
 
     $display("NOTE %0d ring answers checked, %0d frames forwarded", answer_count, forwarded_count);
     if (ring_errors + output_errors + bench_errors == 0 && checks_closed) begin
