@@ -73,7 +73,8 @@
       "+test=saturate",
       "+test=registers",
       "+test=reset_traffic",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=ring_traffic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -89,6 +90,25 @@ SWITCH_IDLE = 72
 # Least run cycles between two commits
 COMMIT_SPACING = 1088
 
+# Bench clock edges in ps: core rising edges at CORE_FIRST + n * CORE_PS, ring
+# rising edges at RING_FIRST + m * RING_PS. The bench drives the west pins
+# DRIVE_PS after a core edge and the ring master its frames RING_DRIVE_PS
+# after a ring edge.
+CORE_PS       = 714
+CORE_FIRST    = 357
+RING_PS       = 10000
+RING_FIRST    = 5290
+DRIVE_PS      = 89
+RING_DRIVE_PS = 1000
+
+# Least distance between a case line and the ring master's sampling edge, so
+# that no simulator has to order two events of the same instant
+EDGE_MARGIN_PS = 20
+
+# Ring cycles from the master's request to its answer, with margin, before
+# the next access in traffic may start
+ACCESS_RING_CYCLES = 24
+
 
 def mask_of(*statuses):
     value = 0
@@ -124,6 +144,8 @@ class Case:
         self.ring_cycles = 0
         self.accesses = 0
         self.delay = [128, 128]
+        self.clock = None
+        self.performed = []
 
     # West port
     def word(self, iq, data0, data1, valid=1):
@@ -132,8 +154,10 @@ class Case:
             raise RuntimeError(f"{self.name}: word accepted while the core may still be in reset")
         flags = int(bool(valid)) | (iq << 1) | (int(accepted) << 2)
         self.lines.append(f"D {flags:x} {to_word(data0, 12):03x} {to_word(data1, 12):03x}")
+        self.before_cycle()
         if not self.core_in_reset:
             self.model.cycle(int(bool(valid)), iq, data0, data1)
+        self.after_cycle()
         if accepted:
             self.part ^= 1
         self.settle = max(0, self.settle - 1)
@@ -148,9 +172,11 @@ class Case:
         if count <= 0:
             return
         self.lines.append(f"I {count:x}")
-        if not self.core_in_reset:
-            for _ in range(count):
+        for _ in range(count):
+            self.before_cycle()
+            if not self.core_in_reset:
                 self.model.cycle(0, 0, 0, 0)
+            self.after_cycle()
         self.settle = max(0, self.settle - count)
         self.since_word += count
         self.core_cycles += count
@@ -160,11 +186,115 @@ class Case:
             self.idle(4 - self.since_word)
 
     def ring_wait(self, count):
+        self.leave_clock()
         self.lines.append(f"J {count:x}")
         self.ring_cycles += count
 
     def command(self, text):
         self.lines.append(text)
+
+    # ------------------------------------------------------------------------
+    # Accesses in traffic, timed from the bench's fixed clock phases
+    # ------------------------------------------------------------------------
+
+    def sync(self):
+        """Waits for an absolute core cycle, from which every later edge is known.
+
+        The target lies beyond a generous bound of what the lines so far take,
+        and the bench fails if it has already passed it.
+        """
+        bound_ns = 800 + self.core_cycles * 0.75 + self.ring_cycles * 10.5 + self.accesses * 200
+        target = int(bound_ns * 1000 / CORE_PS) + 1
+        self.lines.append(f"Y {target:x}")
+        self.clock = target
+        self.scheduled = {}
+        self.resolving = []
+        self.free_at = 0
+
+    def leave_clock(self):
+        if getattr(self, "clock", None) is None:
+            return
+        if self.scheduled or self.resolving:
+            raise RuntimeError(f"{self.name}: a blocking line follows an access in traffic still open")
+        self.lines.append("Q")
+        self.clock = None
+
+    def issue_times(self):
+        """Ring edge that sends a request written now, and the core edge that performs it.
+
+        Returns None when the master's sampling edge lies too close to the line.
+        """
+        line_ps = CORE_FIRST + CORE_PS * (self.clock - 1) + DRIVE_PS
+        send = (line_ps - RING_FIRST - RING_DRIVE_PS) // RING_PS + 1
+        after = RING_FIRST + RING_PS * send + RING_DRIVE_PS - line_ps
+        before = line_ps - (RING_FIRST + RING_PS * (send - 1) + RING_DRIVE_PS)
+        if after < EDGE_MARGIN_PS or before < EDGE_MARGIN_PS:
+            return None
+
+        # Taken into the node at send + 1, raised to the core at send + 2
+        raised_ps = RING_FIRST + RING_PS * (send + 2)
+        first = (raised_ps - CORE_FIRST) // CORE_PS + 1
+
+        # Two synchronizer edges, the capture edge, then the edge that performs it
+        perform = first + 3
+        return send, perform
+
+    def can_issue(self):
+        return self.clock >= self.free_at and self.issue_times() is not None
+
+    def perform_edge(self):
+        times = self.issue_times()
+        return None if times is None else times[1]
+
+    def traffic_access(self, kind, address, data=0, expect=None, note=None):
+        """Starts an access while the west pins keep running, and returns its core edge."""
+        if not self.can_issue():
+            raise RuntimeError(f"{self.name}: access at core cycle {self.clock} cannot be issued")
+        send, perform = self.issue_times()
+        index = len(self.lines)
+        self.lines.append(None)
+        self.scheduled.setdefault(perform - 1, []).append((kind, address, data, expect, index, note))
+        answer_ps = RING_FIRST + RING_PS * (send + ACCESS_RING_CYCLES)
+        self.free_at = (answer_ps - CORE_FIRST) // CORE_PS + 1
+        self.accesses += 1
+        return perform
+
+    def before_cycle(self):
+        if getattr(self, "clock", None) is None:
+            return
+        for kind, address, data, expect, index, note in self.scheduled.pop(self.clock, []):
+            status, value = self.model.ring_now("write" if kind == WRITE else "read", address, data)
+            status, value = int(status), (value or 0) & 0xFFFFFFFF
+            if expect is not None and status != expect:
+                raise RuntimeError(f"{self.name}: model answers {status} to {kind} {address:03x} in traffic, "
+                                   f"case expects {expect}")
+            history = kind == READ and status == DONE and (address >> 10) in (1, 2) and (address & 0x300) != 0
+            entry = [kind, address, data, status, value, index, note]
+            if history:
+                self.resolving.append((self.clock + 1, entry))
+            else:
+                self.finish_access(entry)
+
+    def after_cycle(self):
+        if getattr(self, "clock", None) is None:
+            return
+        waiting = []
+        for due, entry in self.resolving:
+            if due == self.clock:
+                kind, address, data, status, value, index, note = entry
+                lane = (address >> 10) - 1
+                pilot = ((address >> 8) & 3) - 1
+                entry[4] = self.model.regs.history[lane][256 * pilot + (address & 0xFF)] & 0xFFFFFFFF
+                self.finish_access(entry)
+            else:
+                waiting.append((due, entry))
+        self.resolving = waiting
+        self.clock += 1
+
+    def finish_access(self, entry):
+        kind, address, data, status, value, index, note = entry
+        self.lines[index] = (f"N {kind:x} {address:03x} {data & 0xFFFFFFFF:08x} {mask_of(status):02x} {value:08x} 0 0")
+        self.performed.append((address, kind, status, value, note))
 
     # Ring accesses through the model
     def model_access(self, kind, address, data):
@@ -172,6 +302,7 @@ class Case:
         return int(status), (value or 0) & 0xFFFFFFFF
 
     def access(self, kind, address, data=0, expect=None):
+        self.leave_clock()
         self.quiet()
         status, value = self.model_access(kind, address, data)
         if expect is not None and status != expect:
@@ -193,6 +324,7 @@ class Case:
         that the ring logic captures before then may be dropped. The ring may also still see the
         core in reset. The second read is captured in the fourth ring cycle after the release.
         """
+        self.leave_clock()
         mask = mask_of(DONE)
         if core:
             mask |= mask_of(NOT_READY)
@@ -208,6 +340,7 @@ class Case:
 
     def pair(self, first, second):
         """Two requests in consecutive slots; the second is answered busy."""
+        self.leave_clock()
         self.quiet()
         kind, address, data = first
         status, value = self.model_access(kind, address, data)
@@ -218,6 +351,7 @@ class Case:
 
     def flood(self, first, second, length):
         """The first answer waits behind a flood, and a request inside it is answered busy."""
+        self.leave_clock()
         self.quiet()
         kind, address, data = first
         status, value = self.model_access(kind, address, data)
@@ -292,6 +426,7 @@ class Case:
 
     # Output
     def write_files(self, directory):
+        self.leave_clock()
         self.quiet()
         self.idle(8)
         self.command("E")
@@ -914,6 +1049,325 @@ def case_reset_sweep(seed):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Ring accesses in traffic
+# ----------------------------------------------------------------------------
+
+def traffic_words(source, samples, generator=None, rate=0.0):
+    """One entry per core cycle, (valid, iq, data0, data1), with random idle gaps at the given rate."""
+    words = []
+    for _ in range(samples):
+        (i0, q0), (i1, q1) = source.next()
+        for iq, data0, data1 in ((0, i0, i1), (1, q0, q1)):
+            words.append((1, iq, data0, data1))
+            if rate and generator.random() < rate:
+                length = generator.choice([1, 1, 2, 3, 5, 9, 17, 40])
+                words.extend([(0, 0, 0, 0)] * length)
+    return words
+
+
+def play(case, word):
+    valid, iq, data0, data1 = word
+    if valid:
+        case.word(iq, data0, data1)
+    else:
+        case.idle(1)
+
+
+def look_ahead(case, words):
+    """Dump writes and commits that the words will bring, from a copy of the model.
+
+    Reads change nothing, so the copy holds while the words run with reads only.
+    Returns the history writes of each lane as (core edge, address) and the core
+    edges of the commits.
+    """
+    model = copy.deepcopy(case.model)
+    writes = [[], []]
+    commits = []
+    clock = case.clock
+    for valid, iq, data0, data1 in words:
+        flags = [model.lanes[lane].loop.state["hist_we"] for lane in range(2)]
+        addresses = [model.lanes[lane].loop.state["hist_addr"] for lane in range(2)]
+        runs = model.run_cycles
+        count = model.regs.commit_count
+        model.cycle(valid, iq, data0, data1)
+        if model.regs.commit_count != count:
+            commits.append(clock + 1)
+        if model.run_cycles != runs:
+            for lane in range(2):
+                if flags[lane]:
+                    writes[lane].append((clock + 2, addresses[lane]))
+        clock += 1
+    return writes, commits
+
+
+def find_issue(case, start, targets, limit):
+    """First core cycle from start on whose access is performed at one of the target edges."""
+    saved = case.clock
+    try:
+        for clock in range(max(start, case.free_at), limit):
+            case.clock = clock
+            edge = case.perform_edge()
+            if edge is not None and edge in targets:
+                return clock, edge
+    finally:
+        case.clock = saved
+    return None
+
+
+class Segment:
+    """A stretch of west-port words with accesses placed in it."""
+
+    def __init__(self, case, words):
+        self.case = case
+        self.words = words
+        self.position = 0
+        self.refresh()
+
+    def refresh(self):
+        self.writes, self.commits = look_ahead(self.case, self.words[self.position:])
+
+    def left(self):
+        return len(self.words) - self.position
+
+    def step(self):
+        play(self.case, self.words[self.position])
+        self.position += 1
+
+    def wait_free(self):
+        while not self.case.can_issue():
+            self.step()
+
+    def access(self, kind, address, data=0, expect=None, note=None):
+        self.wait_free()
+        return self.case.traffic_access(kind, address, data, expect, note)
+
+    def read(self, address, note=None):
+        return self.access(READ, address, note=note)
+
+    def write(self, address, data, expect=DONE, note=None):
+        return self.access(WRITE, address, data, expect, note)
+
+    def at_edge(self, edges, kind, address, data=0, expect=None, note=None):
+        """Access performed at one of the given core edges, the first that can be reached."""
+        found = find_issue(self.case, self.case.clock, set(edges), self.case.clock + self.left() - 8)
+        if found is None:
+            raise RuntimeError(f"{self.case.name}: no issue cycle reaches the edges asked for ({note})")
+        clock, edge = found
+        while self.case.clock < clock:
+            self.step()
+        self.case.traffic_access(kind, address, data, expect, note)
+        return edge
+
+    def history_targets(self, lane, offset):
+        """Issue edges whose history read of the lane meets a dump write offset edges later."""
+        targets = {}
+        for edge, address in self.writes[lane]:
+            if edge > self.case.clock + 60:
+                targets[edge + offset - 2] = address
+        return targets
+
+    def earliest(self, items):
+        """The item whose targeted access can start first, with its issue cycle and edge."""
+        best = None
+        for item in items:
+            lane, offset = item[0], item[1]
+            targets = self.history_targets(lane, offset)
+            found = find_issue(self.case, self.case.clock, set(targets), self.case.clock + self.left() - 8)
+            if found and (best is None or found[0] < best[1][0]):
+                best = (item, found, targets)
+        return best
+
+    def history_read(self, item, found, targets, note):
+        """History read whose memory cycle lies offset edges after a dump write of its lane."""
+        lane, offset, same, pilot = item
+        clock, edge = found
+        address = targets[edge]
+        if not same:
+            address = (address - 1 - self.case.random.randrange(8)) & 0xFF
+        while self.case.clock < clock:
+            self.step()
+        window = HISTORY0_WINDOW if pilot == 0 else HISTORY1_WINDOW
+        if same == "count":
+            self.case.traffic_access(READ, lane_register(lane, DUMP_COUNT), note=note)
+        else:
+            self.case.traffic_access(READ, lane_memory(lane, window + address), note=note)
+
+    def place(self, reads, targeted, spacing=360):
+        """Register reads fill the time until the next targeted access can start."""
+        while reads or targeted:
+            best = self.earliest(targeted) if targeted else None
+            if targeted and best is None:
+                raise RuntimeError(f"{self.case.name}: {len(targeted)} targeted accesses find no issue cycle")
+            if reads and (best is None or best[1][0] > max(self.case.clock, self.case.free_at) + spacing):
+                self.read(reads.pop(0), note="register")
+                continue
+            item, found, targets = best
+            targeted.remove(item)
+            self.history_read(item, found, targets, note=("history",) + tuple(item))
+
+    def after_reset(self, address, value, other):
+        """Read sent in the first ring cycle after a reset, answered done or as the reset allows."""
+        self.case.lines.append(f"N {READ:x} {address:03x} 00000000 {mask_of(DONE, other):02x} {value:08x} 0 0")
+        self.case.accesses += 1
+        send = (CORE_FIRST + CORE_PS * (self.case.clock - 1) + DRIVE_PS - RING_FIRST - RING_DRIVE_PS) // RING_PS + 1
+        answer_ps = RING_FIRST + RING_PS * (send + 40)
+        self.case.free_at = (answer_ps - CORE_FIRST) // CORE_PS + 1
+
+    def pass_edge(self, edge):
+        """Runs until the access of the given edge is performed in the model."""
+        while self.case.clock <= edge + 2:
+            self.step()
+        self.writes, self.commits = look_ahead(self.case, self.words[self.position:self.position + 1600])
+
+    def meet_commit(self, delta, kind, address, data=0, note=None):
+        """Access performed delta edges after the next commit.
+
+        Idle cycles put in now delay the commit by as many edges, which brings
+        its edge onto the grid of edges that a ring request can reach.
+        """
+        _, commits = look_ahead(self.case, self.words[self.position:self.position + 1600])
+        if not commits:
+            raise RuntimeError(f"{self.case.name}: no commit ahead")
+        saved = self.case.clock
+        for extra in range(400):
+            target = commits[0] + extra + delta
+            found = None
+            for clock in range(max(saved + extra, self.case.free_at), target - 20):
+                self.case.clock = clock
+                if self.case.perform_edge() == target:
+                    found = clock
+                    break
+            self.case.clock = saved
+            if found is not None:
+                self.words[self.position:self.position] = [(0, 0, 0, 0)] * extra
+                self.at_edge([target], kind, address, data, note=note)
+                return target - delta
+        raise RuntimeError(f"{self.case.name}: no access reaches commit edge {delta:+d}")
+
+    def finish(self):
+        while self.left() > 0:
+            self.step()
+
+
+def case_ring_traffic(seed):
+    case = Case("ring_traffic", seed)
+    generator = case.random
+    case.command("U 1")
+
+    # Set-up with the ADC idle, three profiles in each lane
+    for lane in range(2):
+        case.load_profile(lane, 1, lowpass(case.taps, 0.42, 1.2))
+        case.load_profile(lane, 2, lowpass(case.taps, 0.28, 0.9))
+    setup = dict(nco=(frequency_word(0.09), frequency_word(-0.13)),
+                 pilots=((frequency_word(0.3), frequency_word(-0.3)), (frequency_word(0.28), frequency_word(-0.31))),
+                 int_count=32, delay=96)
+    standard_setup(case, **setup)
+    source = Source(generator, tones=[(0, 600, 0.3, 0.0), (0, 500, -0.3, 2.0), (0, 300, 0.04, 0.0),
+                                      (1, 600, 0.28, 1.0), (1, 500, -0.31, 0.3), (1, 300, -0.12, 0.0)],
+                    noise=200)
+    case.sync()
+
+    # Sustained traffic: every register, and history reads around the dumps
+    segment = Segment(case, traffic_words(source, 16000))
+    reads = [ID, STATUS, COMMIT_COUNT]
+    for lane in range(2):
+        reads += [lane_register(lane, offset) for offset in STAGED + READ_ONLY]
+    targeted = [(lane, offset, same, generator.randrange(2)) for offset in range(-3, 4) for lane in range(2)
+                for same in (False, True, "count") if offset >= 0 or same is not True]
+    segment.place(reads, targeted)
+    segment.finish()
+
+    # Staging and a switch written while the ADC runs, so that the commit falls in the traffic
+    segment = Segment(case, traffic_words(source, 9000))
+    staged = [(0, "profile", 1), (0, "nco_freq", frequency_word(0.11)), (0, "pilot0_ref", 0x1234),
+              (0, "loop_gain", 0x0705), (0, "int_count", 40), (0, "delay", 120),
+              (1, "profile", 2), (1, "nco_freq", frequency_word(-0.07)), (1, "int_count", 48),
+              (1, "delay", 100), (1, "lock_thresh", 0x0300)]
+    for lane, name, value in staged:
+        segment.write(lane_register(lane, globals()[name.upper()]), value)
+    for tap in range(3):
+        segment.write(lane_memory(1, PROFILE_WINDOW + 48 + tap), generator.getrandbits(32))
+        segment.read(lane_memory(1, PROFILE_WINDOW + 48 + tap))
+    for lane, name, value in staged:
+        segment.read(lane_register(lane, globals()[name.upper()]))
+    segment.pass_edge(segment.write(CONTROL, 1))
+
+    # Switches held back by the commit spacing: one access while pending, then
+    # a read that meets the commit
+    while_pending = [(READ, STATUS, 0, DONE), (WRITE, lane_register(0, NCO_FREQ), 0x1111, BUSY),
+                     (WRITE, lane_memory(0, PROFILE_WINDOW + 50), 0x2222, BUSY), (WRITE, CONTROL, 1, BUSY),
+                     (READ, lane_memory(1, PROFILE_WINDOW + 49), 0, DONE), (WRITE, CONTROL, 0, DONE)]
+    for round_index, (kind, address, data, expect) in enumerate(while_pending):
+        segment.pass_edge(segment.write(CONTROL, 1))
+        segment.access(kind, address, data, expect, note="pending")
+        delta = (-1, 0, 1)[round_index % 3]
+        segment.meet_commit(delta, READ, STATUS if round_index < 3 else COMMIT_COUNT, note=("commit", delta))
+    segment.finish()
+
+    # Random valid gaps: reads around the dumps, and a switch that the gaps hold back
+    segment = Segment(case, traffic_words(source, 6000, generator, rate=0.05))
+    targeted = [(lane, offset, same, generator.randrange(2)) for offset in range(-3, 4) for lane in range(2)
+                for same in (False, True, "count")]
+    generator.shuffle(targeted)
+    reads = [STATUS, COMMIT_COUNT] + [lane_register(lane, offset) for lane in range(2) for offset in READ_ONLY]
+    segment.write(lane_register(0, PILOT1_REF), 0x4321)
+    segment.pass_edge(segment.write(CONTROL, 1))
+    segment.pass_edge(segment.write(CONTROL, 1))
+    segment.meet_commit(0, READ, COMMIT_COUNT, note=("commit", 0))
+    segment.read(lane_register(0, PILOT1_REF))
+    segment.refresh()
+    segment.place(reads, targeted[:12])
+    segment.finish()
+
+    # Ring reset in sustained traffic, and a read in the first ring cycle after it
+    segment = Segment(case, traffic_words(source, 1200))
+    segment.read(lane_register(1, PILOT0_REF))
+    while not case.can_issue():
+        segment.step()
+    case.command("R 2 0")
+    case.model.reset_ring()
+    for _ in range(CORE_RESET_CYCLES + 1):
+        segment.step()
+    case.command("R 2 1")
+    segment.after_reset(lane_register(0, PILOT1_REF), 0x4321, NO_ANSWER)
+    segment.read(lane_register(0, PILOT1_REF))
+    segment.read(STATUS)
+    segment.finish()
+
+    # Core reset, with valid words while the core logic is held, and a read in the
+    # first ring cycle after it. The register block comes out with its reset
+    # values, and the first commit after it may come at once.
+    case.idle(4)
+    while not case.can_issue():
+        case.idle(1)
+    case.command("R 1 0")
+    case.model.reset_core()
+    case.core_in_reset = True
+    case.part = 0
+    case.idle(4)
+    for _ in range(CORE_RESET_CYCLES - 8):
+        case.word(generator.randrange(2), generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+    case.idle(4)
+    case.command("R 1 1")
+    case.core_in_reset = False
+    case.settle = CORE_RELEASE_SETTLE
+    segment = Segment(case, [(0, 0, 0, 0)] * CORE_RELEASE_SETTLE + traffic_words(source, 3000))
+    segment.after_reset(ID, 0x4B520001, NOT_READY)
+    for lane in range(2):
+        segment.read(lane_register(lane, INT_COUNT))
+    standard = [(lane, name, value) for lane in range(2) for name, value in
+                (("profile", 1), ("nco_freq", setup["nco"][lane]), ("pilot0_freq", setup["pilots"][lane][0]),
+                 ("pilot1_freq", setup["pilots"][lane][1]), ("int_count", 32), ("delay", 96))]
+    for lane, name, value in standard:
+        segment.write(lane_register(lane, globals()[name.upper()]), value)
+    segment.pass_edge(segment.write(CONTROL, 1))
+    segment.read(COMMIT_COUNT)
+    segment.read(STATUS)
+    segment.finish()
+    return case
+
+
 def all_cases():
     window_small = [
         ([dict(int_count=32, delay=96), dict(int_count=32, delay=96)], 700),
@@ -946,6 +1400,7 @@ def all_cases():
         "registers":     lambda: case_registers(8),
         "reset_traffic": lambda: case_reset_traffic(9),
         "reset_sweep":   lambda: case_reset_sweep(10),
+        "ring_traffic":  lambda: case_ring_traffic(11),
     }
 
 
