@@ -14,36 +14,124 @@ on ASAP7 with ten SRAM macros. Each channel instantiates the same block. The
 block is addressed on the register ring by its position (hop count), so the
 four copies need no strap or identifier port.
 
+The die is 206.496 x 130.680 um. Every figure below comes from run 10, the
+signed-off build (``runs/signoff_pass.rst``), and names the make target or
+report that gave it. Figures that rest on the SRAM macros use their
+typical-only views and are estimates.
+
 2. Views
 ========
 
-The Makefile builds the hand-off views from the routed database. The table
-lists them.
+``make handoff`` builds every view from the routed database into
+``build/handoff/``, one timing corner a session, and lists each file with
+its corner or mode and its sha256 in ``MANIFEST.txt``. The views are listed
+below.
 
 .. table:: Hand-off views
 
-   ===============  ========================================  =================================
-   View             Target                                    Use
-   ===============  ========================================  =================================
-   GDS              ``make gds``                              Merged layout with the kit's cells
-   LEF              ``make views``                            Abstract for the channel floorplan
-   Liberty          ``make views``                            SS, TT and FF timing models
-   Netlist          ``make final``                            Routed, with fill and taps
-   SPEF             ``make final``                            Parasitics at each corner
-   SDC              ``constraints/``                          Modes ``func`` and ``shift``
-   ===============  ========================================  =================================
+   ============================  ============  ===============================================
+   File                          Corner, mode  Contents
+   ============================  ============  ===============================================
+   ``koel_rec.gds``              all           Merged layout with the kit's cells
+   ``koel_rec.lef``              all           Abstract for the channel floorplan
+   ``koel_rec_ss.lib``           SS            Timing model, 0.63 V, 100 C
+   ``koel_rec_tt.lib``           TT            Timing model, typical
+   ``koel_rec_ff.lib``           FF            Timing model, fast
+   ``koel_rec.v``                all           Routed netlist with fill and well taps
+   ``koel_rec_logic.v``          all           Routed netlist without fill and taps
+   ``koel_rec_{ss,tt,ff}.spef``  SS, TT, FF    Parasitics of the routed block
+   ``koel_rec_func.sdc``         func          Functional constraints, written flat
+   ``koel_rec_shift.sdc``        shift         Scan shift constraints, written flat
+   ``koel_rec_views_*.sdc``      SS, TT, FF    Constraints the timing models were written from
+   ============================  ============  ===============================================
 
-Each Liberty view is written in a session with one corner loaded and from
-constraints without the port driving cells, so that the clock-to-output of
-each corner is its own. The SRAM macros have typical-only timing in the kit,
-so every figure that rests on them carries a 10% derate and is an estimate.
+The LEF and the three timing models are also committed under ``views/``
+(``make update-views`` copies them), and the sign-off compares them with the
+build. ASAP7 has one set of extraction rules, so the three SPEF files are
+the same parasitics under each corner's name.
 
-3. Clocks and ports
-===================
+The mode constraints resolve the port delays of ``constraints/`` to their
+reference pins, so they read in a plain timing session without the
+sign-off's SDC helper, at any corner. Each timing model is written from the
+functional constraints without the port driving cells, so that a model's
+arcs hold no driver delay, and with only its own corner loaded, so that the
+clock-to-output of each corner is its own.
+
+``make check-views`` holds the views to the routed block. It compares the
+LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
+every port arc of each model with the flat timing of the routed netlist at
+that corner. On run 10 all 14 items passed, and the largest difference of
+the 668 arcs of each model was 0.56 ps at SS, 0.32 ps at TT and 0.26 ps at
+FF.
+
+3. Clocks
+=========
 
 ``clk_core`` enters at mid-height of the west edge and ``clk_ring`` on the
-north edge. The port budgets below are those the block was closed against,
-counted from the mean clock arrival at the block's registers.
+east half of the north edge. Each clock has its own tree of LVT buffers
+(``BUFx12f`` to ``BUFx4``) on M4 to M7. The insertion delay and
+skew at each corner are given in the following table.
+
+.. table:: Clock insertion delay and skew
+
+   =========  ======  ================  ================  ==============  ==============
+   Clock      Corner  Mean arrival      Model tree path   Register        Port register
+                      (ps)              (ps)              spread (ps)     off mean (ps)
+   =========  ======  ================  ================  ==============  ==============
+   clk_core   SS      239.7             213.8 to 263.8    38.0            7.8
+   clk_core   TT      179.1             159.0 to 197.1    29.5            5.5
+   clk_core   FF      145.4             128.2 to 159.7    25.0            6.0
+   clk_ring   SS      93.0              71.0 to 76.7      1.9             0.9
+   clk_ring   TT      67.7              53.9 to 58.5      2.0             1.0
+   clk_ring   FF      54.0              44.4 to 48.4      2.1             1.1
+   =========  ======  ================  ================  ==============  ==============
+
+The mean arrival at the registers and the port register offset are the
+sign-off's figures, with a ``BUFx4_ASAP7_75t_R`` driving the clock pin as
+the constraints model it. The mean arrival includes that driver's delay,
+which the model's tree path leaves to the channel's own tree. The model tree
+path is the model's minimum and maximum clock tree path at zero slew on the
+pin (``make check-views``), and the register spread is the range of register arrivals that the final stage
+reports (``reports/final_summary.rpt``, ``make final``). The sign-off bounds
+the port register offset at 35.7 ps for ``clk_core`` and 500 ps for
+``clk_ring``.
+
+The port budgets count from the block's mean register arrival. The channel's
+tree must therefore clock the ADC retiming flops and the range processor's
+input flops one mean arrival later than the block's ``clk_core`` pin (239.7
+ps at SS, 179.1 ps at TT, 145.4 ps at FF), and the ring neighbours one
+``clk_ring`` mean arrival later. The block's tree is built of LVT buffers,
+so a channel tree of the same cells tracks it across the corners. Any
+difference at a corner comes out of the port budgets of section 4.
+
+4. Ports
+========
+
+4.1 Pins
+--------
+
+Every signal pin lies on the edge that the Koel-REC Interface, section 1,
+gives it, and on the layer of its edge. The layers are given below.
+
+.. table:: Pin layers
+
+   ==============  ======  ==================================================
+   Edge            Layer   Ports
+   ==============  ======  ==================================================
+   West, east      M4      ``clk_core``, ``rst_core_n``, ``adc_*``, ``rp_*``
+   North, south    M5      ``clk_ring``, ``rst_ring_n``, ``ring_*``, ``scan_*``
+   Over the block  M8, M9  ``VDD``, ``VSS``
+   ==============  ======  ==================================================
+
+Signals are routed on M2 to M7 inside the block. The abstract blocks M1 to
+M7 over the whole die and holds nothing on M8 and M9 but the supply pins, so
+the channel can run its own straps and wires there between them.
+
+4.2 Budgets
+-----------
+
+The port budgets below are those that the block was closed against, counted
+from the mean clock arrival at the block's registers.
 
 .. table:: Port budgets
 
@@ -54,18 +142,102 @@ counted from the mean clock arrival at the block's registers.
                                                                converter keep-out
    ``rp_*``         East                  320 ps out           Range processor
    ``ring_*``       North                 5 ns in and out      Register ring at 100 MHz
-   ``scan_*``       South                 Shift at 100 MHz     Both clocks at 10 ns in ``shift``
+   ``scan_*``       South                 30% of the period    Both clocks at 10 ns in ``shift``
    ===============  ====================  ===================  ================================
 
 Every port is modelled with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
-Signals are routed on M1 to M7. M8 and M9 carry the channel's supply straps,
-and the block's supply pins lie on them.
+The minimum input and output delay of every port is 0.
 
-4. Resets and bring-up
+4.3 Timing model arcs
+---------------------
+
+Each arc of a timing model counts from the block's clock pin. The worst arcs
+of each port group are given below, at zero slew on the clock and data pins
+and a 10 fF load on the outputs (``make check-views``).
+
+.. table:: Worst model arcs
+
+   ================  ================  ================  ================  ================
+   Ports             Arc               SS (ps)           TT (ps)           FF (ps)
+   ================  ================  ================  ================  ================
+   ``adc_*`` in      Setup, largest    -70.2             -55.7             -45.9
+   ``adc_*`` in      Hold, largest     173.1             133.4             111.8
+   ``ring_*`` in     Setup, largest    31.0              14.9              10.0
+   ``ring_*`` in     Hold, largest     32.9              30.2              29.0
+   ``adc_clip``      Clock to output   341.7 to 372.0    255.1 to 273.1    206.2 to 217.8
+   ``rp_*``          Clock to output   363.4 to 426.0    265.4 to 307.8    210.9 to 241.0
+   ``ring_*`` out    Clock to output   186.6 to 222.6    134.6 to 158.5    104.7 to 121.7
+   ================  ================  ================  ================  ================
+
+The setup and hold arcs include the block's own 5% OCV derates, because the
+channel's derates do not touch a timing check. The clock-to-output arcs are
+not derated, because the channel derates the block's arcs as cell delays.
+Each output has a late arc and an early arc, the early one marked by
+``sdf_cond``.
+
+An arc and a budget differ by the mean register arrival of section 3. At SS
+the model leaves the ``adc_*`` inputs 714 - 21.4 + 70.2 - 239.7 = 523.1 ps
+outside the block for setup, against the budget of 465 ps. The largest
+``adc_*`` hold arc at FF, 111.8 ps, less the mean arrival of 145.4 ps and
+plus the 8 ps hold uncertainty, leaves 25.6 ps of hold margin at an input
+delay of 0. These two margins are taken from the tables above, so they
+mix a mean with a worst arc and are approximate.
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+The supply pins are the block's M8 and M9 straps, on the channel's pitch.
+They are given below, from the abstract.
+
+.. table:: Supply pins
+
+   =====  ==========  ==========  ====================  ========================  ========
+   Layer  Direction   Width (um)  Pitch, one net (um)   First strap, VDD and VSS  Straps
+   =====  ==========  ==========  ====================  ========================  ========
+   M9     Vertical    1.6         21.6                  x = 17.56 and 6.76 um     9 and 10
+   M8     Horizontal  1.6         21.6                  y = 17.56 and 6.76 um     6 and 6
+   =====  ==========  ==========  ====================  ========================  ========
+
+The first strap is given by its lower or left edge. VDD and VSS alternate
+10.8 um apart on each layer. The M9 straps span y = 2.151 to 128.529 um and
+the M8 straps x = 2.16 to 204.336 um.
+
+5.2 Static drop and power
+-------------------------
+
+The static drop budget is 3% of the supply on each rail, shared between the
+channel and the block because their drops add. The block's own drop,
+analysed from its M9 pins down with ideal supplies at the pins, takes the
+share given below, and the channel must hold its own drop to the M9 pins
+within the rest.
+
+.. table:: Drop and power
+
+   ============================  ====================  ==============================
+   Figure                        Value                 Source
+   ============================  ====================  ==============================
+   Static drop, VDD              2.37% (16.6 mV)       sign-off, run 10
+   Static drop, VSS              2.02% (14.1 mV)       sign-off, run 10
+   Left to the channel           0.63% (4.4 mV)        3% less the VDD drop
+   Power at TT, workload         134.3 mW              sign-off, run 10
+   Of it, SRAM macros            82.1 mW               sign-off, run 10
+   Of it, leakage                1.5 mW                sign-off, run 10
+   ============================  ====================  ==============================
+
+The power is that of the bench's sustained workload at 1.40 GHz. The drop
+is analysed at that workload, with 4 mW for each 1R1W macro and 2 mW for
+each single-port macro added from the sign-off limits to the macros'
+Liberty power. Both rest on the macros' typical-only power and are
+estimates.
+
+6. Resets and bring-up
 ======================
 
 The minimum reset lengths and the effect of a reset of one domain are given
-in the Koel-REC interface, section 3. Both clocks must run during reset.
+in the Koel-REC Interface, section 3. Both clocks must run during reset.
 After reset every FIR coefficient is 0, so the block outputs zeros until the
 first profile switch. A typical bring-up is as follows.
 
@@ -82,19 +254,47 @@ The pilot references are calibrated from the pilot history. The pilot phase
 at the FIR output depends on the FIR's group delay, so a new coefficient
 profile needs new references.
 
-5. Scan
+7. Scan
 =======
 
-Scan replaces every flip-flop. There are 16 chains on ``clk_core``
-(``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``clk_ring``
-(``scan_in[16]`` to ``scan_out[16]``), stitched by placement. ``scan_en``
-drives the chains' select pins and the test enable of every clock gate. In
-the ``shift`` mode both clocks run at 100 MHz.
+Scan replaces every flip-flop. ``scan_en`` drives the chains' select pins
+and the test enable of every clock gate, and in the ``shift`` mode both
+clocks run at 100 MHz. The chains were traced in the routed netlist by the
+scan shift check (``make scan-shift``, run 10) and are given below.
 
-6. Power
-========
+.. table:: Scan chains
 
-The static drop budget is 3% of the supply on each rail, analysed from the
-M9 supply pins down, with 4 mW for each 1R1W macro and 2 mW for each
-single-port macro. The channel's own drop adds to the block's, so the
-channel must leave the block its share of the budget.
+   ======================================  ==========  ==========  =============
+   Chains                                  Clock       Flip-flops  Data inverted
+   ======================================  ==========  ==========  =============
+   0, 3, 6, 9, 12                          clk_core    936         no
+   1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15    clk_core    937         yes
+   16                                      clk_ring    200         no
+   ======================================  ==========  ==========  =============
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Each scan flop's output is inverted, so a chain with an odd number of flops
+inverts its data. All 17 chains shift together, so a pattern takes the 937
+shift cycles of the longest chain and one capture cycle, 9.38 us at 100 MHz.
+Loading the next pattern overlaps unloading the last one.
+
+8. Known limits
+===============
+
+The following limits of the views and figures are known.
+
+* Every figure that rests on the SRAM macros uses their typical-only timing
+  with a 10% derate or their typical power, and is an estimate.
+* The timing models cover the functional mode only. Shift mode is timed at
+  the channel from the netlist, the SPEF and ``koel_rec_shift.sdc``.
+* The models leave out path exceptions given with ``-through`` or ``-to``.
+  The port arcs that the views check compares equal the flat timing, which
+  applies them, but no other arc is compared.
+* The three SPEF files hold the same parasitics, because the kit has one set
+  of extraction rules.
+* The abstract blocks M1 to M7 over the whole die, so the channel routes
+  nothing across the block below M8.
+* The memories have no layout in the kit and stay empty cells in the GDS.
+* The views check compares the models with flat timing at zero input slew
+  and a 10 fF load only. Other table points are taken on trust from the
+  model writer.

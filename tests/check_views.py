@@ -10,7 +10,7 @@ import re
 import sys
 
 # Pin layer of each edge and the supply layers (Koel-REC Integration Notes,
-# section 3)
+# section 4.1)
 EDGE_LAYERS = {"West": "M4", "East": "M4", "North": "M5", "South": "M5"}
 SUPPLY_LAYERS = {"M8", "M9"}
 ABOVE_SIGNAL = {"M8", "M9"}
