@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: unit synth floorplan place report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
+.PHONY: unit synth floorplan place report scan-enable-report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -35,7 +35,9 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export RTL_FILES
 
 SETTINGS    = flow/settings/platform.tcl
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The flow times the functional mode alone, so the shift mode's file is no
+# input of any stage.
+CONSTRAINTS = $(filter-out constraints/koel_rec_shift.sdc,$(wildcard constraints/*.sdc))
 KEYS        = $(FLOW_DIR)/keys
 LOGS        = $(FLOW_DIR)/logs
 
@@ -95,6 +97,16 @@ review-cases:
 reset-xcheck:
 	mkdir -p $(BUILD)/bench/reset_xcheck
 	cd $(BUILD)/bench/reset_xcheck && $(SIM_RUN) $(addprefix $(CURDIR)/,$(RTL_FILES) $(wildcard tests/models/*.sv) tests/reset_xcheck/reset_xcheck_tb.sv) --top reset_xcheck_tb
+
+# Scan enable tree and its shift mode timing on the final database
+SCAN_ENABLE_REPORTS = $(foreach corner,ss ff,$(FLOW_DIR)/reports/scan_enable_$(corner).txt)
+
+$(FLOW_DIR)/reports/scan_enable_%.txt: $(FLOW_DIR)/final/koel_rec.def flow/scan_enable.tcl constraints/koel_rec_shift.sdc
+	REPORT_CORNER=$* REPORT_FILE=$@ $(PNR_RUN) flow/scan_enable.tcl > $(LOGS)/scan_enable_$*.log 2>&1 || (tail -20 $(LOGS)/scan_enable_$*.log; exit 1)
+	grep -q '^scan_enable_hold_ps' $@
+
+scan-enable-report: $(SCAN_ENABLE_REPORTS)
+	cat $^
 
 check-floorplan: $(FLOW_DIR)/7_placed.odb
 	$(PNR_RUN) flow/check_floorplan.tcl

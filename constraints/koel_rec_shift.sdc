@@ -14,9 +14,6 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold  8   [get_clocks clk_ring]
 
-# Every flop shifts from SI in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/koel_rec_common.sdc
 
 # ============================================================================
@@ -48,6 +45,14 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # ============================================================================
 
 source constraints/koel_rec_scan.sdc
+
+# The enable is timed here rather than held, so that its change between the
+# last shift and the capture edge is checked at every select pin and clock
+# gate. The tester drives it with the core's scan clock, which shifts 16 of
+# the 17 chains, and the ring flops see it through the same launch.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_edge -max $core_scan_budget $scan_enable
+set_input_delay {*}$core_edge -min 0 $scan_enable
 
 # ============================================================================
 # Resets and crossing
