@@ -11,6 +11,9 @@ VIEW_CORNERS    = ss tt ff
 HANDOFF_MODES   = func shift
 FINAL_DEF       = $(FINAL_DIR)/$(DESIGN_NAME).def
 
+# Both modes' constraints, since the flow stages take the functional ones only
+HANDOFF_CONSTRAINTS = $(wildcard constraints/*.sdc)
+
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)
 STA_RUN     = sta -no_splash -exit
 
@@ -31,7 +34,7 @@ $(HANDOFF_FILES) $(HANDOFF_DIR)/MANIFEST.txt check-views: private FLOW_THREADS =
 # One session a corner. The slow one also writes the abstract.
 define view_session
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_views_$(1).sdc $(2) &: $(FINAL_DEF) flow/views.tcl \
-        flow/settings/platform.tcl flow/settings/cts.tcl flow/settings/place.tcl $(CONSTRAINTS)
+        flow/settings/platform.tcl flow/settings/cts.tcl flow/settings/place.tcl $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 	VIEW_CORNER=$(1) $(HANDOFF_ENV) $$(PNR_RUN) flow/views.tcl > $(HANDOFF_SCRATCH)/views_$(1).log 2>&1 \
 	    || (tail -20 $(HANDOFF_SCRATCH)/views_$(1).log; exit 1)
@@ -47,12 +50,12 @@ $(eval $(call view_session,ff,))
 
 # The functional session writes both netlists, with and without fill and taps.
 $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME)_logic.v &: \
-        $(FINAL_DEF) flow/handoff.tcl flow/settings/platform.tcl $(CONSTRAINTS)
+        $(FINAL_DEF) flow/handoff.tcl flow/settings/platform.tcl $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 	HANDOFF_MODE=func $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_SCRATCH)/handoff_func.log 2>&1 \
 	    || (tail -20 $(HANDOFF_SCRATCH)/handoff_func.log; exit 1)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(FINAL_DEF) flow/handoff.tcl flow/settings/platform.tcl $(CONSTRAINTS)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(FINAL_DEF) flow/handoff.tcl flow/settings/platform.tcl $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 	HANDOFF_MODE=shift $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_SCRATCH)/handoff_shift.log 2>&1 \
 	    || (tail -20 $(HANDOFF_SCRATCH)/handoff_shift.log; exit 1)
