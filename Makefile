@@ -118,7 +118,7 @@ signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
 # Whole sign-off of the routed block, then the project's own checks
-SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan equiv scan-shift
+SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views equiv scan-shift
 
 signoff: gds views picture
 	signoff run signoff/koel_rec.toml -j 6 --out $(BUILD)/signoff/koel_rec
@@ -131,7 +131,7 @@ signoff: gds views picture
 	test $$failed -eq 0
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report early check-floorplan final equiv scan-shift
+CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views equiv scan-shift
 
 ci:
 	@passed=0; failed=0; \

@@ -19,7 +19,6 @@ PLACE_THREADS   := $(FLOW_THREADS)
 FLOW_THREADS    := $(BACKEND_THREADS)
 
 $(addprefix $(FLOW_DIR)/,$(BACKEND_RESULTS)): private FLOW_THREADS = $(BACKEND_THREADS)
-$(FINAL_DIR)/$(DESIGN_NAME)_%.lib: private FLOW_THREADS = $(BACKEND_THREADS)
 
 # ============================================================================
 # Stages
