@@ -329,11 +329,22 @@ module koel_rec_ring_master (
     if (index == 0) sent_toggle <= ~sent_toggle;
   endtask
 
+  // Frames are driven a tenth of the ring period after the edge, 1 ns at 100 MHz
+  real last_edge;
+  real drive_delay;
+
+  initial begin
+    last_edge   = -1.0;
+    drive_delay = 1.0;
+  end
+
   always @(posedge clk_ring) begin
     int   slot;
     logic idle_master;
-    #1;
-    slot = (ring_cycle) & 31;
+    if (last_edge >= 0.0) drive_delay = ($realtime - last_edge) / 10.0;
+    last_edge = $realtime;
+    slot      = ring_cycle & 31;
+    #(drive_delay);
 
     if (!rst_ring_n) begin
       drive_slot(slot, 1'b0, '0, SLOT_EMPTY, -1);

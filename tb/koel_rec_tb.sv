@@ -25,10 +25,13 @@ module koel_rec_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  real ring_half;
+
   initial begin
-    clk_ring = 1'b0;
+    ring_half = RING_PERIOD / 2.0;
+    clk_ring  = 1'b0;
     #(RING_OFFSET);
-    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+    forever #(ring_half) clk_ring = ~clk_ring;
   end
 
   // --------------------------------------------------------------------------
@@ -345,6 +348,9 @@ module koel_rec_tb;
 
         "J": wait_ring_cycles(field[0]);
 
+        // Ring clock period in ps, from the next half cycle on
+        "K": ring_half = real'(field[0]) / 2000.0;
+
         // Wait for an absolute core cycle, so that later lines have known clock phases
         "Y": begin
           if (core_cycle > int'(field[0])) begin
@@ -378,7 +384,8 @@ module koel_rec_tb;
         end
 
         "A", "P", "F", "X": begin
-          first_either   = 1'b0;
+          first_either    = (operation == "A") ? field[5][0] : 1'b0;
+          first_alternate = field[6];
           first_kind     = field[0][1:0];
           first_address  = field[1][11:0];
           first_data     = field[2];
