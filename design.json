@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=reset_traffic",
       "+test=reset_sweep",
-      "+test=ring_traffic"
+      "+test=ring_traffic",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",

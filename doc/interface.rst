@@ -139,7 +139,9 @@ for both pins:
    ===============  ==================  ====================================
 
 A shorter pulse can be missed or can leave the crossing with an access that
-is executed after the reset ends.
+is executed after the reset ends. The handshake makes no assumption on the
+ratio of the two clock periods, so the rule and the outcomes below hold for
+any ``clk_ring`` period.
 
 3.2 Reset of one domain
 -----------------------
@@ -166,7 +168,20 @@ state. The outcomes are given in the following table.
 A write that is answered failed, or that is lost in a ring reset, may or may
 not have been performed. A register write that reached the core is cleared
 by the core reset, but a coefficient memory write may have taken effect. The
-ring master must time out an access that is lost and issue it again.
+ring master must time out an access that is lost and issue it again. A read
+answered done returns the value from before the reset.
+
+The core finishes an access that it has started. When it sees the ring
+reset before the access is done, it abandons the access: the access is
+performed but not acknowledged, and the ring gets no answer. The ring drops
+its request one ``clk_ring`` cycle after raising it at the earliest, and the
+core is done with every access within nine ``clk_core`` cycles of the edge
+that raised it, so an access is abandoned only when ``Tr`` is below about
+6 ``Tc``. This never happens at 100 MHz.
+
+When both pins are reset together, the registers behave as under the core
+reset and the frames as under the ring reset. The outstanding access is then
+answered done or failed, or not at all.
 
 The ring sees the end of a core reset up to three ``clk_ring`` cycles after
 the core logic leaves reset, so a request that arrives in that period is

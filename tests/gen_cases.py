@@ -43,6 +43,7 @@ CORRECTION   = 0x12
 
 STAGED = [PROFILE, NCO_FREQ, PILOT0_FREQ, PILOT1_FREQ, PILOT0_REF, PILOT1_REF,
           LOOP_GAIN, INT_COUNT, DELAY, LOCK_THRESH, LOCK_COUNT]
+STAGED_MASKS = [0xF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFF, 0xFFFF, 0x1F1F, 0x1FF, 0x1FF, 0xFFFF, 0xFF]
 READ_ONLY = [LOCK, DUMP_COUNT, CORRECTION]
 
 PROFILE_WINDOW  = 0x000
@@ -313,6 +314,13 @@ class Case:
 
     def write(self, address, data, expect=DONE):
         return self.access(WRITE, address, data, expect)[0]
+
+    def read_either(self, address, first, second):
+        """Read answered done with either word, where a reset leaves the outcome open."""
+        self.leave_clock()
+        self.quiet()
+        self.lines.append(f"A {READ:x} {address:03x} 00000000 {mask_of(DONE):02x} {first:08x} 1 {second:08x}")
+        self.accesses += 1
 
     def read(self, address, expect=DONE):
         return self.access(READ, address, 0, expect)[1]
@@ -1115,6 +1123,126 @@ def find_issue(case, start, targets, limit):
     return None
 
 
+# ----------------------------------------------------------------------------
+# Resets across the clock crossing
+# ----------------------------------------------------------------------------
+
+def case_reset_crossing(seed):
+    case = Case("reset_crossing", seed)
+    generator = case.random
+    case.command("U 1")
+    regs = case.model.regs
+
+    # Known coefficient words, and staged settings that a switch accepts, with no switch
+    for lane in range(2):
+        case.load_profile(lane, 0, lowpass(case.taps, 0.35))
+    words = [lane_memory(1, PROFILE_WINDOW + 16 * 5 + index) for index in range(8)]
+    for address in words:
+        case.write(address, generator.getrandbits(32))
+    standard_setup(case, int_count=32, delay=96, switch=False)
+    source = Source(generator, tones=[(0, 600, 0.3, 0.0), (1, 600, -0.28, 1.0)], noise=150)
+
+    # Every staged register but the two that the switch window checks
+    free = [lane_register(lane, offset) for lane in range(2) for offset in STAGED if offset not in (INT_COUNT, DELAY)]
+
+    # One access for each reset point from the request to the answer, which
+    # takes about 12 ring cycles (170 core cycles)
+    points = [(1, 1, offset) for offset in range(14)] + [(1, 0, offset) for offset in range(176)]
+    points += [(2, 1, offset) for offset in range(14)] + [(2, 0, offset) for offset in range(176)]
+    points += [(3, 1, offset) for offset in range(14)]
+    for which, clock, offset in points:
+
+        # Random start state: a staged value, and now and then a pending switch
+        if generator.random() < 0.3:
+            case.write(generator.choice(free), generator.getrandbits(32))
+        pending = which == 2 and generator.random() < 0.04
+        if pending:
+            case.write(CONTROL, 1)
+
+        # The access under reset
+        choice = generator.randrange(5)
+        if choice == 0:
+            kind, address = READ, ID
+        elif choice == 1:
+            kind, address = READ, generator.choice(free)
+        elif choice == 2:
+            kind, address = WRITE, generator.choice(free)
+        elif choice == 3:
+            kind, address = READ, generator.choice(words)
+        else:
+            kind, address = WRITE, generator.choice(words)
+        data = generator.getrandbits(32) if kind == WRITE else 0
+        old = regs.access(False, address)[1]
+        if kind == READ:
+            status, expected = DONE, old
+        else:
+            status, expected = (BUSY if regs.pending else DONE), 0
+        mask = mask_of(status)
+        if which & 1:
+            mask |= mask_of(FAILED)
+        if which & 2:
+            mask |= mask_of(NO_ANSWER)
+        case.quiet()
+        case.command(f"X {kind:x} {address:03x} {data:08x} {mask:02x} {expected:08x} {which:x} {clock:x} "
+                     f"{offset:x} {CORE_RESET_CYCLES:x} {RING_RESET_CYCLES:x}")
+        case.accesses += 1
+        case.ring_cycles += offset + RING_RESET_CYCLES + 60
+        if which & 1:
+            case.model.reset_core()
+            case.part = 0
+            case.settle = CORE_RELEASE_SETTLE
+        if which & 2:
+            case.model.reset_ring()
+        case.ring_wait(RING_RELEASE_SETTLE)
+
+        # A write that the reset may have cut is read as either word, then written again
+        performed = kind == WRITE and status == DONE
+        staged = (address >> 10) == 0
+        if performed and not (staged and which & 1):
+            new = data & (STAGED_MASKS[address & 0xFF] if staged else 0xFFFFFFFF)
+            case.read_either(address, old, new)
+            case.write(address, data)
+
+        # Reset table: registers, pending switch, later accesses
+        case.read(address)
+        case.read(STATUS)
+        if which & 1:
+            case.read(COMMIT_COUNT)
+            case.read(generator.choice(free))
+        if regs.pending:
+            case.idle(case.settle)
+            stream_to_commit(case, source)
+            case.read(STATUS)
+            case.read(COMMIT_COUNT)
+        case.read(ID)
+
+    # A ring clock of 1.5 ns, about two clk_core cycles, lets a ring reset reach
+    # the core while it is still executing an access, which is then abandoned.
+    # At 100 MHz the core is done long before. The minimum length 5 Tr + 8 Tc
+    # is then 13.2 ns, 19 core or 9 ring cycles.
+    case.command("K 5dc")
+    case.ring_wait(8)
+    for which, clock, offset in [(2, 0, offset) for offset in range(40)] + [(1, 0, offset) for offset in range(24)]:
+        address = generator.choice(words)
+        old = regs.access(False, address)[1]
+        mask = mask_of(DONE) | (mask_of(NO_ANSWER) if which == 2 else mask_of(FAILED))
+        case.quiet()
+        case.command(f"X {READ:x} {address:03x} 00000000 {mask:02x} {old:08x} {which:x} {clock:x} {offset:x} 13 9")
+        case.accesses += 1
+        case.ring_cycles += 80
+        if which == 1:
+            case.model.reset_core()
+            case.part = 0
+            case.settle = CORE_RELEASE_SETTLE
+        else:
+            case.model.reset_ring()
+        case.ring_wait(RING_RELEASE_SETTLE)
+        case.read(address)
+        case.read(STATUS)
+        case.read(ID)
+    return case
+
+
 class Segment:
     """A stretch of west-port words with accesses placed in it."""
 
@@ -1401,6 +1529,7 @@ def all_cases():
         "reset_traffic": lambda: case_reset_traffic(9),
         "reset_sweep":   lambda: case_reset_sweep(10),
         "ring_traffic":  lambda: case_ring_traffic(11),
+        "reset_crossing": lambda: case_reset_crossing(12),
     }
 
 
