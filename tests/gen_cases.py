@@ -146,7 +146,6 @@ class Case:
         self.accesses = 0
         self.delay = [128, 128]
         self.clock = None
-        self.performed = []
 
     # West port
     def word(self, iq, data0, data1, valid=1):
@@ -213,7 +212,7 @@ class Case:
         self.free_at = 0
 
     def leave_clock(self):
-        if getattr(self, "clock", None) is None:
+        if self.clock is None:
             return
         if self.scheduled or self.resolving:
             raise RuntimeError(f"{self.name}: a blocking line follows an access in traffic still open")
@@ -261,7 +260,7 @@ class Case:
         return perform
 
     def before_cycle(self):
-        if getattr(self, "clock", None) is None:
+        if self.clock is None:
             return
         for kind, address, data, expect, index, note in self.scheduled.pop(self.clock, []):
             status, value = self.model.ring_now("write" if kind == WRITE else "read", address, data)
@@ -277,7 +276,7 @@ class Case:
                 self.finish_access(entry)
 
     def after_cycle(self):
-        if getattr(self, "clock", None) is None:
+        if self.clock is None:
             return
         waiting = []
         for due, entry in self.resolving:
@@ -295,7 +294,6 @@ class Case:
     def finish_access(self, entry):
         kind, address, data, status, value, index, note = entry
         self.lines[index] = (f"N {kind:x} {address:03x} {data & 0xFFFFFFFF:08x} {mask_of(status):02x} {value:08x} 0 0")
-        self.performed.append((address, kind, status, value, note))
 
     # Ring accesses through the model
     def model_access(self, kind, address, data):
