@@ -184,14 +184,13 @@ def worst_paths(report_dir, name, title, out):
     for rank, check in enumerate(checks, 1):
         facts = path_facts(check)
         start_name = facts["start"].rsplit("/", 1)[0] if "/" in facts["start"] else facts["start"]
-        end_name = facts["end"].rsplit("/", 1)[0] if "/" in facts["end"] else facts["end"]
-        rows.append([rank, short(start_name), unit_of_pin(facts["start"]), short(end_name), unit_of_pin(facts["end"]),
+        rows.append([rank, short(start_name), unit_of_pin(facts["start"]), short(facts["end"]), unit_of_pin(facts["end"]),
                      f"{facts['cells']}, {facts['data_delay']:.0f}", signed(facts["skew"]), signed(facts["slack"])])
     out.append(f"The ten worst {title} are listed below, with the cells of the data path and their")
     out.append("delay from the launching clock pin (ps), and the capture less the launch clock arrival (ps).")
     out.append("")
     table(f"Ten worst {title}",
-          ["Rank", "Startpoint", "Unit", "Endpoint", "Unit", "Cells, delay", "Skew", "Slack"], rows, out)
+          ["Rank", "Startpoint", "Unit", "Endpoint pin", "Unit", "Cells, delay", "Skew", "Slack"], rows, out)
 
 
 def main():
