@@ -1309,10 +1309,18 @@ class Segment:
         lane, offset, same, pilot = item
         clock, edge = found
         address = targets[edge]
-        if not same:
-            address = (address - 1 - self.case.random.randrange(8)) & 0xFF
         while self.case.clock < clock:
             self.step()
+
+        # Only words that a dump has written, since unwritten words are undefined
+        written = self.case.model.lanes[lane].loop.state["stat_dump_count"]
+        if same is True and offset < 0 and written < 256:
+            raise RuntimeError(f"{self.case.name}: the old word of history address {address:02x} is not written yet")
+        if not same:
+            back = 1 + self.case.random.randrange(min(8, max(1, written - 1)))
+            address = (address - back) & 0xFF
+            if written < 256 and not 0 <= address < written:
+                raise RuntimeError(f"{self.case.name}: history word {address:02x} of lane {lane} is not written yet")
         window = HISTORY0_WINDOW if pilot == 0 else HISTORY1_WINDOW
         if same == "count":
             self.case.traffic_access(READ, lane_register(lane, DUMP_COUNT), note=note)
