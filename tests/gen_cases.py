@@ -1140,8 +1140,10 @@ def case_reset_crossing(seed):
     standard_setup(case, int_count=32, delay=96, switch=False)
     source = Source(generator, tones=[(0, 600, 0.3, 0.0), (1, 600, -0.28, 1.0)], noise=150)
 
-    # Every staged register but the two that the switch window checks
-    free = [lane_register(lane, offset) for lane in range(2) for offset in STAGED if offset not in (INT_COUNT, DELAY)]
+    # Every staged register but the two that the switch window checks, and
+    # PROFILE, which would select coefficient words that were never written
+    free = [lane_register(lane, offset) for lane in range(2) for offset in STAGED
+            if offset not in (PROFILE, INT_COUNT, DELAY)]
 
     # One access for each reset point from the request to the answer, which
     # takes about 12 ring cycles (170 core cycles)
