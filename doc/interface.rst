@@ -315,13 +315,14 @@ holds at its memory cycle. A read of the address that a dump is writing
 therefore returns the new word when the dump writes at ``E`` + 2 or earlier,
 and the old word when it writes at ``E`` + 3 or later.
 
-The 16 cycles before a switch may commit cover the profile load, which reads
-one coefficient word in each of the 12 cycles from ``E`` + 1, and its read
+A switch waits 16 cycles after ``E`` for the profile load, which reads one
+coefficient word in each of the 12 cycles from ``E`` + 1, and for its read
 pipeline. ``B`` is ready after nine cycles. The commit then comes at the
 first Q word that follows these cycles and the commit spacing, so a switch
 that the spacing holds back commits at a run cycle that does not depend on
-when it was written. No ring access meets a profile load, because the next
-request reaches the core at least one ``clk_ring`` cycle after the switch.
+when it was written. At 100 MHz no ring access meets a profile load, because
+the next request reaches the core several ``clk_ring`` cycles after the
+switch. A coefficient read that met one would wait for the load to end.
 Coefficient writes are answered busy while the switch is pending, so a load
 always reads the words that stood at the switch.
 
