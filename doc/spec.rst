@@ -567,6 +567,13 @@ the west edge, the FIRs in 4 to 38% of the width, the macros with the
 tracking logic in 36 to 68%, the halfband and mixer in 68 to 90%, and the
 band sum with the ``rp_*`` registers in the last tenth.
 
+These bands are the plan that sized the floorplan. Only the macros and pins
+are fixed, and the placer has no fences, so the logic follows its
+connections. In the routed block the FIRs fill the west third of each half
+as planned, while the halfband, mixer and tracking logic of the two lanes
+spread over the middle and east and cross the lane boundary, as the layout
+picture shows.
+
 Each lane's five macros stand upright (N or FN) flush with the lane's outer
 edge, west to east from 36% of the width (x = 74.94 um): the alignment-delay
 pair (FN, channel, N), the coefficient memory (FN) and the history pair (FN,

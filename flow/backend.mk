@@ -65,7 +65,7 @@ gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 # Picture
 # ============================================================================
 
-# The router draws no picture, so the open tool's viewer writes it.
+# The router draws no picture, so the open tool draws it from the final DEF.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl flow/settings/final.tcl
