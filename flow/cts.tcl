@@ -143,6 +143,14 @@ dict for {key iterms} $groups {
         if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
     }
     set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < $macro_clock_climb} {incr level} {
+        set driver ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set feed [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
     set output [odb::dbNet_create $block "clock_macro_net_$index"]
     $output setSigType CLOCK

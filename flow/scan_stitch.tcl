@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# scan_stitch.tcl    Scan chains of koel_rec stitched by location
+# scan_stitch.tcl    Scan chains stitched by clock gate and location
 # ----------------------------------------------------------------------------
 
 source flow/settings/platform.tcl
@@ -83,30 +83,67 @@ proc bad_end {inst clock} {
 # Chain order
 # ============================================================================
 
-# Each chain takes one column of flops, climbs its west half and comes back
-# down its east half, so it starts and ends at the south edge.
-proc column_order {members} {
-    set members [lsort -integer -index 1 $members]
-    set half [expr {[llength $members] / 2}]
-    set west [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-    return [lmap member [concat $west $east] { lindex $member 0 }]
-}
-
-proc split_columns {members count} {
-    set members [lsort -integer -index 1 $members]
-    set columns {}
-    set total [llength $members]
-    for {set column 0} {$column < $count} {incr column} {
-        set first [expr {$column * $total / $count}]
-        set last  [expr {($column + 1) * $total / $count - 1}]
-        lappend columns [column_order [lrange $members $first $last]]
+# A link between flops under different clock gates needs hold buffers,
+# because the 5% derates act on the whole tree below the point where the
+# gated trees part, so each gate's flops are chained together. Groups follow
+# each other west to east by their mean x, and each group is walked in
+# strips that alternate north and south.
+proc clock_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} { return [clock_gate [[$driver findITerm A] getNet]] }
     }
-    return $columns
+    return free
 }
 
-set chains [split_columns [dict get $flops clk_core] $scan_core_chains]
-lappend chains {*}[split_columns [dict get $flops clk_ring] $scan_ring_chains]
+proc group_order {members} {
+    global block scan_strip_width
+    set strip_width [expr {int($scan_strip_width * [$block getDbUnitsPerMicron])}]
+    set strips [dict create]
+    foreach member $members { dict lappend strips [expr {[lindex $member 1] / $strip_width}] $member }
+    set order {}
+    set northward 1
+    foreach strip [lsort -integer [dict keys $strips]] {
+        set sorted [lsort -integer -index 2 [lsort -integer -index 1 [dict get $strips $strip]]]
+        if {!$northward} { set sorted [lreverse $sorted] }
+        lappend order {*}$sorted
+        set northward [expr {!$northward}]
+    }
+    return $order
+}
+
+proc split_chains {members count} {
+    set groups [dict create]
+    foreach member $members {
+        dict lappend groups [clock_gate [[[lindex $member 0] findITerm CLK] getNet]] $member
+    }
+    set ranked {}
+    dict for {gate group} $groups {
+        set sum 0.0
+        foreach member $group { set sum [expr {$sum + [lindex $member 1]}] }
+        lappend ranked [list $gate [expr {$sum / [llength $group]}]]
+    }
+    set order {}
+    foreach entry [lsort -real -index 1 [lsort -index 0 $ranked]] {
+        lappend order {*}[group_order [dict get $groups [lindex $entry 0]]]
+    }
+    puts "[dict size $groups] clock gate groups in $count chains"
+
+    set chains {}
+    set total [llength $order]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        lappend chains [lmap member [lrange $order $first $last] { lindex $member 0 }]
+    }
+    return $chains
+}
+
+set chains [split_chains [dict get $flops clk_core] $scan_core_chains]
+lappend chains {*}[split_chains [dict get $flops clk_ring] $scan_ring_chains]
 
 # ============================================================================
 # Stitch

@@ -31,6 +31,11 @@ set clock_cluster_span  20
 set macro_clock_pins    {clk wclk rclk}
 set macro_clock_buffer  BUFx12f_ASAP7_75t_L
 
+# Each macro buffer hangs this many tree levels above the nearest leaf
+# buffer. The macros' flat 50 ps hold time then meets an earlier clock, at
+# the cost of setup into the macros, which has the most slack of any class.
+set macro_clock_climb   2
+
 # Buffer between a port and its logic
 set port_buffer         BUFx4_ASAP7_75t_L
 
