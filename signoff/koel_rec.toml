@@ -54,6 +54,14 @@ from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
+# In shift mode scan_en is timed, not held, so each reset synchronizer's
+# first stage shows its scan mux there.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "asynchronous reset pins, each reaching only the two-flop synchronizer of its own clock, whose first stage shifts through its scan mux in this mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_handshake/request*", "u_handshake/ring_in_reset*", "u_handshake/acknowledge*", "u_handshake/core_in_reset*"]
