@@ -179,6 +179,11 @@ set_propagated_clock [all_clocks]
 # Shift paths get hold repair only with the scan enable free.
 unset_case_analysis [get_ports scan_en]
 
+# The shift mode times the enable from the core clock with no early delay.
+# Giving it that early arrival here lets hold repair see its paths, while
+# their setup stays untimed at the functional period.
+set_input_delay -min 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+
 # The macros have a typical view alone, so their input pins get a hold
 # margin on top of the clock uncertainty.
 set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $timing_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
 source $platform_dir/setRC.tcl
 
 set report_dir $flow_dir/reports

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $timing_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
 set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
 set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] [get_pins -of_objects $macro_cells -filter "lib_pin_name =~ *clk"]
 source $platform_dir/setRC.tcl
