@@ -438,6 +438,41 @@ The workload run holds valid high and prints ``FIGURE throughput_pct N``
 ``FIGURE fixed_latency_cycles N`` (valid cycles from a port word to the first
 output that it affects, less ``2 * DELAY``).
 
+The top-level testbench compares every ``rp_*``, ``adc_clip`` and ring
+answer word with the reference model, bit for bit. Its twelve runs are
+listed below.
+
+.. table:: Testbench runs
+
+   ==================  ==========================================================================
+   Run                 Contents
+   ==================  ==========================================================================
+   ``workload``        Sustained valid words, throughput and fixed latency
+   ``gaps_a``,         Random valid gaps and wrong-order words, with profile switches whose
+   ``gaps_b``          commits fall in the traffic
+   ``window_small``,   ``INT_COUNT`` and ``DELAY`` at the ends of their window, with random gaps
+   ``window_large``
+   ``acquire``         Lock acquisition with the pilots about 180 degrees apart at the FIR output
+   ``saturate``        Full-scale inputs, clipping flags and output saturation
+   ``registers``       Every register and coefficient word with the ADC idle, and a second switch
+                       held back by the commit spacing
+   ``reset_traffic``   Each reset alone in mid-traffic, and an access in the first ring cycle after
+                       it ends
+   ``reset_sweep``     A core reset, a ring reset and both together in each cycle of one read
+   ``ring_traffic``    Every register, history words around each correlator dump, staging writes,
+                       coefficient words and switches while the ADC runs, sustained and with
+                       random gaps, and accesses in the first cycle after each reset
+   ``reset_crossing``  Each reset at its minimum length, alone and together, in every ``clk_ring``
+                       and ``clk_core`` cycle of one access from a random register state, and
+                       the access abandoned by a ring reset while the core executes it
+   ==================  ==========================================================================
+
+The ring accesses of ``ring_traffic`` are placed at exact ``clk_core``
+edges, as the Koel-REC Interface, section 4.4, defines them. The abandoned
+access can only happen with ``clk_ring`` faster than about six ``clk_core``
+periods, so the last part of ``reset_crossing`` runs ``clk_ring`` at 1.5 ns,
+outside the operating point.
+
 10. Unit interfaces
 ===================
 
