@@ -60,6 +60,11 @@ foreach {name corner side} {setup_ss slow max hold_ff fast min} {
 # Hold buffer paths
 # ============================================================================
 
+# Hold repair saw the scan enable free, with the shift mode's early arrival,
+# so the buffer paths are timed the same way.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+
 # Every buffer that hold repair inserted carries the repair's name prefix.
 # The worst early path through its output at FF is the path that it was
 # inserted for.
