@@ -14,9 +14,9 @@ on ASAP7 with ten SRAM macros. Each channel instantiates the same block. The
 block is addressed on the register ring by its position (hop count), so the
 four copies need no strap or identifier port.
 
-The die is 206.496 x 130.680 um. Every figure below comes from run 10, the
-signed-off build (``runs/signoff_pass.rst``), and names the make target or
-report that gave it. Figures that rest on the SRAM macros use their
+The die is 206.496 x 130.680 um. Every figure below comes from run 12, the
+signed-off build of release 1.0 (``runs/release_1_0.rst``), and names the
+make target or report that gave it. Figures that rest on the SRAM macros use their
 typical-only views and are estimates.
 
 2. Views
@@ -60,8 +60,8 @@ clock-to-output of each corner is its own.
 ``make check-views`` holds the views to the routed block. It compares the
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
-that corner. On run 10 all 14 items passed, and the largest difference of
-the 668 arcs of each model was 0.56 ps at SS, 0.32 ps at TT and 0.26 ps at
+that corner. On run 12 all 14 items passed, and the largest difference of
+the 668 arcs of each model was 0.62 ps at SS, 0.38 ps at TT and 0.30 ps at
 FF.
 
 3. Clocks
@@ -78,12 +78,12 @@ skew at each corner are given in the following table.
    Clock      Corner  Mean arrival      Model tree path   Register        Port register
                       (ps)              (ps)              spread (ps)     off mean (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      239.7             213.8 to 263.8    38.0            7.8
-   clk_core   TT      179.1             159.0 to 197.1    29.5            5.5
-   clk_core   FF      145.4             128.2 to 159.7    25.0            6.0
-   clk_ring   SS      93.0              71.0 to 76.7      1.9             0.9
-   clk_ring   TT      67.7              53.9 to 58.5      2.0             1.0
-   clk_ring   FF      54.0              44.4 to 48.4      2.1             1.1
+   clk_core   SS      282.3             201.9 to 292.6    80.4            12.8
+   clk_core   TT      211.8             152.9 to 220.7    60.2            10.7
+   clk_core   FF      172.2             125.4 to 182.0    50.6            9.5
+   clk_ring   SS      86.0              65.3 to 71.0      1.4             0.6
+   clk_ring   TT      62.8              49.7 to 53.9      1.2             0.6
+   clk_ring   FF      50.1              41.0 to 44.3      1.2             0.6
    =========  ======  ================  ================  ==============  ==============
 
 The mean arrival at the registers and the port register offset are the
@@ -98,8 +98,8 @@ the port register offset at 35.7 ps for ``clk_core`` and 500 ps for
 
 The port budgets count from the block's mean register arrival. The channel's
 tree must therefore clock the ADC retiming flops and the range processor's
-input flops one mean arrival later than the block's ``clk_core`` pin (239.7
-ps at SS, 179.1 ps at TT, 145.4 ps at FF), and the ring neighbours one
+input flops one mean arrival later than the block's ``clk_core`` pin (282.3
+ps at SS, 211.8 ps at TT, 172.2 ps at FF), and the ring neighbours one
 ``clk_ring`` mean arrival later. The block's tree is built of LVT buffers,
 so a channel tree of the same cells tracks it across the corners. Any
 difference at a corner comes out of the port budgets of section 4.
@@ -160,13 +160,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -70.2             -55.7             -45.9
-   ``adc_*`` in      Hold, largest     173.1             133.4             111.8
-   ``ring_*`` in     Setup, largest    31.0              14.9              10.0
-   ``ring_*`` in     Hold, largest     32.9              30.2              29.0
-   ``adc_clip``      Clock to output   341.7 to 372.0    255.1 to 273.1    206.2 to 217.8
-   ``rp_*``          Clock to output   363.4 to 426.0    265.4 to 307.8    210.9 to 241.0
-   ``ring_*`` out    Clock to output   186.6 to 222.6    134.6 to 158.5    104.7 to 121.7
+   ``adc_*`` in      Setup, largest    -85.3             -75.4             -63.6
+   ``adc_*`` in      Hold, largest     208.0             156.2             132.1
+   ``ring_*`` in     Setup, largest    39.2              20.9              14.7
+   ``ring_*`` in     Hold, largest     32.3              27.8              27.0
+   ``adc_clip``      Clock to output   374.6 to 398.3    279.4 to 293.1    225.1 to 233.8
+   ``rp_*``          Clock to output   398.9 to 455.0    293.5 to 331.3    234.2 to 262.5
+   ``ring_*`` out    Clock to output   179.3 to 207.2    129.4 to 147.5    100.7 to 113.9
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -176,11 +176,11 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 714 - 21.4 + 70.2 - 239.7 = 523.1 ps
+the model leaves the ``adc_*`` inputs 714 - 21.4 + 85.3 - 282.3 = 495.6 ps
 outside the block for setup, against the budget of 465 ps. The largest
-``adc_*`` hold arc at FF, 111.8 ps, less the mean arrival of 145.4 ps and
-plus the 8 ps hold uncertainty, leaves 25.6 ps of hold margin at an input
-delay of 0. These two margins are taken from the tables above, so they
+``adc_*`` hold arc at FF, 132.1 ps, taken from the mean arrival of 172.2 ps
+together with the 8 ps hold uncertainty, leaves 32.1 ps of hold margin at
+an input delay of 0. These two margins are taken from the tables above, so they
 mix a mean with a worst arc and are approximate.
 
 5. Power
@@ -219,12 +219,12 @@ within the rest.
    ============================  ====================  ==============================
    Figure                        Value                 Source
    ============================  ====================  ==============================
-   Static drop, VDD              2.37% (16.6 mV)       sign-off, run 10
-   Static drop, VSS              2.02% (14.1 mV)       sign-off, run 10
-   Left to the channel           0.63% (4.4 mV)        3% less the VDD drop
-   Power at TT, workload         134.3 mW              sign-off, run 10
-   Of it, SRAM macros            82.1 mW               sign-off, run 10
-   Of it, leakage                1.5 mW                sign-off, run 10
+   Static drop, VDD              2.40% (16.8 mV)       sign-off, run 12
+   Static drop, VSS              2.01% (14.1 mV)       sign-off, run 12
+   Left to the channel           0.60% (4.2 mV)        3% less the VDD drop
+   Power at TT, workload         133.7 mW              sign-off, run 12
+   Of it, SRAM macros            82.1 mW               sign-off, run 12
+   Of it, leakage                1.5 mW                sign-off, run 12
    ============================  ====================  ==============================
 
 The power is that of the bench's sustained workload at 1.40 GHz. The drop
@@ -259,8 +259,14 @@ profile needs new references.
 
 Scan replaces every flip-flop. ``scan_en`` drives the chains' select pins
 and the test enable of every clock gate, and in the ``shift`` mode both
-clocks run at 100 MHz. The chains were traced in the routed netlist by the
-scan shift check (``make scan-shift``, run 10) and are given below.
+clocks run at 100 MHz. The ``shift`` mode times ``scan_en`` as an input
+launched from ``clk_core`` with the scan budget of 30%, so the tester must
+change it within 3 ns of the core's scan clock edge. Its tree holds 278
+buffers in 14 levels. At SS its latest pin sees a change 4,393.9 ps after
+the clock edge, 3,000 ps of it the budget, with 5,445.7 ps of setup slack,
+and at FF its hold slack is 29.9 ps (``make scan-enable-report``, run 12). Each chain runs through one clock
+gate's flops at a time. The chains were traced in the routed netlist by the
+scan shift check (``make scan-shift``, run 12) and are given below.
 
 .. table:: Scan chains
 

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. paths_hold_buffers.rst    Worst paths and hold buffers of run 10
+.. paths_hold_buffers.rst    Worst paths and hold buffers, causes and fix
 .. ----------------------------------------------------------------------------
 
 =========================================
@@ -281,32 +281,80 @@ Lane 0's halfband sits in the middle band at 25 to 67% of the width, and
 lane 1's tracking loop reaches up to 122 um, into the north half. That mix
 is what makes the scan chains cross gate groups.
 
-6. Proposed Changes
-===================
+6. Changes
+==========
 
-The flow was not changed. The changes below are proposed with the saving
-that the figures above give. They overlap, so the savings do not add up.
+The causes above led to three changes of the flow, and the others were
+left as they stand, for the reasons given in the following table.
 
-.. table:: Proposed changes
+.. table:: Changes by class
 
-   ==========================================  ===========  ==========================  ===========================================
-   Change                                      Class        Expected saving (buffers)   Cost and risk
-   ==========================================  ===========  ==========================  ===========================================
-   Stitch each chain through one clock gate's  Scan shift   About 2,600 of 2,861        Longer scan wires where a gate group is
-   flops at a time, by location within it                                               spread out, chain lengths unchanged
-   Feed each macro clock buffer from two tree  Macro pins   About 1,350 of 1,775        Setup into the macros loses about 59 ps
-   levels above its present feed (59 ps                                                 at SS, against +91.4 ps worst
-   earlier at SS, about 36 ps at FF)
-   Macro hold margin 10 ps instead of 20 ps    Macro pins   About 420 (830 at 0 ps)     The macros' typical-only view is then
-                                                                                        covered by the sign-off's 10% derate alone
-   Hold repair on routed parasitics only, or   Branches,    About 1,570 spare buffers,  One more repair round on extracted wires
-   spare hold buffers taken out at the ECO     scan shift   241 outside the scan class
-   stage before it repairs again
-   None                                        Ports        0                           Constraint-given
-   ==========================================  ===========  ==========================  ===========================================
+   ==========================================  ===========  ===============================================
+   Change                                      Class        Decision
+   ==========================================  ===========  ===============================================
+   Chain the scan flops one clock gate's       Scan shift   Taken (``flow/scan_stitch.tcl``)
+   group at a time, groups west to east by
+   their mean x, each walked in 8 um strips
+   Hang each macro's clock buffer two tree     Macro pins   Taken (``macro_clock_climb`` in the clock tree
+   levels above the nearest leaf buffer                     settings)
+   Give the scan enable its shift-mode early   Ports        Taken, after the enable was timed in shift
+   arrival in hold repair                                   mode, where its hold read +3.4 ps at FF
+   Macro hold margin below 20 ps               Macro pins   Not taken: the margin covers the macros'
+                                                            typical-only view
+   Hold repair on routed parasitics only       Branches,    Not taken: about 900 buffers would have to
+                                               scan shift   be routed by ECO on the routed block
+   ==========================================  ===========  ===============================================
 
-With the first, second and fourth change the count would fall from 5,051
-to under 1,000, and the block would come within 3% of the specification's
+The chain and macro changes were first tried one by one on four threads,
+from the same RTL and flow, and judged at the final stage. The trials are
+given below, with the hold buffers that the repairs inserted.
+
+.. table:: Trials of the chain order and the macro clock
+
+   ==============================  ===============  ========  ===========  ==========
+   Trial                           Hold buffers     Cells     Setup at SS  Hold at FF
+                                   inserted                   (ps)         (ps)
+   ==============================  ===============  ========  ===========  ==========
+   Run 10 flow                     5,157            91,146    +11.7        +6.6
+   Macro clock two levels up       4,696            90,535    +13.8        +3.9
+   Chains by gate                  2,832            88,700    +14.0        +6.4
+   Chains by gate, one level up    2,263            88,214    +9.4         +5.4
+   Chains by gate, two levels up   1,953            88,023    +10.1        +5.2
+   ==============================  ===============  ========  ===========  ==========
+
+Chaining by gate alone raised the mean ``clk_core`` arrival at SS from
+237.1 ps to 278.4 ps, because the tree builder made a tree of 8 to 10
+levels in place of 7 to 8 on that placement. The macro clock raises the
+register spread at SS from 38.0 ps to 80.4 ps, since the macros are now
+clocked early on purpose. On the release build setup into the macros has
++144.3 ps at SS and hold into them +31.1 ps at FF (``make path-report``).
+The trials ran on four threads, which gave the same layout as the six
+threads of the release build for the last of them.
+
+The result on the release build, against run 10, is given below. The
+figures at SS and FF are the sign-off's, the class counts come from
+``make path-report``.
+
+.. table:: Hold buffers before and after
+
+   ==========================  ===========  ===========
+   Figure                      Run 10       Run 12
+   ==========================  ===========  ===========
+   Placed cells                91,146       87,787
+   Hold buffers in the block   5,051        1,891
+   Macro pins class            1,775        502
+   Scan shift class            2,861        459
+   Gated and free class        241          734
+   Ports class                 173          196
+   Inside a unit               1            0
+   Power at TT (mW)            134.3        133.7
+   Setup at SS (ps)            +18.5        +14.8
+   Hold at FF (ps)             +7.0         +5.6
+   ==========================  ===========  ===========
+
+The gated and free class grew with the deeper tree, whose unshared clock
+paths carry more of the 5% derates, and 471 of its buffers are spare at
+the final extraction, as before. The remaining count is 2.8% over the
 planned 85,000 cells.
 
 7. Checks and Unchecked
@@ -323,5 +371,5 @@ cell delays and ignores the change of wire and load, and no buffer was
 taken out to confirm it. Only mode ``func`` was timed, at SS and FF, and
 the typical corner was not read. The setup figures stay 5 to 7 ps below
 the sign-off's, which was traced to the parasitics but not resolved. The
-savings of section 6 are estimates from this database, with the macros'
-typical-only timing, and none of the changes was run.
+savings of section 4 were estimates from that database, and section 6
+gives what the changes did.

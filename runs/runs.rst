@@ -32,6 +32,8 @@ taps and macros.
    8    Sign-off            +24.3      0.0       +4.2       0          90,841    0    13,770         ``signoff_routed.rst``
    9    Final               +11.7      0.0       +6.6       0          91,146    0    13,779         ``grid_ir_drop.rst``
    10   Sign-off            +18.5      0.0       +7.0       0          91,146    0    13,779         ``signoff_pass.rst``
+   11   Sign-off            +15.4      0.0       +3.3       0          88,023    0    13,504         ``paths_hold_buffers.rst``
+   12   Sign-off            +14.8      0.0       +5.6       0          87,787    0    13,480         ``release_1_0.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -39,3 +41,12 @@ and used 4 threads. Runs 3 to 8 used 6 threads from placement on. Slack of
 runs 3 to 5 is read at global route, hold of runs 6 to 8 at FF, and runs 7
 and 8 give the sign-off command's figures. Run 4 was a scratch session. A clean checkout run by the CI entry with the same thread
 count placed the same 83,872 cells as run 2.
+
+Run 11 chains the scan flops by clock gate and clocks the macros two tree
+levels earlier. Its sign-off failed only on two items that the layout does
+not decide: the reset pins' crossings in shift mode, which the timed scan
+enable showed and which then got their own entry, and the committed views,
+which were copied after the run had read them. Its hold figure is that of
+the scan enable at TT in shift mode. Run 12 adds the scan enable's early
+arrival to hold repair, and is the build of release 1.0. Runs 11 and 12
+used 8 threads for placement and 6 from the clock tree on.

@@ -81,7 +81,31 @@ The sign-off's ``slack``, ``sdc`` and ``constrained`` checks passed. The
 tightest enable path runs from the port through one buffer to the
 correction queue of lane 1, whose clock arrives late behind its gate.
 
-5. Not checked
+5. Hold repair of the enable
+============================
+
+The first layout with chains by clock gate (run 11) read +3.4 ps of hold
+at FF and +3.3 ps at TT in shift mode, both on the enable into late-gated
+flops of the correction queue, because the flow's hold repair saw the
+enable as an input with no arrival. The flow now gives it the shift mode's
+early arrival (0 ps at the mean ``clk_core`` arrival) wherever it frees the
+enable, and no late one, so that hold repair covers its paths while their
+setup stays untimed at the functional period. The figures of the release
+build (run 12) are given below.
+
+.. table:: Scan enable on the release build, run 12
+
+   ===========================  =============================================
+   Item                         Value
+   ===========================  =============================================
+   Buffers and levels           278 in 14 levels
+   Latest arrival, SS           4,393.9 ps, setup slack +5,445.7 ps
+   Hold slack, SS / FF          +45.6 ps / +29.9 ps
+   Shift mode hold, SS / FF     +22.0 ps / +5.6 ps (sign-off, run 12)
+   Shift mode setup, SS         +580.2 ps (sign-off, run 12)
+   ===========================  =============================================
+
+6. Not checked
 ==============
 
 The other sign-off groups were not run on this change. The flow does not
