@@ -577,7 +577,7 @@ review or a failing test, and is recorded in the run records.
 The block is planned at about 85,000 placed cells. The limits allow up to
 170,000 synthesized cells, twice that estimate, because the synthesis
 settings alone move the count by about half. The counts of the signed-off
-build stand against the estimate in the following table.
+build (run 12) stand against the estimate in the following table.
 
 .. table:: Cell count against the estimate
 
@@ -585,13 +585,14 @@ build stand against the estimate in the following table.
    Stage                       Cells     Difference from the synthesized netlist
    ==========================  ========  ===============================================
    Synthesis                   82,323    none
-   First placement             83,872    port buffers and design repair
-   Routed, final               91,146    clock trees and about 5,900 hold buffers
+   Placement                   84,781    port buffers, tie cells and design repair
+   Routed, final               87,787    clock trees and 1,891 hold buffers
    ==========================  ========  ===============================================
 
-The synthesized netlist stays 3% under the estimate. The routed block is
-7% over it, almost all of it hold buffers, whose causes are given in the
-run record of the worst paths and hold buffers.
+The synthesized netlist stays 3% under the estimate, and the routed block
+is 3% over it. The hold buffers serve the macros' inputs, the ports, the
+scan links and paths between gated and free clock branches, and the run
+record of the worst paths and hold buffers gives their causes.
 
 11.2 Regions
 ------------
