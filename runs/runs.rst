@@ -50,3 +50,7 @@ which were copied after the run had read them. Its hold figure is that of
 the scan enable at TT in shift mode. Run 12 adds the scan enable's early
 arrival to hold repair, and is the build of release 1.0. Runs 11 and 12
 used 8 threads for placement and 6 from the clock tree on.
+
+Release 1.0 rebuilt commit ``fd261a0`` from a clean checkout and gave the
+same build as run 12. ``make signoff`` and the sign-off's release run both
+passed (``release_1_0.rst``).
