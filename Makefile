@@ -31,7 +31,10 @@ unit-%:
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage's key file holds the checksums of its inputs and is rewritten
 # only when one of them differs.
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The held-word checker stands among the design's files, since its bind
+# reaches inside the design, which a bench may not. Synthesis and the
+# project's own benches read the RTL under rtl/ alone.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 export RTL_FILES
 
 SETTINGS    = flow/settings/platform.tcl
@@ -88,6 +91,8 @@ include flow/reports.mk
 # Equivalence and scan shift on the flow's last netlist
 CHECK_DB ?= $(FLOW_DIR)/11_eco.odb
 include tests/checks.mk
+
+include tests/hold_checker/hold_checker.mk
 
 # Directed checks of the review cases on the reference model
 review-cases:

@@ -24,7 +24,8 @@
     "rtl/rec_sram_sp.sv",
     "rtl/rec_sync.sv",
     "rtl/rec_xover_fir.sv",
-    "rtl/koel_rec.sv"
+    "rtl/koel_rec.sv",
+    "tb/koel_rec_hold_checker.sv"
   ],
   "inc": [],
   "clocks": [
