@@ -26,10 +26,12 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # two-flop synchronizers on clk_core. One clk_core period bounds them.
 set request_sync   [get_cells -hierarchical u_handshake/u_request_sync/stage1*]
 set ring_flag_sync [get_cells -hierarchical u_handshake/u_ring_reset_sync/stage1*]
+set request_launch   [get_cells -hierarchical {u_handshake/request* u_handshake/ring_in_reset*}]
 set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/request*] -to $request_sync
 set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/ring_in_reset*] -to $ring_flag_sync
-# Synchronizer inputs are asynchronous to their clock, so they have no hold check.
-set_false_path -hold -to [list $request_sync $ring_flag_sync]
+# Synchronizer inputs from clk_ring are asynchronous to their clock, so they
+# have no hold check. The scan path into the same flops stays timed.
+set_false_path -hold -from $request_launch -to [list $request_sync $ring_flag_sync]
 
 # Ring to core: address and write data are held on clk_ring from before the
 # request toggles until the acknowledge returns, and clk_core takes them two
@@ -38,17 +40,22 @@ set_false_path -hold -to [list $request_sync $ring_flag_sync]
 set ring_hold [get_cells -hierarchical {u_handshake/hold_write* u_handshake/hold_address* u_handshake/hold_write_data*}]
 set core_take [get_cells -hierarchical {u_handshake/bus_write* u_handshake/bus_address* u_handshake/bus_write_data*}]
 set_max_delay 714 -ignore_clock_latency -from $ring_hold -to $core_take
-# The held data is stable for two clk_core cycles before it is taken, so the hold check has no meaning.
+# The held data is stable for two clk_core cycles before it is taken, so the
+# hold check has no meaning. The bench asserts that no held word changes while
+# a request is in flight: hold_write_stable, hold_address_stable and
+# hold_write_data_stable in the checker module koel_rec_hold_checker.
 set_false_path -hold -from $ring_hold -to $core_take
 
 # Core to ring: the acknowledge and the core's in-reset flag enter
 # two-flop synchronizers on clk_ring, bounded like the request.
 set acknowledge_sync [get_cells -hierarchical u_handshake/u_acknowledge_sync/stage1*]
 set core_flag_sync   [get_cells -hierarchical u_handshake/u_core_reset_sync/stage1*]
+set acknowledge_launch [get_cells -hierarchical {u_handshake/acknowledge* u_handshake/core_in_reset*}]
 set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/acknowledge*] -to $acknowledge_sync
 set_max_delay 714 -ignore_clock_latency -from [get_cells -hierarchical u_handshake/core_in_reset*] -to $core_flag_sync
-# Synchronizer inputs are asynchronous to their clock, so they have no hold check.
-set_false_path -hold -to [list $acknowledge_sync $core_flag_sync]
+# Synchronizer inputs from clk_core are asynchronous to their clock, so they
+# have no hold check. The scan path into the same flops stays timed.
+set_false_path -hold -from $acknowledge_launch -to [list $acknowledge_sync $core_flag_sync]
 
 # Core to ring: status and read data are held on clk_core until the
 # acknowledge falls, and clk_ring takes them after its synchronizer sees the
@@ -56,5 +63,8 @@ set_false_path -hold -to [list $acknowledge_sync $core_flag_sync]
 set core_hold   [get_cells -hierarchical {u_handshake/core_hold_status* u_handshake/core_hold_data*}]
 set ring_take   [get_cells -hierarchical {u_handshake/answer_status* u_handshake/answer_data*}]
 set_max_delay 714 -ignore_clock_latency -from $core_hold -to $ring_take
-# The held data is stable for two clk_ring cycles before it is taken, so the hold check has no meaning.
+# The held data is stable for two clk_ring cycles before it is taken, so the
+# hold check has no meaning. The bench asserts that no held word changes while
+# an acknowledge is in flight: core_hold_status_stable and
+# core_hold_data_stable in the checker module koel_rec_hold_checker.
 set_false_path -hold -from $core_hold -to $ring_take

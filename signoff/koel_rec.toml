@@ -70,7 +70,7 @@ reason = "four-phase handshake lines and in-reset flags, each into a two-flop sy
 [[crossing]]
 scheme = "qualified"
 from   = ["u_handshake/hold_write*", "u_handshake/hold_address*", "u_handshake/hold_write_data*", "u_handshake/core_hold_status*", "u_handshake/core_hold_data*"]
-reason = "held from before the request or acknowledge toggles until it is answered, and taken only after the synchronized toggle"
+reason = "held from before the request or acknowledge toggles until it is answered, and taken only after the synchronized toggle, as the assertions hold_write_stable, hold_address_stable, hold_write_data_stable, core_hold_status_stable and core_hold_data_stable of the checker koel_rec_hold_checker require in every bench run"
 
 # ============================================================================
 # Port budgets beyond the specification's
@@ -100,3 +100,22 @@ built     = "build/handoff/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built     = "build/handoff/*.lib"
+
+# ============================================================================
+# Release 1.1 goals
+# ============================================================================
+
+# Setup at SS at least 30 ps, where release 1.0 signed off at 14.8 ps
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.030
+
+# Power and clock power at TT on the workload below release 1.0's
+# 133.692 mW and 9.50 mW
+[[goal]]
+figure = "power_mw"
+max    = 133.69
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 9.49
