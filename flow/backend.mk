@@ -24,10 +24,10 @@ $(addprefix $(FLOW_DIR)/,$(BACKEND_RESULTS)): private FLOW_THREADS = $(BACKEND_T
 # Stages
 # ============================================================================
 
-$(eval $(call flow_stage,cts,flow/cts.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.odb,8_cts.odb,place cts))
+$(eval $(call flow_stage,cts,flow/cts.tcl flow/clock_tree.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.odb,8_cts.odb,place cts))
 $(eval $(call flow_stage,global_route,flow/global_route.tcl $(CONSTRAINTS),$(FLOW_DIR)/8_cts.odb,9_global_route.odb,place cts route))
 $(eval $(call flow_stage,detail_route,flow/detail_route.tcl $(CONSTRAINTS),$(FLOW_DIR)/9_global_route.odb,10_routed.odb,place cts route))
-$(eval $(call flow_stage,eco,flow/eco.tcl $(CONSTRAINTS),$(FLOW_DIR)/10_routed.odb,11_eco.odb,place cts route))
+$(eval $(call flow_stage,eco,flow/eco.tcl $(CONSTRAINTS),$(FLOW_DIR)/10_routed.odb,11_eco.odb,place cts route eco))
 $(eval $(call flow_stage,final,flow/final.tcl flow/stall_broadcast.tcl $(CONSTRAINTS),$(FLOW_DIR)/11_eco.odb,final/$(DESIGN_NAME).def,place cts route synth final reports))
 
 cts:          $(FLOW_DIR)/8_cts.odb

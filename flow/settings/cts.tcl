@@ -25,16 +25,34 @@ set clock_max_slew      60
 set clock_cluster_size  24
 set clock_cluster_span  20
 
-# Macro clock pins and the buffer that hangs each on the register tree. A
-# register file's two clock pins load 50 fF, which a BUFx4 drove at 80 ps
-# of slew at TT.
+# Macro clock pins, the buffer chains that may hang each on the register
+# tree, and the largest slew at SS that the choice may give. A register
+# file's two clock pins load 50 fF, which a BUFx4 drove at 80 ps of slew at
+# TT, so the buffer at the pins is never smaller than a BUFx12f.
 set macro_clock_pins    {clk wclk rclk}
-set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+set macro_clock_chains  {
+    {BUFx24_ASAP7_75t_L}
+    {BUFx16f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx3_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {BUFx3_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+}
+set macro_clock_slew    50
 
-# Each macro buffer hangs this many tree levels above the nearest leaf
-# buffer. The macros' flat 50 ps hold time then meets an earlier clock, at
-# the cost of setup into the macros, which has the most slack of any class.
-set macro_clock_climb   2
+# Trunk from the west pin to the core's centre, and the H-tree from there
+# to the four quadrant taps
+set clock_trunk_buffer  BUFx24_ASAP7_75t_L
+set clock_h_buffer      BUFx16f_ASAP7_75t_L
+
+# The macros' clock leads the registers' mean by this much at SS, so that
+# their flat 50 ps hold time meets an earlier clock. Setup into the macros
+# has the most slack of any path class.
+set macro_clock_lead    26
 
 # Buffer between a port and its logic
 set port_buffer         BUFx4_ASAP7_75t_L
@@ -43,7 +61,9 @@ set port_buffer         BUFx4_ASAP7_75t_L
 # Repair
 # ============================================================================
 
+# The hold margin covers the estimate's error on placement wires against the
+# final extraction, and the ECO's own margin (runs/hold_margins.rst).
 set setup_margin        5
-set hold_margin         4
+set hold_margin         11
 set macro_hold_margin   20
 set repair_utilization  80
