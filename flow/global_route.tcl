@@ -113,8 +113,12 @@ puts [format "global route, before repair: setup %.1f ps, hold %.1f ps" [sta::wo
 # ============================================================================
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# Before detailed routing the repair would size every cell for slack, most
+# of them by a faster threshold voltage on paths that met, so only the
+# failing paths are repaired here.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -few_cells
+repair_timing -hold -hold_margin $global_route_hold_margin -max_utilization $repair_utilization
 detailed_placement
 
 # Routed again in full, since it takes seconds. It stops the stage if any

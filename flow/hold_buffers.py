@@ -11,9 +11,18 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-# Repair margins of the clock tree stage (flow/settings/cts.tcl)
-HOLD_MARGIN = 4.0
-MACRO_HOLD_MARGIN = 20.0
+
+def setting(path, name):
+    """A numeric setting of the flow."""
+    match = re.search(rf"^set {name}\s+(\S+)", Path(path).read_text(), re.M)
+    if not match:
+        raise SystemExit(f"{path}: no {name}")
+    return float(match.group(1))
+
+
+# Hold margins of the ECO stage, which takes the spare buffers out
+HOLD_MARGIN = setting("flow/settings/eco.tcl", "eco_hold_margin")
+MACRO_HOLD_MARGIN = setting("flow/settings/cts.tcl", "macro_hold_margin")
 
 # A path with no logic fails hold once capture exceeds launch by more than
 # the flop's clock-to-output less the hold time and uncertainty at FF.
@@ -101,6 +110,18 @@ def clock_gates(points):
                  if point.get("cell", "").startswith("ICG") and point["pin"].endswith("/GCLK"))
 
 
+def uncommon_clock(source, target):
+    """Launch and capture clock path below their last common pin, in ps."""
+    common = None
+    for launch_point, capture_point in zip(source, target):
+        if launch_point["pin"] != capture_point["pin"]:
+            break
+        common = (launch_point["arrival"], capture_point["arrival"])
+    if common is None:
+        return None
+    return ps(source[-1]["arrival"] - common[0]) + ps(target[-1]["arrival"] - common[1])
+
+
 def path_facts(check):
     """Launch and capture clock arrival, gates and hold buffers of one check."""
     source = check["source_clock_path"]
@@ -119,6 +140,7 @@ def path_facts(check):
     }
     facts["skew"] = (facts["capture"] - facts["launch"]
                      if facts["launch"] is not None and facts["capture"] is not None else None)
+    facts["uncommon"] = uncommon_clock(source, target) if facts["skew"] is not None else None
     buffers = []
     buffer_delay = 0.0
     entry = None
@@ -181,16 +203,25 @@ def worst_paths(report_dir, name, title, out):
     if len(checks) != 10:
         raise SystemExit(f"{name}.json: {len(checks)} paths, 10 expected")
     rows = []
+    uncommon = []
     for rank, check in enumerate(checks, 1):
         facts = path_facts(check)
         start_name = facts["start"].rsplit("/", 1)[0] if "/" in facts["start"] else facts["start"]
+        if facts["uncommon"] is not None:
+            uncommon.append(facts["uncommon"])
         rows.append([rank, short(start_name), unit_of_pin(facts["start"]), short(facts["end"]), unit_of_pin(facts["end"]),
-                     f"{facts['cells']}, {facts['data_delay']:.0f}", signed(facts["skew"]), signed(facts["slack"])])
+                     f"{facts['cells']}, {facts['data_delay']:.0f}", signed(facts["skew"]),
+                     "n/a" if facts["uncommon"] is None else f"{facts['uncommon']:.1f}", signed(facts["slack"])])
     out.append(f"The ten worst {title} are listed below, with the cells of the data path and their")
-    out.append("delay from the launching clock pin (ps), and the capture less the launch clock arrival (ps).")
+    out.append("delay from the launching clock pin (ps), the capture less the launch clock arrival (ps),")
+    out.append("and the launch and capture clock paths below their last common pin (ps).")
     out.append("")
     table(f"Ten worst {title}",
-          ["Rank", "Startpoint", "Unit", "Endpoint pin", "Unit", "Cells, delay", "Skew", "Slack"], rows, out)
+          ["Rank", "Startpoint", "Unit", "Endpoint pin", "Unit", "Cells, delay", "Skew", "Uncommon", "Slack"], rows, out)
+    if uncommon:
+        out.append(f"uncommon clock path, {title}: mean {sum(uncommon) / len(uncommon):.1f} ps over "
+                   f"{len(uncommon)} register pairs, largest {max(uncommon):.1f} ps")
+        out.append("")
 
 
 def main():
