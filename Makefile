@@ -119,11 +119,15 @@ check-floorplan: $(FLOW_DIR)/7_placed.odb
 early: $(FLOW_DIR)/7_placed.odb
 	signoff run signoff/koel_rec.toml --early $(FLOW_DIR)/7_placed.def
 
+# Release targets that the sign-off has no figure for
+check-targets: path-report tests/release_targets.py tests/release_targets.toml
+	$(PYTHON) tests/release_targets.py tests/release_targets.toml $(FLOW_DIR) $(PATH_REPORT_DIR)
+
 signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
 # Whole sign-off of the routed block, then the project's own checks
-SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views equiv scan-shift
+SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift
 
 signoff: gds views picture
 	signoff run signoff/koel_rec.toml -j 6 --out $(BUILD)/signoff/koel_rec
@@ -136,7 +140,7 @@ signoff: gds views picture
 	test $$failed -eq 0
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views equiv scan-shift
+CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views check-targets equiv scan-shift
 
 ci:
 	@passed=0; failed=0; \
