@@ -68,8 +68,11 @@ FF.
 =========
 
 ``clk_core`` enters at mid-height of the west edge and ``clk_ring`` on the
-east half of the north edge. Each clock has its own tree of LVT buffers
-(``BUFx12f`` to ``BUFx4``) on M4 to M7. The insertion delay and
+east half of the north edge. ``clk_core`` runs from a BUFx24 root at the
+pin to a BUFx24 at the core's centre and four BUFx16f taps, one in each
+quadrant, and from each tap through the clock gates to clusters of at most
+24 registers. ``clk_ring`` has its own tree. The tree cells are LVT
+buffers (``BUFx24`` to ``BUFx2``) on M4 to M7. The insertion delay and
 skew at each corner are given in the following table.
 
 .. table:: Clock insertion delay and skew
@@ -78,23 +81,38 @@ skew at each corner are given in the following table.
    Clock      Corner  Mean arrival      Model tree path   Register        Port register
                       (ps)              (ps)              spread (ps)     off mean (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      282.3             201.9 to 292.6    80.4            12.8
-   clk_core   TT      211.8             152.9 to 220.7    60.2            10.7
-   clk_core   FF      172.2             125.4 to 182.0    50.6            9.5
-   clk_ring   SS      86.0              65.3 to 71.0      1.4             0.6
-   clk_ring   TT      62.8              49.7 to 53.9      1.2             0.6
-   clk_ring   FF      50.1              41.0 to 44.3      1.2             0.6
+   clk_core   SS      262.7             217.0 to 274.7    46.9            15.5
+   clk_core   TT      200.6             165.9 to 207.5    33.8            8.2
+   clk_core   FF      165.9             136.8 to 171.9    28.0            8.4
+   clk_ring   SS      91.0              78.6 to 84.5      1.3             0.6
+   clk_ring   TT      67.4              58.9 to 63.5      1.5             0.7
+   clk_ring   FF      54.1              47.8 to 51.7      1.7             0.8
    =========  ======  ================  ================  ==============  ==============
 
-The mean arrival at the registers and the port register offset are the
-sign-off's figures, with a ``BUFx4_ASAP7_75t_R`` driving the clock pin as
-the constraints model it. The mean arrival includes that driver's delay,
-which the model's tree path leaves to the channel's own tree. The model tree
-path is the model's minimum and maximum clock tree path at zero slew on the
-pin (``make check-views``), and the register spread is the range of register arrivals that the final stage
-reports (``reports/final_summary.rpt``, ``make final``). The sign-off bounds
-the port register offset at 35.7 ps for ``clk_core`` and 500 ps for
-``clk_ring``.
+The mean arrival at the registers is the sign-off's figure, with a
+``BUFx4_ASAP7_75t_R`` driving the clock pin as the constraints model it.
+The mean arrival includes that driver's delay, which the model's tree path
+leaves to the channel's own tree. The model tree path is the model's
+minimum and maximum clock tree path at zero slew on the pin (``make
+check-views``). The register spread, macros' clock pins included, and the
+port register offset are the final stage's (``reports/final_summary.rpt``,
+``make final``). The sign-off bounds the port register offset at 35.7 ps
+for ``clk_core`` and 500 ps for ``clk_ring``. The figures come from the
+build of commit ``3466873``, whose sign-off was run for slack, power and
+clocks alone.
+
+The changes from release 1.0 are given below. The channel's tree must
+follow the new mean arrival of ``clk_core``, which is 20 ps earlier at SS.
+
+.. table:: Changes of the clk_core insertion delay from release 1.0
+
+   ======  ===================  ===================  ==========
+   Corner  Release 1.0 (ps)     Release 1.1 (ps)     Change (ps)
+   ======  ===================  ===================  ==========
+   SS      282.3                262.7                -19.6
+   TT      211.8                200.6                -11.2
+   FF      172.2                165.9                -6.3
+   ======  ===================  ===================  ==========
 
 The port budgets count from the block's mean register arrival. The channel's
 tree must therefore clock the ADC retiming flops and the range processor's
@@ -223,8 +241,9 @@ within the rest.
    Static drop, VSS              2.01% (14.1 mV)       sign-off, run 12
    Left to the channel           0.60% (4.2 mV)        3% less the VDD drop
    Power at TT, workload         133.7 mW              sign-off, run 12
-   Of it, SRAM macros            82.1 mW               sign-off, run 12
-   Of it, leakage                1.5 mW                sign-off, run 12
+   Same, designed clock tree     133.66 mW             power check, ``3466873``
+   Of it, SRAM macros            82.1 mW               power check, ``3466873``
+   Of it, leakage                1.5 mW                power check, ``3466873``
    ============================  ====================  ==============================
 
 The power is that of the bench's sustained workload at 1.40 GHz. The drop
