@@ -666,3 +666,43 @@ on ``clk_core`` and one of 200 on ``clk_ring``. They are stitched by location
 after global placement, and none ends on a synchronizer's first stage. The
 scan flop's output is inverted (QN), so each stage inverts the shifted data.
 The scan ports have 30% of their clock's period in every mode.
+
+11.6 Clock tree
+---------------
+
+``clk_core`` enters at mid-height of the west edge and must reach about
+15,000 registers, 42 clock gates and ten macros' clock pins across a
+206 um die. The tree is drawn from the floorplan. A trunk runs from the pin
+to the core's centre, and an H of four taps, one at the centre of each
+quadrant, splits it between the lane halves and the west and east ends of
+the pipeline. Each clock gate is placed at the centroid of its registers
+and driven from its nearest tap, so that every gate stands at the same
+level. Below the taps, the builder forms clusters of at most 24 registers
+within 20 um and balances them, gated branches included. The levels, their
+cells and their delays at SS are given below, taken from the build of
+commit ``3466873`` on a path through the tracking loop's gate.
+
+.. table:: clk_core levels at SS
+
+   =====  ==========================  =======================  ==========  ==========
+   Level  Cell                        Place                    Fanout      Delay (ps)
+   =====  ==========================  =======================  ==========  ==========
+   0      BUFx12f (builder)           at the pin               1           20 to 25
+   1      BUFx24 trunk root           west edge                1           23 to 26
+   2      BUFx24 trunk centre         core centre              4 taps      40 to 46
+   3      BUFx16f tap                 quadrant centre          10 to 14    43 to 51
+   4      ICGx3 gate, or builder      centroid of its group    1 to 5      26 to 36
+   5, 6   BUFx12f branch buffers      builder                  5 to 7      22 to 28
+   7      BUFx8 to BUFx12f leaf       cluster centre           at most 24  31 to 39
+   =====  ==========================  =======================  ==========  ==========
+
+The sum, with the port's own driver and the wires, gives an expected mean
+insertion of 255 to 285 ps at SS. The final stage measured 260.1 ps, with a
+spread of 46.9 ps that includes the macros (``clk_ring`` keeps the
+builder's tree). The ten macros' clock pins have a buffer chain each, hung
+on a net between the tap and the nearest free leaf buffer, and chosen among
+ten chains (BUFx24 alone to BUFx2 ahead of BUFx12f) so that the pin's
+arrival comes closest to 26 ps ahead of the registers' mean at SS. The
+lead lets the macros' flat 50 ps hold time meet an earlier clock, since
+setup into the macros has the most slack of any path class. The trials
+that set these choices are recorded in ``runs/clock_tree_trials.rst``.
