@@ -679,19 +679,20 @@ the pipeline. Each clock gate is placed at the centroid of its registers
 and driven from its nearest tap, so that every gate stands at the same
 level. Below the taps, the builder forms clusters of at most 24 registers
 within 20 um and balances them, gated branches included. The levels, their
-cells and their delays at SS are given below, taken from the build of
-commit ``3466873`` on a path through the tracking loop's gate.
+cells and their delays at SS are given below, early to late, read from the
+worst setup path of the first trial of the tree (run A of the trials), a
+path through the tracking loop's gate.
 
 .. table:: clk_core levels at SS
 
    =====  ==========================  =======================  ==========  ==========
    Level  Cell                        Place                    Fanout      Delay (ps)
    =====  ==========================  =======================  ==========  ==========
-   0      BUFx12f (builder)           at the pin               1           20 to 25
+   0      BUFx12f (builder)           at the pin               1           17 to 20
    1      BUFx24 trunk root           west edge                1           23 to 26
    2      BUFx24 trunk centre         core centre              4 taps      40 to 46
    3      BUFx16f tap                 quadrant centre          10 to 14    43 to 51
-   4      ICGx3 gate, or builder      centroid of its group    1 to 5      26 to 36
+   4      ICGx3 gate                  centroid of its group    1           29 to 36
    5, 6   BUFx12f branch buffers      builder                  5 to 7      22 to 28
    7      BUFx8 to BUFx12f leaf       cluster centre           at most 24  31 to 39
    =====  ==========================  =======================  ==========  ==========
