@@ -698,12 +698,24 @@ path through the tracking loop's gate.
    =====  ==========================  =======================  ==========  ==========
 
 The sum, with the port's own driver and the wires, gives an expected mean
-insertion of 255 to 285 ps at SS. The final stage measured 260.1 ps, with a
-spread of 46.9 ps that includes the macros (``clk_ring`` keeps the
-builder's tree). The ten macros' clock pins have a buffer chain each, hung
-on a net between the tap and the nearest free leaf buffer, and chosen among
-ten chains (BUFx24 alone to BUFx2 ahead of BUFx12f) so that the pin's
-arrival comes closest to 26 ps ahead of the registers' mean at SS. The
-lead lets the macros' flat 50 ps hold time meet an earlier clock, since
-setup into the macros has the most slack of any path class. The trials
-that set these choices are recorded in ``runs/clock_tree_trials.rst``.
+insertion of 255 to 285 ps at SS (``clk_ring`` keeps the builder's tree).
+
+The builder sizes each of its cells to the smallest that meets its slew
+aim. Its branches draw on six sizes, BUFx4, BUFx5, BUFx6f, BUFx8, BUFx12
+and BUFx12f, and its leaves on four, BUFx4, BUFx8, BUFx12 and BUFx12f.
+With the two middle sizes in the branches, each branch drives a lighter
+load and most leaves come out as BUFx4, which has half a BUFx8's internal
+energy a transition; the leaves take most of the clock power, since their
+switching power is mostly the registers' clock pins. The middle sizes are
+kept off the leaves, where they raised the register clock slew and, with
+it, the share of SLVT cells that setup repair needed.
+
+The ten macros' clock pins have a buffer chain each, hung on a net between
+the tap and the nearest free leaf buffer, and chosen among ten chains
+(BUFx24 alone to BUFx2 ahead of BUFx12f) so that the pin's arrival comes
+closest to 20 ps ahead of the registers' mean at SS. The lead lets the
+macros' flat 50 ps hold time meet an earlier clock, since setup into the
+macros has the most slack of any path class, and it is kept short because
+the earliest macro sets the low end of the register and macro spread. The
+trials that set these choices, and the figures of the final tree, are
+recorded in the Clock Structure Trials run record.

@@ -137,6 +137,7 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew \
     -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_buffer $clock_leaf_buffers \
     -sink_clustering_max_diameter $clock_cluster_span
 
 # ============================================================================

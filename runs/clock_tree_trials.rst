@@ -73,3 +73,73 @@ root buffer or at a tap, with two or three buffer levels below on each
 side, and halving it needs pairs that share all but their leaf. Three
 structures (A, B and C, H) and the builder's options (E, F, G) did not get
 there. The best figure is L's 137.1 ps over 7 register pairs.
+
+4. Clock power
+==============
+
+Run L, the first build of release 1.1, gave 9.59 mW of clock power in the
+sign-off's power check, over release 1.0's 9.50 mW. Per instance, 7.2 mW of
+it was in the 824 leaf buffers (582 of them BUFx8), 1.7 mW in the builder's
+branch buffers, 0.39 mW in the macro chains and 0.19 mW in the trunk and
+taps. The leaves' switching power is mostly the registers' clock pins,
+which no tree changes; their internal power follows the cells' size, and
+the Liberty tables at TT give a BUFx8 0.73 units of internal energy a rise
+against 0.37 for a BUFx4, 0.46 for a BUFx5 and 0.51 for a BUFx6f.
+
+The trials below ran from the placed database of run L, at 4 threads. The
+clock power column is an estimate: the sign-off's power script, run on
+each trial's final DEF and its own extracted TT parasitics with the
+activity of the sign-off run of L. It read 9.77 mW for L, 0.18 mW over the
+sign-off's figure, and is used to compare trials only.
+
+.. table:: Trials of the clock power
+
+   ====  ======================================================  =====  ======  =======  ========  =====  =====  ======
+   Run   Change from L                                           Setup  Spread  Buffers  Uncommon  SLVT   Slew   Clock
+   ====  ======================================================  =====  ======  =======  ========  =====  =====  ======
+   L     as in section 2                                         +29.9  46.9    594      137.1     8.9%   44.6   9.77
+   M     leaf clusters of 32 over 24 um                          +30.0  43.6    685      141.2     9.4%   46.7   11.05
+   N     leaves of BUFx4 alone                                   failed the final check: clock pin slew 61.9 ps
+   O     leaves from BUFx4, BUFx5, BUFx6f, BUFx8, BUFx12, BUFx12f  +27.9  50.5    619      134.3     9.1%   53.2   9.17
+   P     O, with BUFx5 and BUFx6f in the branches too            +27.4  43.2    516      99.6      9.8%   54.2   9.04
+   Q     P, register slew limit 55, 60 or 65 ps                  +20.3 to +29.9, spread 50.9 to 55.4, SLVT 9.4 to 10.2%, hold at FF failed at 60
+   R     BUFx5 and BUFx6f in the branches, BUFx6f at the leaves  +30.1  53.6    560      173.4     8.6%   47.6   9.19
+   S     BUFx5 and BUFx6f in the branches, leaves as in L        +29.6  49.9    653      179.5     9.3%   58.3   8.25
+   T     R, gates left late by the repairs moved up their trees  +29.9  58.5    559      178.0     8.6%   47.5   9.17
+   U     R, macro lead 20 ps                                     +29.8  54.9    631      237.9     9.9%   39.7   n/a
+   V     T, macro lead 20 ps                                     +25.9  57.8    618      148.9     9.6%   39.7   n/a
+   W     S, macro lead 20 ps                                     +29.4  40.7    725      192.0     8.8%   58.3   8.27
+   ====  ======================================================  =====  ======  =======  ========  =====  =====  ======
+
+Setup, spread, uncommon path and slew (the worst register clock pin at
+the slowest corner loaded, in ps) are the final stage's; buffers are the
+hold buffers after the ECO. Uncommon is over fewer than ten register pairs
+where the ten worst paths share their registers (O 3, P 3, U 6, V 6).
+
+Findings:
+
+* Larger clusters (M) made the builder size the leaves up to BUFx12 and
+  BUFx12f, and the clock power rose by 1.3 mW.
+* Smaller leaf cells (N to R) saved 0.6 to 0.7 mW, but the leaves then
+  met their slew aim just, the register clock slew rose to 47 to 62 ps, and
+  setup repair answered the slower clock-to-output with SLVT cells (9.1 to
+  10.6%) or missed the 30 ps aim. A tighter slew limit at the registers (Q)
+  sized the leaves back up and lost the saving.
+* BUFx5 and BUFx6f in the branches alone (S) let the builder drive each
+  branch with a lighter load, and it then chose BUFx4 for most leaves
+  within the release 1.0 list (525 of W's 765 leaves): 860 clock buffers
+  in place of 972, and 1.5 mW less clock power.
+* The register and macro spread at SS runs from the earliest macro, set by
+  the macro lead, to a few late groups: three small register groups behind
+  clock gates in the register block, and the leaves at the lane 0 macro
+  interface. Moving late gates up their trees after the repairs (T) brought
+  those groups 11 to 13 ps closer but made the interface leaves later, and
+  the spread grew. A macro lead of 20 ps (W) took 9 ps off the spread of S,
+  for 72 more hold buffers, 76 more at the macro pins.
+* Run to run, a change of the tree moved setup by 3 ps, the spread by 5 ps
+  and the SLVT share by half a point, so each choice was judged on the
+  whole row.
+
+W is release 1.1's tree. The sign-off's slack, power and clocks checks on
+it (a partial run at 6 threads) gave setup +30.7 ps, hold at FF +0.9 ps,
+power 132.35 mW and clock power 8.09 mW.

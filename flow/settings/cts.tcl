@@ -19,7 +19,17 @@ set typical_libs        [concat [corner_libs TT] $macro_libs]
 # and not at the platform's mean of 51 ohm/um.
 set clock_wire_layer    M5
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
-set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# The builder sizes each cell to the smallest that meets its slew aim, and
+# the leaf buffers take most of the clock power. BUFx6f and BUFx5 fill the
+# step between BUFx4 and BUFx8 in the branches, at 70% and 63% of a
+# BUFx8's internal energy; the branches then drive lighter loads and the
+# leaves come out mostly as BUFx4. At the leaves themselves the two sizes
+# raised the register clock slew to 54 ps and, through setup repair, the
+# SLVT share to 9.8%, so the leaves keep the four sizes of release 1.0
+# (Clock Structure Trials, section 4).
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_leaf_buffers  {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew      25
 set clock_max_slew      60
 set clock_cluster_size  24
@@ -51,8 +61,11 @@ set clock_h_buffer      BUFx16f_ASAP7_75t_L
 
 # The macros' clock leads the registers' mean by this much at SS, so that
 # their flat 50 ps hold time meets an earlier clock. Setup into the macros
-# has the most slack of any path class.
-set macro_clock_lead    26
+# has the most slack of any path class. The earliest macro sets the low end
+# of the register and macro spread at SS, and a lead of 20 ps keeps that
+# spread near 41 ps, for about 80 more hold buffers at the macro pins than
+# a lead of 26 ps (Clock Structure Trials, section 4).
+set macro_clock_lead    20
 
 # Buffer between a port and its logic
 set port_buffer         BUFx4_ASAP7_75t_L
