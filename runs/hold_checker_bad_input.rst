@@ -26,7 +26,9 @@ alone, so the netlist is unchanged.
 
 A transfer is in flight from the edge that raises its request or
 acknowledge until that line and both stages of the other clock's
-synchronizer are low again. The edge that raises the line may load the
+synchronizer are low again. The checker reads the second stage from the
+synchronizer's output and keeps its own copy of the first stage, a
+register that samples the same line on the same clock edge (section 4). The edge that raises the line may load the
 word. A reset ends no transfer, because the other side can still take the
 word until its synchronizer has seen the line fall. Each direction is
 checked from the first edge at which its sending side is in reset, since
@@ -85,16 +87,16 @@ and the assertion reports it one edge later (425.29 ns):
 
 .. code-block:: text
 
-   ERROR: tb/koel_rec_hold_checker.sv:87: hold_address_stable: hold_address loaded with 580 while a request was in flight
-   ERROR: tb/koel_rec_hold_checker.sv:87: hold_address_stable: hold_address loaded with 040 while a request was in flight
+   ERROR: tb/koel_rec_hold_checker.sv:99: hold_address_stable: hold_address loaded with 580 while a request was in flight
+   ERROR: tb/koel_rec_hold_checker.sv:99: hold_address_stable: hold_address loaded with 040 while a request was in flight
    BENCH FAIL
    exit status 1
    PASS the run failed on hold_address_stable
 
 .. code-block:: text
 
-   ERROR: tb/koel_rec_hold_checker.sv:91: hold_write_data_stable: hold_write_data loaded with 87d00000 while a request was in flight
-   ERROR: tb/koel_rec_hold_checker.sv:91: hold_write_data_stable: hold_write_data loaded with 05f00000 while a request was in flight
+   ERROR: tb/koel_rec_hold_checker.sv:103: hold_write_data_stable: hold_write_data loaded with 87d00000 while a request was in flight
+   ERROR: tb/koel_rec_hold_checker.sv:103: hold_write_data_stable: hold_write_data loaded with 05f00000 while a request was in flight
    BENCH PASS
    exit status 1
    PASS the run failed on hold_write_data_stable
@@ -116,7 +118,8 @@ the target failed as it must:
    FAIL hold_address_stable did not fire, so the check caught nothing
 
 The address patch was also run in the simulator of the sign-off's bench
-check, which stops at the first error:
+check, which stops at the first error. This run was made with the
+checker's first version (section 4), whose assertion stood at line 87:
 
 .. code-block:: text
 
@@ -177,3 +180,26 @@ status reset value is done, which equals the held status in most accesses.
 A reload with an equal value is not seen. Both patches fail only because
 the ring carries other frames while a request waits, which the
 ``registers`` case does.
+
+4. Copies of the first stages
+=============================
+
+The checker's first version read the first stage of each synchronizer
+through the bind (``u_request_sync.stage1``). The sign-off's ``rtl`` check
+reads the design's files with the hierarchy kept, and its reader refused
+both references, so the check failed in the whole sign-off of the release
+1.1 build (commit ``be0d9c7``)::
+
+   tb/koel_rec_hold_checker.sv:121:24: error: hierarchical reference across preserved module boundary
+   tb/koel_rec_hold_checker.sv:127:24: error: hierarchical reference across preserved module boundary
+
+The checker now keeps its own copy of each first stage: a register on the
+synchronizer's clock that samples the same request or acknowledge line, as
+the synchronizer's first stage does, with no reset, as it has none. In a
+simulation of the RTL the copy and the stage hold the same value at every
+edge. The three runs of section 2 were made again with the new checker,
+each with a build folder of its own, and gave the same results: 363
+``hold_address_stable`` errors with the address patch (now at line 99), 847
+``hold_write_data_stable`` errors with the write data patch (line 103), and
+none on the unchanged RTL, where the target failed as it must.
+

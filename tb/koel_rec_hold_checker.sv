@@ -29,7 +29,6 @@ module koel_rec_hold_checker (
 
   // Ring to core
   input  logic        request,
-  input  logic        request_stage1,
   input  logic        request_sync,
   input  logic        hold_write,
   input  logic [11:0] hold_address,
@@ -37,7 +36,6 @@ module koel_rec_hold_checker (
 
   // Core to ring
   input  logic        acknowledge,
-  input  logic        acknowledge_stage1,
   input  logic        acknowledge_sync,
   input  logic [1:0]  core_hold_status,
   input  logic [31:0] core_hold_data
@@ -62,6 +60,20 @@ module koel_rec_hold_checker (
   always @(posedge clk_core) begin
     if (rst_core === 1'b1) core_armed <= 1'b1;
   end
+
+  // --------------------------------------------------------------------------
+  // First synchronizer stages
+  // --------------------------------------------------------------------------
+
+  // A reference into the synchronizers would cross a module boundary, which
+  // the design's readers refuse where hierarchy is kept. Each copy samples
+  // the same toggle on the same clock edge as the first stage it copies, and
+  // neither has a reset.
+  logic request_stage1;
+  logic acknowledge_stage1;
+
+  always @(posedge clk_core) request_stage1 <= request;
+  always @(posedge clk_ring) acknowledge_stage1 <= acknowledge;
 
   // --------------------------------------------------------------------------
   // No toggle up or in flight
@@ -118,13 +130,11 @@ bind rec_handshake koel_rec_hold_checker u_hold_checker (
   .clk_core           (clk_core),
   .rst_core           (rst_core),
   .request            (request),
-  .request_stage1     (u_request_sync.stage1),
   .request_sync       (request_sync),
   .hold_write         (hold_write),
   .hold_address       (hold_address),
   .hold_write_data    (hold_write_data),
   .acknowledge        (acknowledge),
-  .acknowledge_stage1 (u_acknowledge_sync.stage1),
   .acknowledge_sync   (acknowledge_sync),
   .core_hold_status   (core_hold_status),
   .core_hold_data     (core_hold_data)
