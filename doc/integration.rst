@@ -14,9 +14,10 @@ on ASAP7 with ten SRAM macros. Each channel instantiates the same block. The
 block is addressed on the register ring by its position (hop count), so the
 four copies need no strap or identifier port.
 
-The die is 206.496 x 130.680 um. Every figure below comes from run 12, the
-signed-off build of release 1.0 (``runs/release_1_0.rst``), and names the
-make target or report that gave it. Figures that rest on the SRAM macros use their
+The die is 206.496 x 130.680 um. Every figure below comes from the build
+of release 1.1 (``runs/release_1_1.rst``), unless it names release 1.0
+(run 12, ``runs/release_1_0.rst``), and names the make target or report
+that gave it. Figures that rest on the SRAM macros use their
 typical-only views and are estimates.
 
 2. Views
@@ -60,9 +61,9 @@ clock-to-output of each corner is its own.
 ``make check-views`` holds the views to the routed block. It compares the
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
-that corner. On run 12 all 14 items passed, and the largest difference of
-the 668 arcs of each model was 0.62 ps at SS, 0.38 ps at TT and 0.30 ps at
-FF.
+that corner. On the release 1.1 build all 14 items passed, and the largest
+difference of the 668 arcs of each model was 0.52 ps at SS, 0.35 ps at TT
+and 0.36 ps at FF.
 
 3. Clocks
 =========
@@ -71,8 +72,9 @@ FF.
 east half of the north edge. ``clk_core`` runs from a BUFx24 root at the
 pin to a BUFx24 at the core's centre and four BUFx16f taps, one in each
 quadrant, and from each tap through the clock gates to clusters of at most
-24 registers. ``clk_ring`` has its own tree. The tree cells are LVT
-buffers (``BUFx24`` to ``BUFx2``) on M4 to M7. The insertion delay and
+24 registers, most of them driven by a BUFx4. ``clk_ring`` has its own
+tree. The tree cells are LVT buffers (``BUFx24`` to ``BUFx2``) on M4 to
+M7. The insertion delay and
 skew at each corner are given in the following table.
 
 .. table:: Clock insertion delay and skew
@@ -81,12 +83,12 @@ skew at each corner are given in the following table.
    Clock      Corner  Mean arrival      Model tree path   Register        Port register
                       (ps)              (ps)              spread (ps)     off mean (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      262.7             217.0 to 274.7    46.9            15.5
-   clk_core   TT      200.6             165.9 to 207.5    33.8            8.2
-   clk_core   FF      165.9             136.8 to 171.9    28.0            8.4
-   clk_ring   SS      91.0              78.6 to 84.5      1.3             0.6
-   clk_ring   TT      67.4              58.9 to 63.5      1.5             0.7
-   clk_ring   FF      54.1              47.8 to 51.7      1.7             0.8
+   clk_core   SS      261.3             218.2 to 270.5    40.7            14.5
+   clk_core   TT      198.6             167.5 to 207.0    28.9            10.1
+   clk_core   FF      163.5             138.3 to 172.9    25.8            7.9
+   clk_ring   SS      84.3              71.8 to 78.2      1.9             1.0
+   clk_ring   TT      62.6              54.1 to 59.3      2.0             1.1
+   clk_ring   FF      50.5              44.1 to 48.6      2.2             1.2
    =========  ======  ================  ================  ==============  ==============
 
 The mean arrival at the registers is the sign-off's figure, with a
@@ -97,27 +99,29 @@ minimum and maximum clock tree path at zero slew on the pin (``make
 check-views``). The register spread, macros' clock pins included, and the
 port register offset are the final stage's (``reports/final_summary.rpt``,
 ``make final``). The sign-off bounds the port register offset at 35.7 ps
-for ``clk_core`` and 500 ps for ``clk_ring``. The figures come from the
-build of commit ``3466873``, whose sign-off was run for slack, power and
-clocks alone.
+for ``clk_core`` and 500 ps for ``clk_ring``.
 
 The changes from release 1.0 are given below. The channel's tree must
-follow the new mean arrival of ``clk_core``, which is 20 ps earlier at SS.
+follow the new mean arrival of ``clk_core``, which is 21 ps earlier at SS.
+``clk_ring`` moves by less than 2 ps at every corner.
 
-.. table:: Changes of the clk_core insertion delay from release 1.0
+.. table:: Changes of the insertion delay from release 1.0
 
-   ======  ===================  ===================  ==========
-   Corner  Release 1.0 (ps)     Release 1.1 (ps)     Change (ps)
-   ======  ===================  ===================  ==========
-   SS      282.3                262.7                -19.6
-   TT      211.8                200.6                -11.2
-   FF      172.2                165.9                -6.3
-   ======  ===================  ===================  ==========
+   =========  ======  ================  ================  ===========
+   Clock      Corner  Release 1.0 (ps)  Release 1.1 (ps)  Change (ps)
+   =========  ======  ================  ================  ===========
+   clk_core   SS      282.3             261.3             -21.0
+   clk_core   TT      211.8             198.6             -13.2
+   clk_core   FF      172.2             163.5             -8.7
+   clk_ring   SS      86.0              84.3              -1.7
+   clk_ring   TT      62.8              62.6              -0.2
+   clk_ring   FF      50.1              50.5              +0.4
+   =========  ======  ================  ================  ===========
 
 The port budgets count from the block's mean register arrival. The channel's
 tree must therefore clock the ADC retiming flops and the range processor's
-input flops one mean arrival later than the block's ``clk_core`` pin (282.3
-ps at SS, 211.8 ps at TT, 172.2 ps at FF), and the ring neighbours one
+input flops one mean arrival later than the block's ``clk_core`` pin (261.3
+ps at SS, 198.6 ps at TT, 163.5 ps at FF), and the ring neighbours one
 ``clk_ring`` mean arrival later. The block's tree is built of LVT buffers,
 so a channel tree of the same cells tracks it across the corners. Any
 difference at a corner comes out of the port budgets of section 4.
@@ -178,13 +182,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -85.3             -75.4             -63.6
-   ``adc_*`` in      Hold, largest     208.0             156.2             132.1
-   ``ring_*`` in     Setup, largest    39.2              20.9              14.7
-   ``ring_*`` in     Hold, largest     32.3              27.8              27.0
-   ``adc_clip``      Clock to output   374.6 to 398.3    279.4 to 293.1    225.1 to 233.8
-   ``rp_*``          Clock to output   398.9 to 455.0    293.5 to 331.3    234.2 to 262.5
-   ``ring_*`` out    Clock to output   179.3 to 207.2    129.4 to 147.5    100.7 to 113.9
+   ``adc_*`` in      Setup, largest    -84.8             -68.1             -57.0
+   ``adc_*`` in      Hold, largest     206.1             157.9             132.6
+   ``ring_*`` in     Setup, largest    21.9              10.9              6.7
+   ``ring_*`` in     Hold, largest     42.5              36.4              32.4
+   ``adc_clip``      Clock to output   358.9 to 387.0    270.9 to 287.8    220.4 to 231.8
+   ``rp_*``          Clock to output   372.2 to 434.4    275.0 to 319.5    220.2 to 257.3
+   ``ring_*`` out    Clock to output   187.7 to 217.1    135.4 to 154.0    105.3 to 118.3
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -194,10 +198,10 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 714 - 21.4 + 85.3 - 282.3 = 495.6 ps
+the model leaves the ``adc_*`` inputs 714 - 21.4 + 84.8 - 261.3 = 516.1 ps
 outside the block for setup, against the budget of 465 ps. The largest
-``adc_*`` hold arc at FF, 132.1 ps, taken from the mean arrival of 172.2 ps
-together with the 8 ps hold uncertainty, leaves 32.1 ps of hold margin at
+``adc_*`` hold arc at FF, 132.6 ps, taken from the mean arrival of 163.5 ps
+together with the 8 ps hold uncertainty, leaves 22.9 ps of hold margin at
 an input delay of 0. These two margins are taken from the tables above, so they
 mix a mean with a worst arc and are approximate.
 
@@ -237,13 +241,15 @@ within the rest.
    ============================  ====================  ==============================
    Figure                        Value                 Source
    ============================  ====================  ==============================
-   Static drop, VDD              2.40% (16.8 mV)       sign-off, run 12
-   Static drop, VSS              2.01% (14.1 mV)       sign-off, run 12
-   Left to the channel           0.60% (4.2 mV)        3% less the VDD drop
-   Power at TT, workload         133.7 mW              sign-off, run 12
-   Same, designed clock tree     133.66 mW             power check, ``3466873``
-   Of it, SRAM macros            82.1 mW               power check, ``3466873``
-   Of it, leakage                1.5 mW                power check, ``3466873``
+   Static drop, VDD              2.68% (18.8 mV)       sign-off
+   Static drop, VSS              2.02% (14.1 mV)       sign-off
+   Left to the channel           0.32% (2.2 mV)        3% less the VDD drop
+   Power at TT, workload         132.3 mW              sign-off
+   Of it, clock network          8.1 mW                sign-off
+   Of it, SRAM macros            82.1 mW               sign-off
+   Of it, leakage                1.5 mW                sign-off
+   Release 1.0, VDD drop         2.40% (16.8 mV)       sign-off, run 12
+   Release 1.0, power            133.7 mW              sign-off, run 12
    ============================  ====================  ==============================
 
 The power is that of the bench's sustained workload at 1.40 GHz. The drop
@@ -280,12 +286,13 @@ Scan replaces every flip-flop. ``scan_en`` drives the chains' select pins
 and the test enable of every clock gate, and in the ``shift`` mode both
 clocks run at 100 MHz. The ``shift`` mode times ``scan_en`` as an input
 launched from ``clk_core`` with the scan budget of 30%, so the tester must
-change it within 3 ns of the core's scan clock edge. Its tree holds 278
-buffers in 14 levels. At SS its latest pin sees a change 4,393.9 ps after
-the clock edge, 3,000 ps of it the budget, with 5,445.7 ps of setup slack,
-and at FF its hold slack is 29.9 ps (``make scan-enable-report``, run 12). Each chain runs through one clock
-gate's flops at a time. The chains were traced in the routed netlist by the
-scan shift check (``make scan-shift``, run 12) and are given below.
+change it within 3 ns of the core's scan clock edge. Its tree holds 276
+buffers in 15 levels. At SS its latest pin sees a change 4,505.9 ps after
+the clock edge, 3,000 ps of it the budget, with 5,334.6 ps of setup slack,
+and at FF its hold slack is 20.5 ps (``make scan-enable-report``). Each
+chain runs through one clock gate's flops at a time. The chains were traced
+in the routed netlist by the scan shift check (``make scan-shift``) and are
+given below.
 
 .. table:: Scan chains
 
