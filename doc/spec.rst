@@ -717,5 +717,9 @@ closest to 20 ps ahead of the registers' mean at SS. The lead lets the
 macros' flat 50 ps hold time meet an earlier clock, since setup into the
 macros has the most slack of any path class, and it is kept short because
 the earliest macro sets the low end of the register and macro spread. The
+macros' clock pins stand in the channels between the macros, where the
+grid is thinnest, so the ECO stage brings every macro clock buffer above a
+BUFx12f down to a BUFx12f before its repair, which then mends the hold
+that the later macro clock needs. The
 trials that set these choices, and the figures of the final tree, are
 recorded in the Clock Structure Trials run record.

@@ -218,6 +218,20 @@ set classes [dict create]
 remove_fillers
 global_route -start_incremental
 run_hook eco
+
+# The macros' clock pins stand in the channels between the macros, where the
+# grid is thinnest, and a macro clock buffer above the cap there drew the
+# block's worst static drop. Each is brought down to the cap before the
+# repair, which then mends the hold that the later macro clock needs.
+set capped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_macro_buffer_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni $eco_macro_clock_over_cap} continue
+    $inst swapMaster [[ord::get_db] findMaster $eco_macro_clock_cap]
+    incr capped
+}
+puts "macro clock buffers brought down to $eco_macro_clock_cap: $capped"
+
 set tried [take_out_spare $entry_buffers]
 puts [format "hold buffers: %d tried, %d removed, %d put back, in %d s" \
     $tried [llength $removed] [llength $restored] [expr {[clock seconds] - $started}]]

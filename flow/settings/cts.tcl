@@ -38,7 +38,8 @@ set clock_cluster_span  20
 # Macro clock pins, the buffer chains that may hang each on the register
 # tree, and the largest slew at SS that the choice may give. A register
 # file's two clock pins load 50 fF, which a BUFx4 drove at 80 ps of slew at
-# TT, so the buffer at the pins is never smaller than a BUFx12f.
+# TT, so the buffer at the pins is never smaller than a BUFx12f. The ECO
+# brings the larger ones down to a BUFx12f again (settings/eco.tcl).
 set macro_clock_pins    {clk wclk rclk}
 set macro_clock_chains  {
     {BUFx24_ASAP7_75t_L}
