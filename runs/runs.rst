@@ -34,6 +34,8 @@ taps and macros.
    10   Sign-off            +18.5      0.0       +7.0       0          91,146    0    13,779         ``signoff_pass.rst``
    11   Sign-off            +15.4      0.0       +3.3       0          88,023    0    13,504         ``paths_hold_buffers.rst``
    12   Sign-off            +14.8      0.0       +5.6       0          87,787    0    13,480         ``release_1_0.rst``
+   13   Sign-off            +30.7      0.0       +0.9       0          86,766    0    13,352         ``release_1_1.rst``
+   14   Sign-off            +30.6      0.0       +0.9       0          86,725    0    13,348         ``release_1_1.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -54,3 +56,13 @@ used 8 threads for placement and 6 from the clock tree on.
 Release 1.0 rebuilt commit ``fd261a0`` from a clean checkout and gave the
 same build as run 12. ``make signoff`` and the sign-off's release run both
 passed (``release_1_0.rst``).
+
+Runs 13 and 14 are release 1.1's, with the designed clock tree, the stage
+hold margins and the ECO's last hold pass. Run 13, the build of commit
+``be0d9c7``, failed its whole sign-off on two items: the ``rtl`` check,
+whose reader refused the held-word checker's references into the
+synchronizers, and the ``record`` check, which still held release 1.0's
+figures. Run 14 adds the ECO's cap on the macro clock buffers, and is the
+build of release 1.1 (``release_1_1.rst``). Both used 8 threads for
+placement and 6 from the clock tree on. The trials between them are in
+``clock_tree_trials.rst``.
