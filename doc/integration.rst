@@ -62,8 +62,8 @@ clock-to-output of each corner is its own.
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
 that corner. On the release 1.1 build all 14 items passed, and the largest
-difference of the 668 arcs of each model was 0.52 ps at SS, 0.35 ps at TT
-and 0.36 ps at FF.
+difference of the 668 arcs of each model was 0.52 ps at SS, 0.34 ps at TT
+and 0.27 ps at FF.
 
 3. Clocks
 =========
@@ -83,10 +83,10 @@ skew at each corner are given in the following table.
    Clock      Corner  Mean arrival      Model tree path   Register        Port register
                       (ps)              (ps)              spread (ps)     off mean (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      261.3             218.2 to 270.5    40.7            14.5
-   clk_core   TT      198.6             167.5 to 207.0    28.9            10.1
-   clk_core   FF      163.5             138.3 to 172.9    25.8            7.9
-   clk_ring   SS      84.3              71.8 to 78.2      1.9             1.0
+   clk_core   SS      261.3             212.8 to 270.4    46.3            14.5
+   clk_core   TT      198.6             164.2 to 206.9    33.4            10.1
+   clk_core   FF      163.5             137.2 to 172.9    27.6            7.9
+   clk_ring   SS      84.3              71.8 to 78.3      1.9             1.0
    clk_ring   TT      62.6              54.1 to 59.3      2.0             1.1
    clk_ring   FF      50.5              44.1 to 48.6      2.2             1.2
    =========  ======  ================  ================  ==============  ==============
@@ -184,11 +184,11 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    ``adc_*`` in      Setup, largest    -84.8             -68.1             -57.0
    ``adc_*`` in      Hold, largest     206.1             157.9             132.6
-   ``ring_*`` in     Setup, largest    21.9              10.9              6.7
-   ``ring_*`` in     Hold, largest     42.5              36.4              32.4
+   ``ring_*`` in     Setup, largest    21.8              10.8              6.6
+   ``ring_*`` in     Hold, largest     42.5              36.4              32.6
    ``adc_clip``      Clock to output   358.9 to 387.0    270.9 to 287.8    220.4 to 231.8
-   ``rp_*``          Clock to output   372.2 to 434.4    275.0 to 319.5    220.2 to 257.3
-   ``ring_*`` out    Clock to output   187.7 to 217.1    135.4 to 154.0    105.3 to 118.3
+   ``rp_*``          Clock to output   372.2 to 434.4    275.0 to 319.4    220.2 to 257.2
+   ``ring_*`` out    Clock to output   187.8 to 217.2    135.4 to 154.0    105.3 to 118.3
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -241,18 +241,22 @@ within the rest.
    ============================  ====================  ==============================
    Figure                        Value                 Source
    ============================  ====================  ==============================
-   Static drop, VDD              2.68% (18.8 mV)       sign-off
+   Static drop, VDD              2.56% (17.9 mV)       sign-off
    Static drop, VSS              2.02% (14.1 mV)       sign-off
-   Left to the channel           0.32% (2.2 mV)        3% less the VDD drop
+   Left to the channel           0.44% (3.1 mV)        3% less the VDD drop
    Power at TT, workload         132.3 mW              sign-off
-   Of it, clock network          8.1 mW                sign-off
+   Of it, clock network          8.06 mW               sign-off
    Of it, SRAM macros            82.1 mW               sign-off
    Of it, leakage                1.5 mW                sign-off
    Release 1.0, VDD drop         2.40% (16.8 mV)       sign-off, run 12
    Release 1.0, power            133.7 mW              sign-off, run 12
    ============================  ====================  ==============================
 
-The power is that of the bench's sustained workload at 1.40 GHz. The drop
+The block's worst VDD point lies on its top row at x = 85 um, in the
+channel between lane 0's alignment banks beside the macros' clock buffers;
+release 1.1's block drop there is 0.16 points over release 1.0's, so the
+channel's share is smaller by as much. The power is that of the bench's
+sustained workload at 1.40 GHz. The drop
 is analysed at that workload, with 4 mW for each 1R1W macro and 2 mW for
 each single-port macro added from the sign-off limits to the macros'
 Liberty power. Both rest on the macros' typical-only power and are

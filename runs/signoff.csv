@@ -1,16 +1,16 @@
 name,figure,value
 koel_rec,bench_fixed_latency_cycles,19
 koel_rec,bench_throughput_pct,100
-koel_rec,cell_area_um2,13352.0
+koel_rec,cell_area_um2,13348.0
 koel_rec,core_area_um2,25547
 koel_rec,die_area_um2,26984.9
 koel_rec,excepted_endpoints,340
 koel_rec,exceptions,15
-koel_rec,hold_slack_ns,0.00093
+koel_rec,hold_slack_ns,0.000945
 koel_rec,max_delays_ns,10.714
 koel_rec,period_ns,0.714
-koel_rec,power_mw,132.345
-koel_rec,setup_slack_ns,0.030664
+koel_rec,power_mw,132.308
+koel_rec,setup_slack_ns,0.030631
 koel_rec,synth_cells,82323
 koel_rec,timed_endpoints,77755
-koel_rec,wire_length_um,385659
+koel_rec,wire_length_um,385612
