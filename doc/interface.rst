@@ -47,7 +47,8 @@ register space, bits 9:8 select the global block (0), lane 0 (1) or lane 1
 (2), and bits 7:0 the offset. Staged registers read back their staged value
 and take effect at a commit. An address that maps to nothing reads 0 and
 ignores writes, with a done status. A write to a read-only register or to a
-history memory is answered failed.
+history memory is answered failed. ``LOCK`` is the exception: its bit 1 is
+cleared by a write (Section 2.1).
 
 .. table:: Global registers (base 0x000)
 
@@ -78,11 +79,15 @@ history memory is answered failed.
    0x08    ``DELAY``          Staged  128         Bits 8:0, alignment delay in samples
    0x09    ``LOCK_THRESH``    Staged  0x0400      Bits 15:0, largest ``|e|`` counted as locked
    0x0A    ``LOCK_COUNT``     Staged  8           Bits 7:0, consecutive dumps needed for lock
-   0x10    ``LOCK``           RO      0           Bit 0, lock status
+   0x10    ``LOCK``           Status  0           Bit 0, lock status. Bit 1 ``LOST``, set when
+                                                  bit 0 falls, cleared by a write with bit 1 set
    0x11    ``DUMP_COUNT``     RO      0           Bits 15:0, dumps since reset; bits 7:0 are the
                                                   next history address
    0x12    ``CORRECTION``     RO      0           Newest loop correction ``c``
    ======  =================  ======  ==========  ================================================
+
+Bit 1 of ``LOCK`` is new in release 1.2. In release 1.1 ``LOCK`` holds
+bit 0 alone and a write to it is answered failed.
 
 .. table:: Memory windows (lane 0 base 0x400, lane 1 base 0x800)
 
@@ -94,6 +99,50 @@ history memory is answered failed.
    0x100 to 0x1FF   RO      Pilot 0 history
    0x200 to 0x2FF   RO      Pilot 1 history
    ===============  ======  ===============================================
+
+2.1 Loss of lock
+----------------
+
+Firmware reads ``LOCK`` far less often than a lane dumps, so a lane can
+lose lock and regain it between two reads. ``LOST`` holds such a loss until
+firmware clears it. It is set when the lane's lock status falls from 1 to 0,
+which happens at the first dump outside ``LOCK_THRESH`` after lock. Lock
+being acquired does not set it, and neither does a core reset that clears
+the lock status. The two lanes have a ``LOST`` bit each and never affect
+each other. The rules are given in the following table.
+
+.. table:: ``LOST`` of one lane
+
+   =============================================  ===================================================
+   Event                                          Effect on ``LOST``
+   =============================================  ===================================================
+   Lock status falls from 1 to 0                  Set
+   Lock status rises, or stays                    None
+   Write to ``LOCK`` with bit 1 set               Cleared, unless a fall meets the write (below)
+   Write to ``LOCK`` with bit 1 clear             None
+   Fall and clearing write in one cycle           Ends set
+   Core reset (``rst_core_n``)                    Cleared
+   Ring reset (``rst_ring_n``) alone              None
+   Commit                                         None, since a commit does not change the lock
+                                                  status
+   =============================================  ===================================================
+
+A write to ``LOCK`` is answered done, whether or not a switch is pending.
+Bit 0 and bits 31:2 ignore writes. The register block records a fall one
+``clk_core`` edge after the dump edge at which bit 0 falls. A read of bit 1
+returns the recorded flag OR a fall that is still to be recorded, so bit 1
+reads set in the same read that first shows bit 0 clear. In the timing of
+Section 4.4, with the lock status falling at dump edge ``D``, the outcomes
+are as follows:
+
+- A read performed at ``E = D`` returns both bits as they stood before the
+  fall, bit 0 set.
+- A read performed at ``E = D + 1`` or later returns bit 0 clear and
+  ``LOST`` set, until a write clears it.
+- A clearing write performed at ``E = D`` clears ``LOST``, and the fall
+  sets it again at ``D + 1``. One performed at ``E = D + 1`` meets the
+  recording of the fall, and ``LOST`` is not cleared. In both cases
+  ``LOST`` ends set. One at ``E = D + 2`` or later clears it.
 
 3. Resets
 =========
@@ -156,6 +205,7 @@ state. The outcomes are given in the following table.
    Item                            ``rst_core_n`` alone                                ``rst_ring_n`` alone
    ==============================  ==================================================  ==================================================
    Registers (Section 2)           Return to their reset values                        Keep their values
+   ``LOST`` (Section 2.1)          Cleared, and not set by the lock status clearing    Kept
    Coefficient and history words   Keep their contents                                 Keep their contents
    ADC words                       Not accepted while the core logic is in reset       Accepted as usual
    Ring frames                     Forwarded as usual                                  Not forwarded, ``ring_out_valid`` low
@@ -225,8 +275,9 @@ data of a read answered done, and 0 in every other answer.
    1       busy         An access is outstanding or its answer waits, or the
                         write is refused while a switch is pending
    2       not ready    The core logic is in reset, as seen by the ring
-   3       failed       Write to a read-only register or history window,
-                        switch outside the window, or core reset during the access
+   3       failed       Write to a read-only register other than ``LOCK`` or
+                        to a history window, switch outside the window, or
+                        core reset during the access
    ======  ===========  ==========================================================
 
 A request is refused in its own slot when the core logic is in reset (not
@@ -253,7 +304,9 @@ on the address and on ``SWITCH_PENDING``, as the following table gives.
    Coefficient word                             done                 busy, not written
    ``CONTROL`` with bit 0 set                   done or failed       busy
    ``CONTROL`` with bit 0 clear                 done, no effect      done, no effect
-   Read-only register or history window         failed               failed
+   ``LOCK`` with bit 1 set                      done, clears LOST    done, clears LOST
+   ``LOCK`` with bit 1 clear                    done, no effect      done, no effect
+   Other read-only register or history window   failed               failed
    Unmapped address                             done, ignored        done, ignored
    ===========================================  ===================  ===================
 
@@ -296,8 +349,10 @@ relative to ``E`` are given in the following table.
    ====================================  ==============================================================
    Access                                Outcome
    ====================================  ==============================================================
-   Register read                         The value held just before ``E``
+   Register read                         The value held just before ``E``, with a pending ``LOST``
+                                         (Section 2.1)
    Staged register or ``CONTROL`` write  Takes effect at ``E``
+   ``LOCK`` write                        Clears ``LOST`` at ``E``, unless a fall meets it (Section 2.1)
    Switch accepted                       May commit from the Q word taken at edge ``E`` + 17 on
    Coefficient word access               Memory cycle at ``E`` + 2
    History read                          Memory cycle at ``E`` + 2, or ``E`` + 3 when a dump of the
