@@ -4,7 +4,7 @@
 
 .PHONY: eco1-source eco1-synth eco1 eco1-final eco1-gds eco1-views eco1-picture eco1-update-views \
         eco1-sources eco1-equiv eco1-scan-shift eco1-reset-xcheck eco1-review-cases \
-        eco1-check-views eco1-check-targets eco1-hold-checker-bad-input
+        eco1-check-views eco1-check-targets eco1-hold-checker-bad-input eco1-endpoints
 
 ECO1_DIR   = $(BUILD)/eco1
 ECO1_SRC   = $(ECO1_DIR)/src
@@ -139,3 +139,30 @@ eco1-equiv eco1-scan-shift: eco1-final
 eco1-reset-xcheck eco1-review-cases eco1-hold-checker-bad-input: eco1-source
 	$(ECO1_MAKE) $(patsubst eco1-%,%,$@)
 
+
+# ============================================================================
+# Endpoint slack against release 1.1
+# ============================================================================
+
+# Every endpoint's slack on both final databases, and each move over 1 ps
+# with whether the ECO touched its path
+# Both sides mark the paths through the ECO's changed nets and resized
+# cells, since a move can come from a path that was worst before it.
+$(ECO1_DIR)/endpoints_base.tsv: $(FLOW_DIR)/12_final.odb $(ECO1_FINAL) flow/report_endpoints.tcl $(CONSTRAINTS)
+	ENDPOINT_REPORT=$@ ENDPOINT_TOUCHED=$(ECO1_FLOW)/reports/eco1_touched_nets.txt \
+	    ENDPOINT_RESIZED=$(ECO1_FLOW)/reports/eco1_resized.tsv \
+	    $(PNR_RUN) flow/report_endpoints.tcl > $(ECO1_DIR)/endpoints_base.log 2>&1 \
+	    || (tail -20 $(ECO1_DIR)/endpoints_base.log; exit 1)
+
+$(ECO1_DIR)/endpoints_eco1.tsv: $(ECO1_FINAL) flow/report_endpoints.tcl $(CONSTRAINTS)
+	ENDPOINT_REPORT=$@ FLOW_DIR=$(ECO1_FLOW) ENDPOINT_TOUCHED=$(ECO1_FLOW)/reports/eco1_touched_nets.txt \
+	    ENDPOINT_RESIZED=$(ECO1_FLOW)/reports/eco1_resized.tsv \
+	    $(PNR_RUN) flow/report_endpoints.tcl > $(ECO1_DIR)/endpoints_eco1.log 2>&1 \
+	    || (tail -20 $(ECO1_DIR)/endpoints_eco1.log; exit 1)
+
+$(ECO1_DIR)/endpoints.rst: $(ECO1_DIR)/endpoints_base.tsv $(ECO1_DIR)/endpoints_eco1.tsv flow/compare_endpoints.py
+	$(PYTHON) flow/compare_endpoints.py $(filter %.tsv,$^) > $@.new
+	mv $@.new $@
+
+eco1-endpoints: $(ECO1_DIR)/endpoints.rst
+	head -12 $<

@@ -7,7 +7,8 @@
 
 Reads two tables of flow/report_endpoints.tcl and prints, as reStructuredText,
 every endpoint whose slack in a column moves by more than the threshold,
-with whether its worst path after the ECO runs through an ECO cell. The
+with whether its worst path before or after the ECO runs through what the
+ECO changed. The
 command fails on a table that has no rows or a row it cannot read.
 """
 
@@ -31,6 +32,11 @@ def load(path):
     return rows
 
 
+def touched(before, after):
+    """A path counts as touched if it was, before the ECO or after it."""
+    return "yes" if "yes" in (before["through_eco"], after["through_eco"]) else "no"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("before")
@@ -49,10 +55,10 @@ def main():
             old, new = before[name][column], after[name][column]
             if old == "-" or new == "-":
                 if old != new:
-                    moved.append((name, column, old, new, after[name]["through_eco"]))
+                    moved.append((name, column, old, new, touched(before[name], after[name])))
                 continue
             if abs(float(new) - float(old)) > arguments.threshold:
-                moved.append((name, column, old, new, after[name]["through_eco"]))
+                moved.append((name, column, old, new, touched(before[name], after[name])))
 
     print(f"endpoints before {len(before)}, after {len(after)}, new {len(added)}, gone {len(lost)}")
     print(f"moves over {arguments.threshold} ps: {len(moved)}, "

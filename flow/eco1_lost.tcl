@@ -237,6 +237,8 @@ set scan_in     [pin_net [lindex $status_regs 0] SI]
 
 set p $eco1_prefix
 set started [clock seconds]
+set entry_masters [dict create]
+foreach inst [$block getInsts] { dict set entry_masters [$inst getName] [[$inst getMaster] getName] }
 extract_wires
 set entry_slacks [worst_slacks]
 global_route -start_incremental
@@ -480,6 +482,16 @@ foreach name [concat $new_cells $repair_cells] {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $kind]
 }
 close $cells
+
+set resized [open $report_dir/eco1_resized.tsv w]
+puts $resized "cell\tbefore\tafter"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $entry_masters $name]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $entry_masters $name]} { puts $resized "$name\t[dict get $entry_masters $name]\t$master" }
+}
+close $resized
 
 set nets [open $report_dir/eco1_touched_nets.txt w]
 puts $nets [join [lsort -dictionary $touched_nets] \n]

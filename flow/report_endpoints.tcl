@@ -33,6 +33,15 @@ if {[info exists ::env(ENDPOINT_TOUCHED)]} {
     close $list
     if {[dict size $touched] == 0} { error "report_endpoints: $::env(ENDPOINT_TOUCHED) lists no nets" }
 }
+# An optional table of cells that the ECO resized, whose first column names
+# the cell. A path through one counts as touched too.
+set resized_cells [dict create]
+if {[info exists ::env(ENDPOINT_RESIZED)]} {
+    set table [open $::env(ENDPOINT_RESIZED)]
+    gets $table
+    while {[gets $table line] >= 0} { dict set resized_cells [lindex [split $line \t] 0] 1 }
+    close $table
+}
 set block [ord::get_db_block]
 set clock_touched [dict create]
 
@@ -82,7 +91,8 @@ proc pin_inst {pin} {
 
 # Each column is one corner and side. An endpoint's line also names the
 # start of its worst late path at SS and whether the worst path of any
-# column runs through an ECO cell, a changed net or a changed clock branch.
+# column runs through an ECO cell, a resized cell, a changed net or a
+# changed clock branch.
 set eco_prefix eco1_
 set columns {setup_ss slow max hold_ss slow min hold_ff fast min}
 set slacks [dict create]
@@ -109,6 +119,8 @@ foreach {column corner side} $columns {
             if {[get_property $pin is_port]} continue
             set cell [get_full_name [get_cells -of_objects $pin]]
             if {[string match ${eco_prefix}* $cell]} { set hit 1; break }
+            set inst [$block findInst $cell]
+            if {$inst ne "NULL" && [dict exists $resized_cells [$inst getName]]} { set hit 1; break }
             set net [get_nets -quiet -of_objects $pin]
             if {$net ne "" && [dict exists $touched [get_full_name $net]]} { set hit 1; break }
         }
