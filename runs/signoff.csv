@@ -1,7 +1,7 @@
 name,figure,value
 koel_rec,bench_fixed_latency_cycles,19
 koel_rec,bench_throughput_pct,100
-koel_rec,cell_area_um2,13348.0
+koel_rec,cell_area_um2,13348
 koel_rec,core_area_um2,25547
 koel_rec,die_area_um2,26984.9
 koel_rec,excepted_endpoints,340
@@ -14,3 +14,18 @@ koel_rec,setup_slack_ns,0.030631
 koel_rec,synth_cells,82323
 koel_rec,timed_endpoints,77755
 koel_rec,wire_length_um,385612
+koel_rec-eco1,bench_fixed_latency_cycles,19
+koel_rec-eco1,bench_throughput_pct,100
+koel_rec-eco1,cell_area_um2,13352.5
+koel_rec-eco1,core_area_um2,25547
+koel_rec-eco1,die_area_um2,26984.9
+koel_rec-eco1,excepted_endpoints,340
+koel_rec-eco1,exceptions,15
+koel_rec-eco1,hold_slack_ns,0.000893
+koel_rec-eco1,max_delays_ns,10.714
+koel_rec-eco1,period_ns,0.714
+koel_rec-eco1,power_mw,132.324
+koel_rec-eco1,setup_slack_ns,0.030631
+koel_rec-eco1,synth_cells,82911
+koel_rec-eco1,timed_endpoints,77775
+koel_rec-eco1,wire_length_um,386480
