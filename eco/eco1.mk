@@ -93,18 +93,19 @@ eco1-final: $(ECO1_FLOW)/final/$(DESIGN_NAME).def eco1-synth
 
 # Make in the copy takes the ECO's final database as given, so each result
 # that follows from it is taken away first whenever that database is newer.
+# The copy itself need only exist.
 ECO1_FINAL   = $(ECO1_FLOW)/final/$(DESIGN_NAME).def
 ECO1_HANDOFF = $(ECO1_DIR)/build/handoff
 
-$(ECO1_FLOW)/final/$(DESIGN_NAME).gds: $(ECO1_FINAL)
+$(ECO1_FLOW)/final/$(DESIGN_NAME).gds: $(ECO1_FINAL) | $(ECO1_DIR)/design.json
 	rm -f $@ $(ECO1_FLOW)/final/klayout.lyt
 	$(ECO1_MAKE) gds
 
-$(ECO1_HANDOFF)/MANIFEST.txt: $(ECO1_FINAL) $(ECO1_FLOW)/final/$(DESIGN_NAME).gds
+$(ECO1_HANDOFF)/MANIFEST.txt: $(ECO1_FINAL) $(ECO1_FLOW)/final/$(DESIGN_NAME).gds | $(ECO1_DIR)/design.json
 	rm -rf $(ECO1_HANDOFF)
 	$(ECO1_MAKE) handoff
 
-$(ECO1_FLOW)/final/layout.png: $(ECO1_FINAL)
+$(ECO1_FLOW)/final/layout.png: $(ECO1_FINAL) | $(ECO1_DIR)/design.json
 	rm -f $@
 	$(ECO1_MAKE) picture
 
