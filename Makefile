@@ -136,7 +136,7 @@ SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-tar
 # own checks. The layout picture is the ECO's.
 ECO1_SIGNOFF_CHECKS = $(addprefix eco1-,reset-xcheck review-cases check-views check-targets hold-checker-bad-input equiv scan-shift)
 
-signoff: gds views eco1-gds eco1-views eco1-picture
+signoff: gds views eco1-synth eco1-gds eco1-views eco1-picture
 	cp $(ECO1_FLOW)/final/layout.png doc/layout.png
 	signoff run signoff/koel_rec.toml -j 6 --out $(BUILD)/signoff/koel_rec; echo "$$?" > $(BUILD)/signoff/koel_rec.status
 	signoff run signoff/koel_rec_eco1.toml -j 6 --out $(BUILD)/signoff/koel_rec_eco1; echo "$$?" > $(BUILD)/signoff/koel_rec_eco1.status

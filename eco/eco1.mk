@@ -59,6 +59,10 @@ eco1-synth: $(ECO1_FLOW)/synth/koel_rec.v
 # ECO and final database
 # ============================================================================
 
+# The final stage writes release 1.1's final database beside its DEF, so
+# the ECO can be made alone from an empty build folder.
+$(FLOW_DIR)/12_final.odb: $(FINAL_DIR)/$(DESIGN_NAME).def ;
+
 ECO1_SETTINGS = $(addprefix flow/settings/,$(addsuffix .tcl,platform place cts route final eco1))
 
 $(ECO1_KEYS)/eco1.md5: flow/eco1_lost.tcl $(CONSTRAINTS) $(FLOW_DIR)/12_final.odb $(ECO1_SETTINGS) FORCE
