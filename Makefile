@@ -154,7 +154,7 @@ signoff: gds views eco1-synth eco1-gds eco1-views eco1-picture
 
 # Every check runs, and the closing line counts them.
 CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views check-targets equiv scan-shift \
-            eco1-sources eco1-reset-xcheck eco1-review-cases eco1-final eco1-equiv eco1-scan-shift
+            eco1-sources eco1-reset-xcheck eco1-review-cases eco1-final eco1-check-targets eco1-equiv eco1-scan-shift
 
 ci:
 	@passed=0; failed=0; \

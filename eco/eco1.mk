@@ -125,6 +125,14 @@ eco1-picture: $(ECO1_FLOW)/final/layout.png $(ECO1_FLOW)/final/eco1_area.png
 eco1-check-views eco1-check-targets: eco1-views
 	$(ECO1_MAKE) $(patsubst eco1-%,%,$@)
 
+# The ECO keeps release 1.1's hold buffers, so the release targets check
+# reads release 1.1's table of the buffers that its ECO stage took out or
+# put back.
+eco1-check-targets: $(ECO1_FLOW)/reports/eco_hold_buffers.tsv
+
+$(ECO1_FLOW)/reports/eco_hold_buffers.tsv: $(FLOW_DIR)/11_eco.odb $(ECO1_FLOW)/11_eco.odb
+	cp $(FLOW_DIR)/reports/eco_hold_buffers.tsv $@
+
 # The ECO's committed views stand beside release 1.1's.
 eco1-update-views: eco1-views
 	@mkdir -p views/eco1
