@@ -341,6 +341,33 @@ foreach register $chain {
 move_pin [lindex $status_regs 0] SI $link
 
 # ============================================================================
+# Hold buffer made spare
+# ============================================================================
+
+# The four new gates on the core reset register's output slow that net, so
+# the hold buffer that release 1.1's repair put on its scan link is no
+# longer needed (7 ps of hold at FF without it): its load goes back on the
+# net, and the buffer and its net are taken out (Release 1.2 Build Record,
+# section 3).
+set removed_cells {}
+foreach iterm [$reset_n getITerms] {
+    set inst [$iterm getInst]
+    if {![string match hold* [$inst getName]] || [$iterm isOutputSignal]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set buffered [pin_net [$inst getName] Y]
+    foreach load [$buffered getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $reset_n
+    }
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered
+}
+if {[llength $removed_cells] != 1} { error "eco1: expected one hold buffer on [$reset_n getName], found [llength $removed_cells]" }
+touch $reset_n
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -383,6 +410,16 @@ global_connect
 foreach name $touched_nets {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# The new nets keep a free track to each side. Beside the west taps'
+# branches, their coupling delayed a capture clock and took hold slack from
+# paths that the ECO does not touch (Release 1.2 Build Record, section 7).
+create_ndr -name eco1_spaced -spacing {M2:M7 *2}
+foreach net [$block getNets] {
+    if {[string match ${eco1_net_prefix}* [$net getName]]} {
+        assign_ndr -ndr eco1_spaced -net [$net getName]
+    }
 }
 
 # ============================================================================
@@ -464,6 +501,7 @@ puts $summary [format "%-10s %10.1f %10.1f %10.1f" "on exit" {*}$exit_slacks]
 puts $summary ""
 puts $summary [format "logic cells added      %4d" [llength $new_cells]]
 puts $summary [format "repair cells added     %4d" [llength $repair_cells]]
+puts $summary [format "cells removed          %4d  %s" [llength $removed_cells] [join $removed_cells]]
 puts $summary [format "fill cells removed     %4d" [llength $removed_fill]]
 puts $summary [format "fill cells added       %4d" $fill_added]
 puts $summary [format "nets with new pins     %4d" [llength $touched_nets]]

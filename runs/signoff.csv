@@ -21,11 +21,11 @@ koel_rec-eco1,core_area_um2,25547
 koel_rec-eco1,die_area_um2,26984.9
 koel_rec-eco1,excepted_endpoints,340
 koel_rec-eco1,exceptions,15
-koel_rec-eco1,hold_slack_ns,0.000893
+koel_rec-eco1,hold_slack_ns,0.000957
 koel_rec-eco1,max_delays_ns,10.714
 koel_rec-eco1,period_ns,0.714
 koel_rec-eco1,power_mw,132.324
 koel_rec-eco1,setup_slack_ns,0.030631
 koel_rec-eco1,synth_cells,82911
 koel_rec-eco1,timed_endpoints,77775
-koel_rec-eco1,wire_length_um,386480
+koel_rec-eco1,wire_length_um,386539

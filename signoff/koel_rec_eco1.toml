@@ -109,7 +109,8 @@ built     = "build/eco1/build/handoff/*.lib"
 [frozen]
 start  = "build/flow/final/koel_rec.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the loss-of-lock flag is added on release 1.1's routed database, with no cell of it moved"
+except = ["hold9205"]
+reason = "the loss-of-lock flag is added on release 1.1's routed database, with no cell of it moved; hold9205, the hold buffer on the core reset register's scan link, is taken out, since the new gates on that register's output slow the link enough that it meets hold without the buffer"
 
 # ============================================================================
 # ECO goals
