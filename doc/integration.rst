@@ -16,8 +16,9 @@ four copies need no strap or identifier port.
 
 The die is 206.496 x 130.680 um. Every figure below comes from the build
 of release 1.1 (``runs/release_1_1.rst``), unless it names release 1.0
-(run 12, ``runs/release_1_0.rst``), and names the make target or report
-that gave it. Figures that rest on the SRAM macros use their
+(run 12, ``runs/release_1_0.rst``) or release 1.2 (section 8,
+``runs/release_1_2.rst``), and names the make target or report that gave
+it. Figures that rest on the SRAM macros use their
 typical-only views and are estimates.
 
 2. Views
@@ -314,7 +315,46 @@ inverts its data. All 17 chains shift together, so a pattern takes the 937
 shift cycles of the longest chain and one capture cycle, 9.38 us at 100 MHz.
 Loading the next pattern overlaps unloading the last one.
 
-8. Known limits
+8. Release 1.2
+==============
+
+Release 1.2 adds bit 1 of each lane's ``LOCK`` register, ``LOST``, which
+holds a loss of lock until firmware clears it (Koel-REC Interface, section
+2.1). A write to ``LOCK`` is now answered done, and a write with bit 1 set
+clears ``LOST``. Firmware that polls ``LOCK`` should read it, discard the
+range gates of the burst if bit 1 is set, and then write 2 to clear it.
+Release 1.1's firmware, which never writes ``LOCK``, sees bit 1 set after
+any loss of lock and must mask it if it compares the whole word with 1.
+
+The change is an ECO on release 1.1's routed database, built by ``make
+eco1-final`` into ``build/eco1/``, whose hand-off views are built by ``make
+eco1-views`` into ``build/eco1/build/handoff/`` and committed in
+``views/eco1/``. Their changes from release 1.1 are given below, from the
+sign-off of run 18 and the committed views.
+
+.. table:: View changes from release 1.1
+
+   ================================  ===========================================================
+   View or figure                    Change
+   ================================  ===========================================================
+   Pins and abstract                 None: the LEF is byte for byte release 1.1's
+   Timing model arcs                 At most 0.18 ps at SS, 0.17 ps at TT and 0.08 ps at FF over
+                                     the 1,244 tables of each model, with the same pins
+   Mean arrival of ``clk_core``      261.28 ps at SS, 198.57 ps at TT, 163.44 ps at FF, each
+                                     within 0.02 ps of release 1.1
+   Mean arrival of ``clk_ring``      None
+   Scan chain 8                      941 flip-flops, four more than in release 1.1, still
+                                     inverting. The other 16 chains are unchanged
+   Shift cycles of a pattern         941 and one capture cycle, 9.42 us at 100 MHz
+   Power at TT, workload             132.32 mW, 0.016 mW more, with 8.06 mW of clock power
+   Static drop                       2.56% on VDD, unchanged
+   ================================  ===========================================================
+
+The four new registers are the last four flip-flops ahead of
+``bus_status[0]`` in chain 8 (``make eco1-scan-shift`` traces them). The
+channel's tree, port budgets and supply need no change for release 1.2.
+
+9. Known limits
 ===============
 
 The following limits of the views and figures are known.

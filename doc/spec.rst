@@ -768,6 +768,10 @@ them already run from the staged registers. The four registers hang on a
 leaf buffer of their own, driven from the branch that feeds the register
 block's leaf, so that the 25 sinks of that leaf keep their clock. They are
 stitched into the scan chain just ahead of ``bus_status[0]``. Only the nets
-whose pins changed are routed again, and setup repair on the routed wires
-may swap threshold voltages alone, which keeps every cell's place.
+whose pins changed are routed again, with the neighbours that the router
+moves to make room. Each new net keeps a free track to each side, so that
+its coupling does not delay the clock branches it passes. The hold buffer
+on the core reset register's scan link, which the new gates on that
+register's output leave spare, is taken out. Setup repair on the routed
+wires may swap threshold voltages alone, which keeps every cell's place.
 

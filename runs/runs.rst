@@ -36,6 +36,11 @@ taps and macros.
    12   Sign-off            +14.8      0.0       +5.6       0          87,787    0    13,480         ``release_1_0.rst``
    13   Sign-off            +30.7      0.0       +0.9       0          86,766    0    13,352         ``release_1_1.rst``
    14   Sign-off            +30.6      0.0       +0.9       0          86,725    0    13,348         ``release_1_1.rst``
+   15   Sign-off            +30.6      0.0       +0.9       0          86,764    0    13,353         ``release_1_2.rst``
+   16   Sign-off            +30.6      0.0       +0.9       0          86,764    0    13,353         ``release_1_2.rst``
+   17   Sign-off            +30.6      0.0       +0.9       0          86,764    0    13,353         ``release_1_2.rst``
+   18   Sign-off            +30.6      0.0       +1.0       0          86,763    0    13,352         ``release_1_2.rst``
+   19   Sign-off            +30.6      0.0       +1.0       0          86,763    0    13,352         ``release_1_2.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -66,3 +71,12 @@ figures. Run 14 adds the ECO's cap on the macro clock buffers, and is the
 build of release 1.1 (``release_1_1.rst``). Both used 8 threads for
 placement and 6 from the clock tree on. The trials between them are in
 ``clock_tree_trials.rst``.
+
+Runs 15 to 19 are release 1.2's, the loss-of-lock ECO on run 14's
+database, with its own sign-off configuration; their figures are the ECO
+configuration's. Runs 15, 17 and 18 are builds in the working tree of the
+ECO's trials D, H and I, whose whole sign-off passed with ``--record``.
+Run 16 is the build of commit ``334d2ed`` from a clean checkout, whose
+ECO sign-off failed for want of the patched RTL's synthesis, and run 19
+the release build (``release_1_2.rst``). The ECO and its final stage used
+6 threads. The trials of the ECO stage are in the same record, section 7.
