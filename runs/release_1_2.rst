@@ -31,13 +31,15 @@ build with the release bars. The thread counts and times are given below.
    ====================================  =====================================  ==========
    Step                                  Threads                                Time (s)
    ====================================  =====================================  ==========
-   ``make signoff``                      placement 8, clock tree to final 6,    open
+   ``make signoff``                      placement 8, clock tree to final 6,    4,792
                                          ECO and its final stage 6, hand-off
                                          views 4, sign-off ``-j 6``
-   ``signoff run --release``, the ECO    ``-j 6``                               open
+   ``signoff run --release``, the ECO    ``-j 6``                               2,053
    ====================================  =====================================  ==========
 
-The release build is run 19. The runs before it are listed below; each
+The release build is run 19. Its ECO's final DEF is byte for byte that of
+run 18, and its working tree stayed clean. The runs before it are listed
+below; each
 whole sign-off of the ECO's configuration ran with ``-j 6``.
 
 .. table:: Runs of release 1.2
@@ -58,8 +60,9 @@ whole sign-off of the ECO's configuration ran with ``-j 6``.
    18   Trial I, working tree        ECO's sign-off with ``--record``: SIGNOFF PASS, 30
                                      checks; hold at FF +0.957 ps. Its figures are
                                      those committed for the ``record`` check
-   19   Commit ``f313c57``,   the release build (section 2)
-        clean checkout
+   19   Commit ``f313c57``,          ``make signoff``: SIGNOFF PASS for both
+        clean checkout               configurations and 15 of 15 own checks; the
+                                     release run: SIGNOFF PASS (section 2)
    ===  ===========================  =====================================================
 
 A first clean build, of commit ``102cf81``, stopped after release 1.1's
@@ -79,7 +82,13 @@ takes under 20 s and its final stage 10 s at 6 threads.
 
 The closing lines of the runs were as follows::
 
-   (run 19 is open; its verdict lines are not yet recorded)
+   make signoff:
+   SIGNOFF PASS koel_rec: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS koel_rec-eco1: 31 passed; not applicable: antenna, levels, faults
+   17 passed, 0 failed
+
+   signoff run signoff/koel_rec_eco1.toml --release:
+   SIGNOFF PASS koel_rec-eco1: 31 passed; not applicable: antenna, levels, faults
 
 The own checks of release 1.1's configuration were the four-state reset
 check, the review case checks, the floorplan and scan check, the views
@@ -473,6 +482,11 @@ is newer; run 15 then passed.
   to the rule's, so the new nets' double spacing rests on the router alone.
 * The endpoint comparison of section 5 uses the final stage's parasitics,
   not the sign-off's.
+* The sign-off's ``sdc`` check notes that the ECO's design description
+  names the patched copy's ``constraints/koel_rec_func.sdc`` as its flow
+  constraints, which the configuration's mode does not list. The copy is
+  byte for byte the checkout's file (compared in run 19), which the mode
+  names.
 * No ``[[fault]]`` entries are listed for either configuration.
 * Every figure that rests on the SRAM macros uses their typical-only timing
   with a 10% derate, and is an estimate.
