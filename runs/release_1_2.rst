@@ -248,8 +248,7 @@ database the release build (run 19) repeats. Times are in ps.
    Cell area (um2)                           13,348.0            13,352.5            sign-off
    SLVT cells                                7,609 (8.8%)        7,619 (8.8%)        final
    Hold buffers, spare ones                  684, 0              683, 0              release targets check
-   Uncommon clock path, ten worst setup      183.5               184.5               release targets check
-   paths at SS, mean
+   Mean uncommon clock path, SS (ps)         183.5               184.5               release targets check
    Power at TT, workload (mW)                132.308             132.324             sign-off
    Clock power at TT (mW)                    8.055               8.063               sign-off
    Leakage at TT (mW)                        1.4504              1.4505              sign-off
