@@ -84,9 +84,6 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/reports.mk
 
-# Loss-of-lock ECO on the routed database
-include eco/eco1.mk
-
 # ============================================================================
 # Checks
 # ============================================================================
@@ -132,20 +129,14 @@ signoff-sources:
 # Whole sign-off of the routed block, then the project's own checks
 SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift
 
-# Release 1.1's configuration, then the loss-of-lock ECO's, each with its
-# own checks. The layout picture is the ECO's.
-ECO1_SIGNOFF_CHECKS = $(addprefix eco1-,reset-xcheck review-cases check-views check-targets hold-checker-bad-input equiv scan-shift)
-
-signoff: gds views eco1-synth eco1-gds eco1-views eco1-picture
-	cp $(ECO1_FLOW)/final/layout.png doc/layout.png
+signoff: gds views picture
 	signoff run signoff/koel_rec.toml -j 6 --out $(BUILD)/signoff/koel_rec; echo "$$?" > $(BUILD)/signoff/koel_rec.status
-	signoff run signoff/koel_rec_eco1.toml -j 6 --out $(BUILD)/signoff/koel_rec_eco1; echo "$$?" > $(BUILD)/signoff/koel_rec_eco1.status
 	@passed=0; failed=0; \
-	for config in koel_rec koel_rec_eco1; do \
+	for config in koel_rec; do \
 	    if [ "$$(cat $(BUILD)/signoff/$$config.status)" = 0 ]; then passed=$$((passed + 1)); echo "PASS signoff $$config"; \
 	    else failed=$$((failed + 1)); echo "FAIL signoff $$config"; fi; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(ECO1_SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
 	done; \
@@ -153,8 +144,7 @@ signoff: gds views eco1-synth eco1-gds eco1-views eco1-picture
 	test $$failed -eq 0
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views check-targets equiv scan-shift \
-            eco1-sources eco1-reset-xcheck eco1-review-cases eco1-final eco1-check-targets eco1-equiv eco1-scan-shift
+CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views check-targets equiv scan-shift
 
 ci:
 	@passed=0; failed=0; \

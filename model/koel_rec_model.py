@@ -137,6 +137,7 @@ class KoelRec:
 
     def _regs_cycle(self):
         # Lane status reaches the registers one edge after the lane step
+        self.regs.edge_status()
         self._status()
         self.regs.step({"run": self.run, "port_commit": self.commit})
         self.run = 0

@@ -39,10 +39,12 @@ STAGED = [
 ]
 STAGED_BY_OFFSET = {offset: (name, reset, mask) for offset, name, reset, mask in STAGED}
 
-# Read-only lane registers
+# Lane status registers. LOCK holds the lock status in bit 0 and LOST in
+# bit 1, which a write with bit 1 set clears.
 LOCK = 0x10
 DUMP_COUNT = 0x11
 CORRECTION = 0x12
+LOST_BIT = 0x2
 
 # Memory windows, offsets within a lane's memory space
 COEF_WINDOW = 0
@@ -107,6 +109,24 @@ class RegisterBlock:
         self.run_count = COMMIT_SPACING
         self.commit_ready = False
         self.settle = 0
+        self.lock_previous = [0, 0]
+        self.lost = [0, 0]
+
+    # Loss of lock
+    def lock_fall(self, lane):
+        """The lock status fell at the last edge, as the registers see it."""
+        return self.lock_previous[lane] & ~self.stat[lane]["lock"] & 1
+
+    def edge_status(self):
+        """LOST and the previous lock status at a clk_core edge.
+
+        Called with the lane status as it stood before the edge. A clearing
+        write at this edge has already taken LOST down, and a fall at the
+        same edge sets it again.
+        """
+        for lane in range(2):
+            self.lost[lane] |= self.lock_fall(lane)
+            self.lock_previous[lane] = self.stat[lane]["lock"] & 1
 
     # Firmware access
     def access(self, write, address, data=0):
@@ -174,8 +194,14 @@ class RegisterBlock:
                 return STATUS_BUSY, 0
             self.staged[lane][name] = data & mask
             return STATUS_DONE, 0
+        if offset == LOCK:
+            if write:
+                if data & LOST_BIT:
+                    self.lost[lane] = 0
+                return STATUS_DONE, 0
+            lost = self.lost[lane] | self.lock_fall(lane)
+            return STATUS_DONE, (self.stat[lane]["lock"] & 1) | (lost << 1)
         status_values = {
-            LOCK: self.stat[lane]["lock"] & 1,
             DUMP_COUNT: self.stat[lane]["dump_count"] & 0xFFFF,
             CORRECTION: self.stat[lane]["correction"] & MASK32,
         }

@@ -226,6 +226,7 @@ module rec_regs (
   logic global_select;
   logic lane_select    [2];
   logic staged_select  [2];
+  logic lock_select    [2];
   logic status_select  [2];
   logic coef_select    [2];
   logic hist_select    [2];
@@ -237,7 +238,8 @@ module rec_regs (
   for (genvar lane = 0; lane < 2; lane++) begin : g_decode
     assign lane_select[lane]   = (space == 2'd0) & (block == 2'(lane + 1));
     assign staged_select[lane] = lane_select[lane] & (offset <= OFFSET_LOCK_COUNT);
-    assign status_select[lane] = lane_select[lane] & (offset >= OFFSET_LOCK) & (offset <= OFFSET_CORRECTION);
+    assign lock_select[lane]   = lane_select[lane] & (offset == OFFSET_LOCK);
+    assign status_select[lane] = lane_select[lane] & (offset >= OFFSET_DUMP_COUNT) & (offset <= OFFSET_CORRECTION);
     assign coef_select[lane]   = (space == 2'(lane + 1)) & (block == 2'd0);
     assign hist_select[lane]   = (space == 2'(lane + 1)) & ((block == 2'd1) | (block == 2'd2));
   end
@@ -278,6 +280,31 @@ module rec_regs (
                            & ({1'b0, staged_delay[lane]} >= delay_lower)
                            & (staged_delay[lane] <= 9'd500)
                            & ({3'd0, staged_delay[lane]} <= delay_upper);
+  end
+
+  // ==========================================================================
+  // Loss of lock
+  // ==========================================================================
+
+  logic lock_previous [2];
+  logic lock_lost     [2];
+  logic lock_fall     [2];
+  logic lost_clear    [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lost
+    assign lock_fall[lane]  = lock_previous[lane] & ~stat_lock[lane];
+    assign lost_clear[lane] = bus_request & bus_write & lock_select[lane] & bus_write_data[1];
+
+    // A fall in the cycle of a clearing write wins, so no loss goes unseen.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lock_previous[lane] <= 1'b0;
+        lock_lost[lane]     <= 1'b0;
+      end else begin
+        lock_previous[lane] <= stat_lock[lane];
+        lock_lost[lane]     <= lock_fall[lane] | (lock_lost[lane] & ~lost_clear[lane]);
+      end
+    end
   end
 
   // ==========================================================================
@@ -338,7 +365,7 @@ module rec_regs (
           OFFSET_DELAY:       register_data = {23'd0, staged_delay[lane]};
           OFFSET_LOCK_THRESH: register_data = {16'd0, staged_lock_thresh[lane]};
           OFFSET_LOCK_COUNT:  register_data = {24'd0, staged_lock_count[lane]};
-          OFFSET_LOCK:        register_data = {31'd0, stat_lock[lane]};
+          OFFSET_LOCK:        register_data = {30'd0, lock_lost[lane] | lock_fall[lane], stat_lock[lane]};
           OFFSET_DUMP_COUNT:  register_data = {16'd0, stat_dump_count[lane]};
           OFFSET_CORRECTION:  register_data = stat_correction[lane];
           default:            register_data = 32'd0;

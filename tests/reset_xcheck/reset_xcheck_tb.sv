@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// reset_xcheck_tb.sv    Four-state check of control outputs after reset
+// reset_xcheck_tb.sv    Four-state check of outputs and lock flags after reset
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -116,6 +116,22 @@ module reset_xcheck_tb;
     end
   end
 
+  // LOST of each lane and the lock status it compares against
+  logic [1:0] lock_lost;
+  logic [1:0] lock_previous;
+
+  assign lock_lost     = {dut.u_regs.lock_lost[1], dut.u_regs.lock_lost[0]};
+  assign lock_previous = {dut.u_regs.lock_previous[1], dut.u_regs.lock_previous[0]};
+
+  always @(negedge clk_core) begin
+    if (core_checking && !core_done) begin
+      if ($isunknown(lock_lost) || $isunknown(lock_previous)) begin
+        errors++;
+        if (errors <= 10) $display("ERROR %0t: lock_lost %b lock_previous %b", $realtime, lock_lost, lock_previous);
+      end
+    end
+  end
+
   always @(negedge clk_ring) begin
     if (ring_checking && !ring_done) begin
       if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
@@ -134,7 +150,7 @@ module reset_xcheck_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d unknown control outputs", errors);
+      $display("BENCH FAIL %0d unknown control outputs or lock flags", errors);
       $fatal(1);
     end
     $finish;
