@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: unit synth floorplan place report scan-enable-report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
+.PHONY: fold-equiv unit synth floorplan place report scan-enable-report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -93,6 +93,24 @@ CHECK_DB ?= $(FLOW_DIR)/11_eco.odb
 include tests/checks.mk
 
 include tests/hold_checker/hold_checker.mk
+
+# Folding proof of release 1.3: synthesis of the RTL on main against
+# release 1.2's RTL, which is commit f313c57's RTL with the ECO's patch
+# applied. The checker compares the netlist with the patched RTL register
+# by register; the text of the two RTL sets is compared first. The netlist
+# is copied, so that the patched RTL is no input of the flow's synthesis.
+FOLD_COMMIT = f313c57
+FOLD_DIR    = $(BUILD)/fold
+
+fold-equiv: $(FLOW_DIR)/synth/koel_rec.v
+	rm -rf $(FOLD_DIR)
+	mkdir -p $(FOLD_DIR)/src
+	git archive $(FOLD_COMMIT) | tar -x -C $(FOLD_DIR)/src
+	cd $(FOLD_DIR)/src && patch -p1 --quiet < eco/eco1_lost.patch
+	diff -r $(FOLD_DIR)/src/rtl rtl && echo "fold-equiv: RTL text equal to release 1.2's patched RTL"
+	cp $(FLOW_DIR)/synth/koel_rec.v $(FOLD_DIR)/koel_rec.v
+	$(MAKE) --no-print-directory equiv CHECK_DIR=$(FOLD_DIR) CHECK_NETLIST=$(FOLD_DIR)/koel_rec.v \
+	    RTL_FILES="$(addprefix $(FOLD_DIR)/src/,$(RTL_FILES))"
 
 # Directed checks of the review cases on the reference model
 review-cases:
