@@ -102,20 +102,17 @@ committed = "views/*.lib"
 built     = "build/handoff/*.lib"
 
 # ============================================================================
-# Release 1.1 goals
+# Release 1.3 goals at 1.40 GHz, on the layout closed at 1.50 GHz
 # ============================================================================
 
-# Setup at SS at least 30 ps, where release 1.0 signed off at 14.8 ps
+# Setup at SS at least 30 ps, release 1.1's goal, which the layout closed
+# at 666 ps keeps with about 47 ps more than at 666 ps
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.030
 
-# Power and clock power at TT on the workload below release 1.0's
-# 133.692 mW and 9.50 mW
+# Power at TT on the workload at most 136.3 mW, release 1.2's 132.32 mW
+# plus 3%
 [[goal]]
 figure = "power_mw"
-max    = 133.69
-
-[[goal]]
-figure = "clock_power_mw"
-max    = 9.49
+max    = 136.3

@@ -15,7 +15,7 @@ proc run_hook {stage} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
-set timing_sdc   constraints/koel_rec_func.sdc
+set timing_sdc   constraints/koel_rec_func_1500.sdc
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
