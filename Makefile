@@ -65,7 +65,7 @@ $(FLOW_DIR)/synth/koel_rec.v: $(KEYS)/synth.md5
 	@mkdir -p $(LOGS)
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 
-$(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(CONSTRAINTS),$(FLOW_DIR)/synth/koel_rec.v,1_floorplan.odb,floorplan scan))
+$(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(CONSTRAINTS) signoff/release_1_2_pins.def,$(FLOW_DIR)/synth/koel_rec.v,1_floorplan.odb,floorplan scan))
 $(eval $(call flow_stage,taps,flow/taps.tcl,$(FLOW_DIR)/1_floorplan.odb,2_taps.odb,floorplan taps))
 $(eval $(call flow_stage,grid,flow/grid.tcl,$(FLOW_DIR)/2_taps.odb,3_grid.odb,floorplan grid))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/3_grid.odb,4_scan.odb,scan))

@@ -213,48 +213,31 @@ foreach box $channels {
 # Pins
 # ============================================================================
 
-proc port_names {pattern} { return [lmap port [get_ports $pattern] { get_full_name $port }] }
+# The pins stand where release 1.2 placed them, since the top takes this
+# layout pin for pin. The start holds each signal pin as one rectangle on
+# one layer about its placed point, north.
+set start_file [open $pin_start]
+set start_text [read $start_file]
+close $start_file
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $start_text -> start_dbu]} { error "$pin_start gives no units" }
+set pins_from [string first "\nPINS " $start_text]
+set pins_to   [string first "\nEND PINS" $start_text]
+if {$pins_from < 0 || $pins_to < 0} { error "$pin_start has no PINS section" }
 
-set west_pins  [concat [port_names adc_*] [port_names rst_core_n]]
-set east_pins  [port_names rp_*]
-set north_pins [concat [port_names ring_*] [port_names rst_ring_n]]
-
-set die_mid_x [expr {$die_x1 / 2}]
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" $die_mid_x $die_x1]
-
-# A pin is placed by its centre, half its length inside the die.
-set pin_length 0.084
-set pin_width  0.024
-set horizontal_pin_size [list $pin_length $pin_width]
-set vertical_pin_size   [list $pin_width $pin_length]
-set west_edge  [expr {$pin_length / 2}]
-set north_edge [expr {$die_y1 - $pin_length / 2}]
-set south_edge [expr {$pin_length / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list $west_edge [expr {$die_y1 / 2}]] -pin_size $horizontal_pin_size
-place_pin -pin_name clk_ring -layer $pin_layer_vertical -location [list [track_x $pin_layer_vertical [expr {0.75 * $die_x1}]] $north_edge] -pin_size $vertical_pin_size
-
-# Scan pins go in chain order along the south edge, each pair under the
-# column of flops that its chain is stitched from. The ring chain, whose
-# flops sit in the north-east, ends at the east corner. Each pin stands on
-# the nearest M5 track, or the router flags the pin shape as off-grid wire.
-proc place_south_pin {name x} {
-    global pin_layer_vertical south_edge vertical_pin_size
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [track_x $pin_layer_vertical $x] $south_edge] -pin_size $vertical_pin_size
+set pin_pattern {^\s*-\s+(\S+)\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$}
+set start_pins 0
+foreach entry [split [string range $start_text $pins_from $pins_to] ";"] {
+    if {![regexp {^\s*-\s} $entry] || [regexp {\+\s+USE\s+(POWER|GROUND)} $entry]} continue
+    if {![regexp $pin_pattern $entry -> name layer x0 y0 x1 y1 x y]} { error "unread pin in $pin_start: [string trim $entry]" }
+    set scale [expr {1.0 / $start_dbu}]
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x + ($x0 + $x1) / 2.0) * $scale}] [expr {($y + ($y0 + $y1) / 2.0) * $scale}]] \
+        -pin_size [list [expr {($x1 - $x0) * $scale}] [expr {($y1 - $y0) * $scale}]]
+    incr start_pins
 }
-place_south_pin scan_en $die_mid_x
-for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
-    set center [expr {$core_x0 + ($chain + 0.5) / $scan_core_chains * $scan_core_span * $core_width}]
-    place_south_pin scan_in\[$chain\]  [expr {$center - 1.0}]
-    place_south_pin scan_out\[$chain\] [expr {$center + 1.0}]
-}
-set ring_chain $scan_core_chains
-set ring_center [expr {$core_x0 + (1 + $scan_core_span) / 2 * $core_width}]
-place_south_pin scan_in\[$ring_chain\]  [expr {$ring_center - 1.0}]
-place_south_pin scan_out\[$ring_chain\] [expr {$ring_center + 1.0}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set signal_ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] eq "SIGNAL" ? $bterm : [continue]} }]]
+if {$start_pins != $signal_ports} { error "$pin_start places $start_pins pins, the design has $signal_ports signal ports" }
+puts "pins: $start_pins placed as in $pin_start"
 
 write_db  $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

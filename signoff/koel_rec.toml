@@ -102,6 +102,18 @@ committed = "views/*.lib"
 built     = "build/handoff/*.lib"
 
 # ============================================================================
+# Pins and outline of release 1.2
+# ============================================================================
+
+# The new base layout keeps release 1.2's outline, ports, pin shapes and pin
+# order. The start holds only those, written from release 1.2's routed
+# database by flow/pins_start.py.
+[frozen]
+start  = "signoff/release_1_2_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new base layout of the same block, which the top takes pin for pin as it took release 1.2"
+
+# ============================================================================
 # Release 1.3 goals at 1.40 GHz, on the layout closed at 1.50 GHz
 # ============================================================================
 
