@@ -93,6 +93,7 @@ CHECK_DB ?= $(FLOW_DIR)/11_eco.odb
 include tests/checks.mk
 
 include tests/hold_checker/hold_checker.mk
+include tests/unit/rec_regs_bad_input.mk
 
 # Folding proof of release 1.3: synthesis of the RTL on main against
 # release 1.2's RTL, which is commit f313c57's RTL with the ECO's patch
@@ -162,7 +163,7 @@ signoff: gds views picture
 	test $$failed -eq 0
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) place report early check-floorplan final check-views check-targets equiv scan-shift
+CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) unit-rec_regs-bad-input place report early check-floorplan final check-views check-targets equiv scan-shift
 
 ci:
 	@passed=0; failed=0; \

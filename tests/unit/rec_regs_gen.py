@@ -1,0 +1,654 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# rec_regs_gen.py    Loss-of-lock cases of the register block
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+# Register map
+ID = 0x000
+CONTROL = 0x001
+STATUS = 0x002
+COMMIT_COUNT = 0x003
+LANE_BASE = (0x100, 0x200)
+OFFSET_INT_COUNT = 0x07
+OFFSET_DELAY = 0x08
+OFFSET_LOCK_THRESH = 0x09
+OFFSET_LOCK_COUNT = 0x0A
+OFFSET_LOCK = 0x10
+OFFSET_DUMP_COUNT = 0x11
+BLOCK_ID = 0x4B520001
+
+STATUS_DONE = 0
+STATUS_BUSY = 1
+STATUS_FAILED = 3
+
+RESET_INT_COUNT = 64
+RESET_DELAY = 128
+
+# Run patterns read by the testbench
+RUN_IDLE = 0
+RUN_EVERY = 1
+RUN_GAPS = 2
+
+# A core reset pin held for its minimum of 5 Tr + 8 Tc (55.7 ns) keeps the
+# block's reset copy high for 78 clk_core cycles at 1.40 GHz.
+RESET_EDGES = 78
+RING_RESET_EDGES = 90
+
+# Every access is done within nine cycles, and the next waits for it.
+ACCESS_SPACING = 12
+
+# The switch may commit from E + 18 on, and the bench's profile load is longer.
+SWITCH_TO_COMMIT = 30
+
+BODY = RESET_EDGES + 4
+
+
+def lock_address(lane):
+    return LANE_BASE[lane] + OFFSET_LOCK
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+class Case:
+
+    def __init__(self, name, group, mode=RUN_EVERY):
+        self.name = name
+        self.group = group
+        self.mode = mode
+        self.resets = [(1, RESET_EDGES)]
+        self.quiet = []
+        self.status = []
+        self.accesses = []
+        self.commits = []
+        self.expected = []
+        self.end = 0
+
+    def lock(self, edge, lane, value):
+        self.status.append((edge, lane, value))
+
+    def read(self, edge, address):
+        self.accesses.append((edge, 0, address, 0))
+
+    def write(self, edge, address, data):
+        self.accesses.append((edge, 1, address, data))
+
+    def commit(self, edge):
+        self.commits.append(edge)
+
+    def reset(self, edge, length=RESET_EDGES):
+        self.resets.append((edge, length))
+
+    def ring_reset(self, edge, length=RING_RESET_EDGES):
+        self.quiet.append((edge, length))
+
+    def lose(self, lane, edge, regain=False):
+        # Lock held from edge - 3, lost at edge, and taken again at edge + 3
+        self.lock(edge - 3, lane, 1)
+        self.lock(edge, lane, 0)
+        if regain:
+            self.lock(edge + 3, lane, 1)
+
+    def switch(self, edge, delay=160):
+        self.write(edge, LANE_BASE[0] + OFFSET_DELAY, delay)
+        self.write(edge + ACCESS_SPACING, CONTROL, 1)
+        return edge + ACCESS_SPACING
+
+
+# ============================================================================
+# Expected answers
+# ============================================================================
+
+# A lane's status inputs change just after their dump edge, so the value
+# sampled at edge t is the one set at the last dump edge before t. A read at
+# E returns the state held just before E, with bit 1 OR-ed with a fall still
+# to be recorded (lock sampled 1 at E - 1 and 0 at E). A fall at D is
+# recorded at edge D + 1, where a reset wins over it and it wins over a
+# clearing write.
+
+def window_ok(int_old, int_new, delay):
+    low = min(int_old, int_new)
+    high = max(int_old, int_new)
+    return 32 <= int_new <= 256 and high + 32 <= delay <= min(500, 7 * low + 32)
+
+
+def fail(case, message):
+    sys.exit("rec_regs_gen: case %s: %s" % (case.name, message))
+
+
+def evaluate(case):
+    accesses = {edge: (write, address, data) for edge, write, address, data in case.accesses}
+    if len(accesses) != len(case.accesses):
+        fail(case, "two accesses at one edge")
+    last = max([edge for edge, _, _, _ in case.accesses] + case.commits + [BODY]
+               + [start + length for start, length in case.resets + case.quiet])
+    case.end = max(case.end, last + ACCESS_SPACING)
+
+    in_reset = [False] * (case.end + 2)
+    for start, length in case.resets:
+        for edge in range(start, start + length):
+            in_reset[edge] = True
+
+    # Lane status as sampled at each edge, cleared by the reset
+    events = case.status + [(start, lane, None) for start, _ in case.resets for lane in (0, 1)]
+    lock = [[0] * (case.end + 2) for _ in range(2)]
+    dumps = [[0] * (case.end + 2) for _ in range(2)]
+    for lane in range(2):
+        value = 0
+        count = 0
+        for edge in range(case.end + 1):
+            for item in [item for item_edge, item_lane, item in events if item_edge == edge and item_lane == lane]:
+                if item is None:
+                    value, count = 0, 0
+                else:
+                    value, count = item, (count + 1) & 0xFFFF
+            lock[lane][edge + 1] = value
+            dumps[lane][edge + 1] = count
+
+    for start, length in case.resets:
+        for edge, lane, _ in case.status:
+            if start <= edge < start + length:
+                fail(case, "lock changes while the lane is in reset")
+        for lane in range(2):
+            if any(lock[lane][edge] for edge in range(start + 1, start + length + 1)):
+                fail(case, "lock high in reset")
+    for start, length in case.quiet:
+        if any(start <= edge < start + length for edge in accesses):
+            fail(case, "access during the ring reset")
+    edges = sorted(accesses)
+    for first, second in zip(edges, edges[1:]):
+        if second - first < ACCESS_SPACING:
+            fail(case, "accesses at %d and %d too close" % (first, second))
+    for edge in edges + case.commits:
+        if in_reset[edge] or in_reset[edge - 1]:
+            fail(case, "access or commit at the reset edge %d" % edge)
+    for start, _ in case.resets:
+        if any(start - ACCESS_SPACING <= edge < start for edge in edges):
+            fail(case, "access answered in the reset at %d" % start)
+
+    lost = [0, 0]
+    pending = 0
+    commits = 0
+    switch_edge = None
+    staged = {"delay": [RESET_DELAY] * 2, "int_count": [RESET_INT_COUNT] * 2}
+    active = {"delay": [RESET_DELAY] * 2, "int_count": [RESET_INT_COUNT] * 2}
+    case.expected = []
+    case.commit_delays = []
+    for edge in range(1, case.end + 1):
+        fall = [lock[lane][edge - 1] == 1 and lock[lane][edge] == 0 for lane in range(2)]
+        clear = [False, False]
+        accept = False
+
+        if edge in accesses:
+            write, address, data = accesses[edge]
+            status, value, mask = STATUS_DONE, 0, 0
+            lane_select = [address & 0xF00 == LANE_BASE[lane] for lane in range(2)]
+            offset = address & 0xFF
+            if not write:
+                mask = 0xFFFFFFFF
+                if address == ID:
+                    value = BLOCK_ID
+                elif address == STATUS:
+                    value = pending
+                elif address == COMMIT_COUNT:
+                    value = commits
+                elif any(lane_select) and offset == OFFSET_LOCK:
+                    lane = lane_select.index(True)
+                    value = lock[lane][edge] | ((lost[lane] | fall[lane]) << 1)
+                elif any(lane_select) and offset == OFFSET_DUMP_COUNT:
+                    value = dumps[lane_select.index(True)][edge]
+                elif any(lane_select) and offset == OFFSET_DELAY:
+                    value = staged["delay"][lane_select.index(True)]
+                else:
+                    fail(case, "no rule for a read of %03x" % address)
+            elif address == CONTROL and data & 1:
+                if pending:
+                    status = STATUS_BUSY
+                elif all(window_ok(active["int_count"][lane], staged["int_count"][lane], staged["delay"][lane])
+                         for lane in range(2)):
+                    accept = True
+                else:
+                    status = STATUS_FAILED
+            elif any(lane_select) and offset == OFFSET_LOCK:
+                clear = [lane_select[lane] and bool(data & 2) for lane in range(2)]
+            elif any(lane_select) and offset <= OFFSET_LOCK_COUNT:
+                if pending:
+                    status = STATUS_BUSY
+                else:
+                    lane = lane_select.index(True)
+                    if offset == OFFSET_DELAY:
+                        staged["delay"][lane] = data & 0x1FF
+                    elif offset == OFFSET_INT_COUNT:
+                        staged["int_count"][lane] = data & 0x1FF
+            else:
+                fail(case, "no rule for a write of %03x" % address)
+            case.expected.append((edge, write, address, data, status, mask, value))
+
+        if in_reset[edge]:
+            lost = [0, 0]
+            pending = 0
+            commits = 0
+            for name in staged:
+                staged[name] = [RESET_DELAY if name == "delay" else RESET_INT_COUNT] * 2
+                active[name] = list(staged[name])
+            continue
+
+        for lane in range(2):
+            if fall[lane]:
+                lost[lane] = 1
+            elif clear[lane]:
+                lost[lane] = 0
+        if edge in case.commits:
+            if not pending or edge - switch_edge < SWITCH_TO_COMMIT:
+                fail(case, "commit at %d with no switch ready" % edge)
+            case.commit_delays.append((edge, active["delay"][0], staged["delay"][0]))
+            for name in staged:
+                active[name] = list(staged[name])
+            pending = 0
+            commits += 1
+        if accept:
+            pending = 1
+            switch_edge = edge
+
+
+def check_rules():
+    # Outcomes of one access around a fall at D
+    outcomes = []
+    for offset in (0, 1, 2, 5):
+        case = Case("rule_read", "rule")
+        case.lose(0, BODY + 20)
+        case.read(BODY + 20 + offset, lock_address(0))
+        evaluate(case)
+        outcomes.append(case.expected[0][6])
+    for offset in (0, 1, 2):
+        case = Case("rule_clear", "rule")
+        case.lose(0, BODY + 20)
+        case.write(BODY + 20 + offset, lock_address(0), 2)
+        case.read(BODY + 40, lock_address(0))
+        evaluate(case)
+        outcomes.append(case.expected[1][6])
+    if outcomes != [1, 2, 2, 2, 2, 2, 0]:
+        sys.exit("rec_regs_gen: the LOST rules give %s" % outcomes)
+
+
+# ============================================================================
+# Case groups
+# ============================================================================
+
+def reset_cases():
+    cases = []
+
+    case = Case("reset_value", "reset")
+    case.read(BODY, lock_address(0))
+    case.read(BODY + 12, lock_address(1))
+    case.read(BODY + 24, STATUS)
+    case.lock(BODY + 30, 0, 1)
+    case.lock(BODY + 31, 1, 1)
+    case.read(BODY + 40, lock_address(0))
+    case.read(BODY + 52, lock_address(1))
+    cases.append(case)
+
+    # Both flags set, lane 0 locked again, then a core reset
+    case = Case("reset_clears_lost", "reset")
+    case.lose(0, BODY + 5, regain=True)
+    case.lose(1, BODY + 6)
+    case.read(BODY + 20, lock_address(0))
+    case.read(BODY + 32, lock_address(1))
+    case.reset(BODY + 50)
+    after = BODY + 50 + RESET_EDGES + 2
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    case.lose(0, after + 30)
+    case.read(after + 40, lock_address(0))
+    cases.append(case)
+
+    # The reset itself clears the lanes' lock at its first edge X
+    case = Case("reset_fall_at_reset_edge", "reset", RUN_GAPS)
+    case.lock(BODY + 5, 0, 1)
+    case.lock(BODY + 6, 1, 1)
+    case.read(BODY + 20, lock_address(0))
+    case.reset(BODY + 40)
+    after = BODY + 40 + RESET_EDGES + 2
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    cases.append(case)
+
+    # Falls recorded at X (lane 0) and at X - 1 (lane 1)
+    for name, mode in (("reset_fall_before_reset_edge", RUN_EVERY), ("reset_fall_before_reset_edge_idle", RUN_IDLE)):
+        case = Case(name, "reset", mode)
+        start = BODY + 40
+        case.lose(0, start - 1)
+        case.lose(1, start - 2)
+        case.reset(start)
+        after = start + RESET_EDGES + 2
+        case.read(after, lock_address(0))
+        case.read(after + 12, lock_address(1))
+        cases.append(case)
+
+    # Both pins together: the registers behave as under the core reset
+    case = Case("reset_both_pins", "reset")
+    case.lose(0, BODY + 5)
+    case.lose(1, BODY + 6, regain=True)
+    case.reset(BODY + 30)
+    case.ring_reset(BODY + 30, RESET_EDGES + 10)
+    after = BODY + 30 + RESET_EDGES + 10
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    cases.append(case)
+    return cases
+
+
+def commit_cases():
+    cases = []
+
+    # Lane 0 falls at C - 1 (recorded at C), lane 1 falls at C itself
+    for name, mode in (("commit_falls", RUN_EVERY), ("commit_falls_gaps", RUN_GAPS)):
+        case = Case(name, "commit", mode)
+        switch = case.switch(BODY)
+        commit = switch + SWITCH_TO_COMMIT + 4
+        case.lock(BODY + 2, 0, 1)
+        case.lock(BODY + 3, 1, 1)
+        case.lock(commit - 1, 0, 0)
+        case.lock(commit, 1, 0)
+        case.commit(commit)
+        case.read(commit + 12, lock_address(0))
+        case.read(commit + 24, lock_address(1))
+        case.read(commit + 36, STATUS)
+        cases.append(case)
+
+    # Reads at E = C
+    for name, lane_fall in (("commit_read_fall_before", -1), ("commit_read_fall_at", 0)):
+        case = Case(name, "commit")
+        switch = case.switch(BODY)
+        commit = switch + SWITCH_TO_COMMIT + 2
+        case.lock(BODY + 2, 0, 1)
+        case.lock(commit + lane_fall, 0, 0)
+        case.commit(commit)
+        case.read(commit, lock_address(0))
+        case.read(commit + 12, lock_address(0))
+        cases.append(case)
+
+    case = Case("commit_keeps_lost", "commit")
+    case.lose(0, BODY + 5, regain=True)
+    case.lose(1, BODY + 6)
+    switch = case.switch(BODY + 12)
+    commit = switch + SWITCH_TO_COMMIT
+    case.commit(commit)
+    case.read(commit + 12, lock_address(0))
+    case.read(commit + 24, lock_address(1))
+    cases.append(case)
+
+    # Clearing writes that meet the commit
+    case = Case("commit_clear_meets_fall", "commit")
+    switch = case.switch(BODY)
+    commit = switch + SWITCH_TO_COMMIT + 3
+    case.lose(0, commit - 1)
+    case.commit(commit)
+    case.write(commit, lock_address(0), 2)
+    case.read(commit + 12, lock_address(0))
+    cases.append(case)
+
+    case = Case("commit_clear_at_edge", "commit")
+    case.lose(1, BODY + 5, regain=True)
+    switch = case.switch(BODY + 12)
+    commit = switch + SWITCH_TO_COMMIT + 1
+    case.commit(commit)
+    case.write(commit, lock_address(1), 2)
+    case.read(commit + 12, lock_address(1))
+    case.read(commit + 24, STATUS)
+    cases.append(case)
+    return cases
+
+
+def anchor_cases():
+    # Edge anchors without the LOST bit
+    cases = []
+    for offset in (0, 1):
+        case = Case("anchor_status_at_commit_plus_%d" % offset, "anchor")
+        switch = case.switch(BODY)
+        commit = switch + SWITCH_TO_COMMIT
+        case.commit(commit)
+        case.read(commit + offset, STATUS)
+        case.read(commit + offset + 12, COMMIT_COUNT)
+        cases.append(case)
+    for lane in range(2):
+        for offset in (0, 1):
+            case = Case("anchor_dump_count_lane%d_plus_%d" % (lane, offset), "anchor", RUN_IDLE)
+            case.lose(lane, BODY + 10)
+            case.read(BODY + 10 + offset, LANE_BASE[lane] + OFFSET_DUMP_COUNT)
+            cases.append(case)
+    return cases
+
+
+def ring_reset_cases():
+    cases = []
+
+    # The last access before the reset clears lane 0 at its dump edge, and
+    # lane 1 takes lock, loses it and takes it again while no access arrives
+    case = Case("ring_reset_falls", "ring_reset")
+    start = BODY + 20
+    case.lock(BODY + 2, 0, 1)
+    case.write(start, lock_address(0), 2)
+    case.lock(start, 0, 0)
+    quiet = start + 1
+    case.ring_reset(quiet)
+    case.lock(quiet + 10, 1, 1)
+    case.lock(quiet + 30, 1, 0)
+    case.lock(quiet + 40, 0, 1)
+    case.lock(quiet + 50, 1, 1)
+    case.lock(quiet + 60, 0, 0)
+    after = quiet + RING_RESET_EDGES
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    case.write(after + 24, lock_address(0), 2)
+    case.write(after + 36, lock_address(1), 2)
+    case.read(after + 48, lock_address(0))
+    case.read(after + 60, lock_address(1))
+    cases.append(case)
+
+    # A pending switch commits during the reset, with a fall recorded at C
+    case = Case("ring_reset_commit", "ring_reset")
+    case.lose(1, BODY + 5, regain=True)
+    case.lock(BODY + 6, 0, 1)
+    switch = case.switch(BODY + 12)
+    quiet = switch + 4
+    case.ring_reset(quiet)
+    commit = quiet + 40
+    case.commit(commit)
+    case.lock(commit - 1, 0, 0)
+    after = quiet + RING_RESET_EDGES
+    case.read(after, STATUS)
+    case.read(after + 12, COMMIT_COUNT)
+    case.read(after + 24, lock_address(0))
+    case.read(after + 36, lock_address(1))
+    cases.append(case)
+    return cases
+
+
+def two_lane_cases():
+    cases = []
+    fall = BODY + 20
+    for lane in range(2):
+        for offset in (0, 1, 2):
+            case = Case("two_lanes_clear_lane%d_plus_%d" % (lane, offset), "two_lanes",
+                        (RUN_EVERY, RUN_IDLE)[lane])
+            case.lose(0, fall)
+            case.lose(1, fall)
+            case.write(fall + offset, lock_address(lane), 2)
+            case.read(fall + 14, lock_address(0))
+            case.read(fall + 26, lock_address(1))
+            cases.append(case)
+
+    # One lane falls while the other, set before, is cleared
+    for falling in range(2):
+        other = 1 - falling
+        case = Case("two_lanes_lane%d_falls_lane%d_cleared" % (falling, other), "two_lanes")
+        case.lose(other, BODY + 5, regain=True)
+        case.lose(falling, fall)
+        case.write(fall + 1, lock_address(other), 2)
+        case.read(fall + 14, lock_address(0))
+        case.read(fall + 26, lock_address(1))
+        cases.append(case)
+
+    case = Case("two_lanes_read_at_record", "two_lanes", RUN_GAPS)
+    case.lose(0, fall)
+    case.lose(1, fall)
+    case.read(fall + 1, lock_address(1))
+    case.read(fall + 13, lock_address(0))
+    cases.append(case)
+    return cases
+
+
+def pending_cases():
+    cases = []
+
+    # ADC idle: the switch stays pending to the end of the case
+    case = Case("pending_idle", "pending", RUN_IDLE)
+    case.lose(0, BODY + 5, regain=True)
+    case.lose(1, BODY + 6)
+    switch = case.switch(BODY + 12)
+    steps = [
+        ("read", STATUS, 0),
+        ("write", lock_address(0), 0x2),
+        ("write", lock_address(1), 0x1),
+        ("write", LANE_BASE[0] + OFFSET_LOCK_THRESH, 0x100),
+        ("write", CONTROL, 1),
+        ("read", lock_address(0), 0),
+        ("read", lock_address(1), 0),
+        ("write", lock_address(1), 0xFFFFFFFF),
+        ("read", lock_address(1), 0),
+        ("read", STATUS, 0),
+    ]
+    for index, (kind, address, data) in enumerate(steps):
+        edge = switch + ACCESS_SPACING * (index + 1)
+        if kind == "read":
+            case.read(edge, address)
+        else:
+            case.write(edge, address, data)
+    cases.append(case)
+
+    # ADC running: writes during the profile load and at a fall, then commit
+    for name, mode, clear_offset in (("pending_running", RUN_EVERY, 1), ("pending_gaps", RUN_GAPS, 2)):
+        case = Case(name, "pending", mode)
+        case.lose(0, BODY + 5, regain=True)
+        switch = case.switch(BODY + 12)
+        case.write(switch + 12, lock_address(0), 2)
+        fall = switch + 30
+        case.lose(1, fall)
+        case.write(fall + clear_offset, lock_address(1), 2)
+        case.read(fall + 14, lock_address(1))
+        case.read(fall + 26, lock_address(0))
+        case.read(fall + 38, STATUS)
+        commit = fall + 44
+        case.commit(commit)
+        case.read(commit + 12, STATUS)
+        cases.append(case)
+    return cases
+
+
+def exact_cases():
+    cases = []
+    fall = BODY + 20
+    modes = (RUN_EVERY, RUN_IDLE, RUN_GAPS)
+    for lane in range(2):
+        address = lock_address(lane)
+        count = 0
+
+        def new(name):
+            nonlocal count
+            count += 1
+            return Case("exact_lane%d_%s" % (lane, name), "exact", modes[(count + lane) % 3])
+
+        for offset in (-1, 0, 1, 2):
+            case = new("read_%+d" % offset)
+            case.lose(lane, fall)
+            case.read(fall + offset, address)
+            cases.append(case)
+
+        # LOST already set when the lock falls again
+        for offset in (0, 1):
+            case = new("read_set_%+d" % offset)
+            case.lose(lane, BODY + 5, regain=True)
+            case.lose(lane, fall)
+            case.read(fall + offset, address)
+            cases.append(case)
+
+        for offset in (-1, 0, 1, 2, 3):
+            case = new("clear_%+d" % offset)
+            case.lose(lane, fall)
+            case.write(fall + offset, address, 2)
+            case.read(fall + offset + ACCESS_SPACING + 1, address)
+            cases.append(case)
+
+        case = new("write_bit1_clear")
+        case.lose(lane, fall)
+        case.write(fall + 1, address, 0xFFFFFFFD)
+        case.read(fall + 14, address)
+        cases.append(case)
+
+        # Lock low for one cycle only
+        for offset in (1, 12):
+            case = new("lose_regain_read_%+d" % offset)
+            case.lock(fall - 3, lane, 1)
+            case.lock(fall, lane, 0)
+            case.lock(fall + 1, lane, 1)
+            case.read(fall + offset, address)
+            cases.append(case)
+
+        case = new("lose_regain_clear_+1")
+        case.lock(fall - 3, lane, 1)
+        case.lock(fall, lane, 0)
+        case.lock(fall + 1, lane, 1)
+        case.write(fall + 1, address, 2)
+        case.read(fall + 14, address)
+        cases.append(case)
+    return cases
+
+
+# ============================================================================
+# Case file
+# ============================================================================
+
+def write_cases(path, cases):
+    lines = []
+    for case in cases:
+        evaluate(case)
+        lines.append("case %s %s %d %d" % (case.name, case.group, case.mode, case.end))
+        for start, length in case.resets:
+            lines.append("reset %d %d" % (start, length))
+        for start, length in case.quiet:
+            lines.append("quiet %d %d" % (start, length))
+        for edge, lane, value in sorted(case.status):
+            lines.append("lock %d %d %d" % (edge, lane, value))
+        for edge, before, after in case.commit_delays:
+            lines.append("commit %d %x %x" % (edge, before, after))
+        for edge, write, address, data, status, mask, value in case.expected:
+            lines.append("access %d %d %03x %08x %d %08x %08x" % (edge, write, address, data, status, mask, value))
+    lines.append("total %d" % len(cases))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: rec_regs_gen.py FOLDER")
+    folder = sys.argv[1]
+    os.makedirs(folder, exist_ok=True)
+    check_rules()
+    cases = reset_cases() + commit_cases() + anchor_cases() + ring_reset_cases() + two_lane_cases() \
+        + pending_cases() + exact_cases()
+    names = [case.name for case in cases]
+    if len(set(names)) != len(names):
+        sys.exit("rec_regs_gen: case names repeat")
+    write_cases(os.path.join(folder, "cases.txt"), cases)
+    accesses = sum(len(case.expected) for case in cases)
+    edges = sum(case.end + 1 for case in cases)
+    print("rec_regs: %d cases, %d accesses, %d clk_core edges" % (len(cases), accesses, edges))
+
+
+if __name__ == "__main__":
+    main()
