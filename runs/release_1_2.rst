@@ -209,9 +209,14 @@ mixer that already ran at about +30 ps (section 5), and the repair brings
 them back to the worst setup slack on the ECO's entry.
 
 The picture below shows the ECO's area, x = 91.0 to 138.2 um and y = 46.8
-to 106.9 um, from ``make eco1-picture``: the new logic in red, the four
-registers in yellow, the clock leaf buffer in cyan, the new fill in green,
-other cells grey, fill dark and lane 0's macros brown. The removed hold
+to 106.9 um, from ``make eco1-picture``: the new logic in red, the register
+block's lock registers in yellow, the clock leaf buffer in cyan, the new
+fill in green, other cells grey, fill dark and lane 0's macros brown. The
+yellow cells are the 100 registers whose names match ``u_regs*lock_*``:
+the four new ones (``lock_lost`` and ``lock_previous`` of each lane) and
+the staged and active lock count and threshold registers beside them, so
+the new registers cannot be told apart in it. The window is the box of
+those cells and the ECO's own, 4 um wider on every side. The removed hold
 buffer stood at x = 96.1 um, y = 83.2 um, where fill now stands.
 
 .. image:: release_1_2_area.png
