@@ -116,6 +116,26 @@ EDGE_MARGIN_PS = 20
 ACCESS_RING_CYCLES = 24
 
 
+def minimum_reset(core_ps, ring_ps):
+    """Least reset length 5 Tr + 8 Tc in whole core cycles and in whole ring cycles."""
+    length_ps = 5 * ring_ps + 8 * core_ps
+    return -(-length_ps // core_ps), -(-length_ps // ring_ps)
+
+
+def set_core_clock(period_ps):
+    """Core clock of another speed grade, with the bench's phases at that period.
+
+    The bench's first core edge comes half a period after time 0 and its west
+    pins change an eighth of a period after each edge.
+    """
+    global CORE_PERIOD_NS, CORE_PS, CORE_FIRST, DRIVE_PS, CORE_RESET_CYCLES, RING_RESET_CYCLES
+    CORE_PERIOD_NS = period_ps / 1000
+    CORE_PS = period_ps
+    CORE_FIRST = period_ps // 2
+    DRIVE_PS = round(period_ps / 8)
+    CORE_RESET_CYCLES, RING_RESET_CYCLES = minimum_reset(period_ps, RING_PS)
+
+
 def mask_of(*statuses):
     value = 0
     for status in statuses:
@@ -404,7 +424,8 @@ class Case:
         return status
 
     # Resets, with the ADC idle unless words are given
-    def reset_core(self, hold=CORE_RESET_CYCLES, release_word=None, settle_ring=True):
+    def reset_core(self, hold=None, release_word=None, settle_ring=True):
+        hold = CORE_RESET_CYCLES if hold is None else hold
         self.quiet()
         self.command("r 1 0")
         self.model.reset_core()
@@ -423,7 +444,8 @@ class Case:
         if settle_ring:
             self.ring_wait(RING_RELEASE_SETTLE)
 
-    def reset_ring(self, hold=RING_RESET_CYCLES, settle_ring=True):
+    def reset_ring(self, hold=None, settle_ring=True):
+        hold = RING_RESET_CYCLES if hold is None else hold
         self.quiet()
         self.command("r 2 0")
         self.model.reset_ring()
@@ -432,7 +454,8 @@ class Case:
         if settle_ring:
             self.ring_wait(RING_RELEASE_SETTLE)
 
-    def reset_both(self, hold=RING_RESET_CYCLES, settle_ring=True):
+    def reset_both(self, hold=None, settle_ring=True):
+        hold = RING_RESET_CYCLES if hold is None else hold
         self.quiet()
         self.command("r 3 0")
         self.model.reset_core()
@@ -1205,10 +1228,18 @@ def case_reset_sweep(seed):
 # Ring accesses in traffic
 # ----------------------------------------------------------------------------
 
+# Sample counts of the traffic segments are set for this core period
+TRAFFIC_PS = 714
+
+
 def traffic_words(source, samples, generator=None, rate=0.0):
-    """One entry per core cycle, (valid, iq, data0, data1), with random idle gaps at the given rate."""
+    """One entry per core cycle, (valid, iq, data0, data1), with random idle gaps at the given rate.
+
+    At a shorter core period the ring accesses take more core cycles, so the
+    count grows to keep the segment's length in time.
+    """
     words = []
-    for _ in range(samples):
+    for _ in range(-(-samples * TRAFFIC_PS // CORE_PS)):
         (i0, q0), (i1, q1) = source.next()
         for iq, data0, data1 in ((0, i0, i1), (1, q0, q1)):
             words.append((1, iq, data0, data1))
@@ -1318,9 +1349,11 @@ def case_reset_crossing(seed):
             if offset not in (PROFILE, INT_COUNT, DELAY)]
 
     # One access for each reset point from the request to the answer, which
-    # takes about 12 ring cycles (170 core cycles)
-    points = [(1, 1, offset) for offset in range(14)] + [(1, 0, offset) for offset in range(176)]
-    points += [(2, 1, offset) for offset in range(14)] + [(2, 0, offset) for offset in range(176)]
+    # takes about 12 ring cycles. The core cycle points span 12.5 ring cycles
+    # (176 at 1.40 GHz).
+    core_points = -(-25 * RING_PS // (2 * CORE_PS))
+    points = [(1, 1, offset) for offset in range(14)] + [(1, 0, offset) for offset in range(core_points)]
+    points += [(2, 1, offset) for offset in range(14)] + [(2, 0, offset) for offset in range(core_points)]
     points += [(3, 1, offset) for offset in range(14)]
     for which, clock, offset in points:
 
@@ -1391,15 +1424,18 @@ def case_reset_crossing(seed):
     # A ring clock of 1.5 ns, about two clk_core cycles, lets a ring reset reach
     # the core while it is still executing an access, which is then abandoned.
     # At 100 MHz the core is done long before. The minimum length 5 Tr + 8 Tc
-    # is then 13.2 ns, 19 core or 9 ring cycles.
-    case.command("K 5dc")
+    # is then 13.2 ns at 1.40 GHz, 19 core or 9 ring cycles.
+    fast_ring_ps = 1500
+    fast_core_cycles, fast_ring_cycles = minimum_reset(CORE_PS, fast_ring_ps)
+    case.command(f"K {fast_ring_ps:x}")
     case.ring_wait(8)
     for which, clock, offset in [(2, 0, offset) for offset in range(40)] + [(1, 0, offset) for offset in range(24)]:
         address = generator.choice(words)
         old = regs.access(False, address)[1]
         mask = mask_of(DONE) | (mask_of(NO_ANSWER) if which == 2 else mask_of(FAILED))
         case.quiet()
-        case.command(f"X {READ:x} {address:03x} 00000000 {mask:02x} {old:08x} {which:x} {clock:x} {offset:x} 13 9")
+        case.command(f"X {READ:x} {address:03x} 00000000 {mask:02x} {old:08x} {which:x} {clock:x} {offset:x} "
+                     f"{fast_core_cycles:x} {fast_ring_cycles:x}")
         case.accesses += 1
         case.ring_cycles += 80
         if which == 1:
@@ -1422,6 +1458,7 @@ class Segment:
         self.case = case
         self.words = words
         self.position = 0
+        self.fall_edge = 0
         self.refresh()
 
     def refresh(self):
@@ -1471,8 +1508,12 @@ class Segment:
         """The item whose targeted access can start first, with its issue cycle and edge."""
         best = None
         for item in items:
-            lane, offset = item[0], item[1]
+            lane, offset, same = item[0], item[1], item[2]
             targets = self.history_targets(lane, offset)
+
+            # A read of an older word cannot meet the lane's first dump, which has none before it
+            if same is False and self.case.model.lanes[lane].loop.state["stat_dump_count"] < 256:
+                targets = {edge: address for edge, address in targets.items() if address > 0}
             found = find_issue(self.case, self.case.clock, set(targets), self.case.clock + self.left() - 8)
             if found and (best is None or found[0] < best[1][0]):
                 best = (item, found, targets)
@@ -1567,6 +1608,10 @@ class Segment:
             if quiet and (index + 1 == len(falls) or falls[index + 1] - fall <= quiet):
                 continue
             for extra in range(40):
+                # Idle cycles put in before the last access placed at a fall is
+                # performed would move that fall from under it
+                if extra and saved < self.fall_edge:
+                    break
                 edge = fall + extra
                 if clear_from is not None:
                     if edge <= clear_from + 1:
@@ -1585,7 +1630,7 @@ class Segment:
                     ahead = self.words[self.position:self.position + edge - saved + 8]
                     if edge not in lock_falls(self.case, ahead)[lane]:
                         raise RuntimeError(f"{self.case.name}: idle cycles do not move the fall to edge {edge}")
-                    self.at_edge([edge + delta], kind, address, data, note=note, want=want)
+                    self.fall_edge = self.at_edge([edge + delta], kind, address, data, note=note, want=want)
                     return edge
         return None
 
@@ -1797,7 +1842,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="names of the runs to write")
+    parser.add_argument("--period-ps", type=int, default=CORE_PS,
+                        help="clk_core period in ps that the cases are timed for")
     arguments = parser.parse_args()
+    if arguments.period_ps <= 0:
+        parser.error("--period-ps must be positive")
+    set_core_clock(arguments.period_ps)
     os.makedirs(arguments.out, exist_ok=True)
     for name, make in all_cases().items():
         if arguments.only and name not in arguments.only:
