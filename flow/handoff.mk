@@ -8,10 +8,10 @@ HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_SCRATCH = $(BUILD)/h_handoff
 HANDOFF_THREADS ?= 4
 VIEW_CORNERS    = ss tt ff
-HANDOFF_MODES   = func shift
+HANDOFF_MODES   = func func_1500 shift
 FINAL_DEF       = $(FINAL_DIR)/$(DESIGN_NAME).def
 
-# Both modes' constraints, since the flow stages take the functional ones only
+# Every mode's constraints, since the flow stages take the 1.50 GHz functional ones only
 HANDOFF_CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)
@@ -55,10 +55,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF
 	HANDOFF_MODE=func $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_SCRATCH)/handoff_func.log 2>&1 \
 	    || (tail -20 $(HANDOFF_SCRATCH)/handoff_func.log; exit 1)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(FINAL_DEF) flow/handoff.tcl flow/settings/platform.tcl $(HANDOFF_CONSTRAINTS)
+# The 1.50 GHz functional mode and shift mode write their constraints alone.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_func_1500.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: \
+        $(FINAL_DEF) flow/handoff.tcl flow/settings/platform.tcl $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
-	HANDOFF_MODE=shift $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_SCRATCH)/handoff_shift.log 2>&1 \
-	    || (tail -20 $(HANDOFF_SCRATCH)/handoff_shift.log; exit 1)
+	HANDOFF_MODE=$* $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_SCRATCH)/handoff_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_SCRATCH)/handoff_$*.log; exit 1)
 
 # ============================================================================
 # Layout and parasitics

@@ -22,6 +22,7 @@ def setting(path, name):
 
 # Hold margins of the ECO stage, which takes the spare buffers out
 HOLD_MARGIN = setting("flow/settings/eco.tcl", "eco_hold_margin")
+PORT_HOLD_MARGIN = setting("flow/settings/eco.tcl", "eco_port_hold_margin")
 MACRO_HOLD_MARGIN = setting("flow/settings/cts.tcl", "macro_hold_margin")
 
 # A path with no logic fails hold once capture exceeds launch by more than
@@ -230,6 +231,7 @@ def main():
 
     # Worst paths
     worst_paths(report_dir, "setup_ss", "setup paths at SS", out)
+    worst_paths(report_dir, "setup_ss_registers", "register to register setup paths at SS", out)
     worst_paths(report_dir, "hold_ff", "hold paths at FF", out)
 
     # Hold buffers by class and unit
@@ -246,7 +248,8 @@ def main():
         facts["unit"] = unit_of_pin(facts["end"])
         facts["without"] = facts["slack"] - facts["buffer_delay"]
         facts["without_ss"] = slow_facts["slack"] - slow_facts["buffer_delay"]
-        margin = HOLD_MARGIN + (MACRO_HOLD_MARGIN if facts["class"] == "macro pins" else 0.0)
+        margin = PORT_HOLD_MARGIN if facts["class"] == "ports" else HOLD_MARGIN
+        margin += MACRO_HOLD_MARGIN if facts["class"] == "macro pins" else 0.0
         facts["needed"] = min(facts["without"], facts["without_ss"]) < margin
         records.append(facts)
 

@@ -35,10 +35,16 @@ proc captured {args} {
 
 # Ten worst endpoints of every path group, sorted together, so the clk_ring
 # and crossing groups enter only where they are worse than clk_core.
+# The third list holds register to register paths alone, whose clock paths
+# part somewhere in the tree, where port paths lead the first.
 set path_count 10
-foreach {name corner side} {setup_ss slow max hold_ff fast min} {
+foreach {name corner side} {setup_ss slow max hold_ff fast min setup_ss_registers slow max} {
+    set between {}
+    if {$name eq "setup_ss_registers"} {
+        set between [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+    }
     set ends [find_timing_paths -corner $corner -path_delay $side -sort_by_slack \
-        -group_path_count $path_count -endpoint_path_count 1]
+        -group_path_count $path_count -endpoint_path_count 1 {*}$between]
     set ranked {}
     foreach end $ends { lappend ranked [list [get_property $end slack] $end] }
     set ends [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]] { lindex $entry 1 }]

@@ -497,7 +497,7 @@ def check_liberty(arguments, corner, report):
 
 def check_constraints(arguments, report):
     problems = []
-    for mode in ("func", "shift"):
+    for mode in ("func", "func_1500", "shift"):
         sdc_path = os.path.join(arguments.handoff, f"koel_rec_{mode}.sdc")
         with open(sdc_path) as source:
             text = source.read()

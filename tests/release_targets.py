@@ -42,14 +42,14 @@ def figures(flow_dir, path_dir):
 
     spread = found(r"^ss\s+clk_core\s+(\S+)\s+(\S+)", summary, summary_file)
     cells = found(r"^cells (\d+), area \S+ um2, SLVT (\d+) \((\S+)%\)", summary, summary_file)
-    uncommon = found(r"^uncommon clock path, setup paths at SS: mean (\S+) ps over (\d+) register pairs",
+    uncommon = found(r"^uncommon clock path, register to register setup paths at SS: mean (\S+) ps over (\d+) register pairs",
                      paths, paths_file)
     buffers = found(r"^The ([\d,]+) hold buffers are classed", paths, paths_file)
     spare = found(r"^\s+all\s+(\d+)\s+\d+\s+(\d+)\s*$", paths, paths_file)
     if int(spare.group(1)) != int(buffers.group(1).replace(",", "")):
         raise SystemExit(f"FAIL {paths_file}: the class table's total differs from the buffer count")
-    if int(uncommon.group(2)) < 5:
-        raise SystemExit(f"FAIL {paths_file}: only {uncommon.group(2)} register pairs among the ten worst paths")
+    if int(uncommon.group(2)) != 10:
+        raise SystemExit(f"FAIL {paths_file}: {uncommon.group(2)} register pairs among the ten worst register paths")
 
     # A buffer that the path report finds spare for hold, but that the ECO
     # put back because taking it out cost setup, is not spare.
@@ -64,7 +64,30 @@ def figures(flow_dir, path_dir):
     if kept_for_setup:
         print(f"NOTE spare for hold but kept for setup by the ECO: {' '.join(kept_for_setup)}")
 
+    # Spare cells of the final layout, by their names
+    def_file = f"{flow_dir}/final/koel_rec.def"
+    read(def_file)
+    spares = set()
+    spare_count = 0
+    section = None
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                section = "components"
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section == "components":
+                match = re.match(r"^\s+- (spare_\S+) ", line)
+                if match:
+                    spare_count += 1
+                    if match.group(1).endswith("_tie"):
+                        spares.add(match.group(1)[len("spare_"):-len("_tie")])
+    placed = int(cells.group(1))
+
     return {
+        "placed_cells_without_spares": placed - spare_count,
+        "spare_groups": len(spares),
+        "spare_share_pct": 100.0 * spare_count / placed,
         "clock_spread_ss_ps": float(spread.group(2)),
         "uncommon_clock_path_ps": float(uncommon.group(1)),
         "hold_buffers": int(buffers.group(1).replace(",", "")),
