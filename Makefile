@@ -46,7 +46,7 @@ LOGS        = $(FLOW_DIR)/logs
 
 # stage, script inputs, previous result, result, settings
 define flow_stage
-$(KEYS)/$(1).md5: $(2) $(3) $(SETTINGS) $(addprefix flow/settings/,$(addsuffix .tcl,$(5))) FORCE
+$(KEYS)/$(1).md5: $(2) $(3) $(SETTINGS) $(addprefix flow/settings/,$(addsuffix .tcl,$(5))) $(wildcard $(FLOW_HOOKS)/$(1).tcl) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -70,7 +70,8 @@ $(eval $(call flow_stage,taps,flow/taps.tcl,$(FLOW_DIR)/1_floorplan.odb,2_taps.o
 $(eval $(call flow_stage,grid,flow/grid.tcl,$(FLOW_DIR)/2_taps.odb,3_grid.odb,floorplan grid))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/3_grid.odb,4_scan.odb,scan))
 $(eval $(call flow_stage,global_place,flow/global_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/4_scan.odb,5_global_place.odb,place))
-$(eval $(call flow_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_global_place.odb,6_scan_stitch.odb,scan))
+$(eval $(call flow_stage,spare_cells,flow/spare_cells.tcl,$(FLOW_DIR)/5_global_place.odb,5_spares.odb,spare))
+$(eval $(call flow_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_spares.odb,6_scan_stitch.odb,scan))
 $(eval $(call flow_stage,detail_place,flow/detail_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/6_scan_stitch.odb,7_placed.odb,place))
 $(eval $(call flow_stage,report_placed,flow/report_placed.tcl flow/stall_broadcast.tcl $(CONSTRAINTS),$(FLOW_DIR)/7_placed.odb,reports/placed_summary.rpt,reports))
 
@@ -94,6 +95,8 @@ include tests/checks.mk
 
 include tests/hold_checker/hold_checker.mk
 include tests/unit/rec_regs_bad_input.mk
+include tests/crossing_1500/crossing_1500.mk
+include tests/spares/spares.mk
 
 # Folding proof of release 1.3: synthesis of the RTL on main against
 # release 1.2's RTL, which is commit f313c57's RTL with the ECO's patch
@@ -146,12 +149,19 @@ signoff-sources:
 	signoff run signoff/koel_rec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
 # Whole sign-off of the routed block, then the project's own checks
-SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift
+SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift \
+                 check-spares check-spares-bad-input crossing-1500 crossing-1500-bad-input unit-rec_regs-bad-input
+
+# Both speed grades judge the one layout: the 1.40 GHz configuration, then
+# the 1.50 GHz one, then the project's own checks.
+SIGNOFF_CONFIGS = koel_rec koel_rec_1500
 
 signoff: gds views picture
-	signoff run signoff/koel_rec.toml -j 6 --out $(BUILD)/signoff/koel_rec; echo "$$?" > $(BUILD)/signoff/koel_rec.status
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j 6 --out $(BUILD)/signoff/$$config; echo "$$?" > $(BUILD)/signoff/$$config.status; \
+	done
 	@passed=0; failed=0; \
-	for config in koel_rec; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    if [ "$$(cat $(BUILD)/signoff/$$config.status)" = 0 ]; then passed=$$((passed + 1)); echo "PASS signoff $$config"; \
 	    else failed=$$((failed + 1)); echo "FAIL signoff $$config"; fi; \
 	done; \
@@ -163,7 +173,9 @@ signoff: gds views picture
 	test $$failed -eq 0
 
 # Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) unit-rec_regs-bad-input place report early check-floorplan final check-views check-targets equiv scan-shift
+CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) unit-rec_regs-bad-input \
+            crossing-1500 crossing-1500-bad-input place report early check-floorplan final check-spares check-spares-bad-input \
+            check-views check-targets equiv scan-shift
 
 ci:
 	@passed=0; failed=0; \

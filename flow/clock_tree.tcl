@@ -141,6 +141,39 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_span
 
 # ============================================================================
+# Series buffers on the trunk
+# ============================================================================
+
+# The builder treats the hand-placed trunk's nets as roots of their own and
+# may put a root buffer in series on them: one at the port ahead of the
+# trunk root, and at times one behind the centre ahead of the tap buffers.
+# Such a buffer is the only load of its net, so it delays every sink alike
+# and balances nothing, and each adds 20 to 30 ps of insertion delay, of
+# which the port paths lose a tenth to the derates. Each is taken out.
+set trunk_nets [list [[$block findBTerm clk_core] getNet] [[[$block findInst clock_trunk_center] findITerm Y] getNet]]
+foreach net $trunk_nets {
+    while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[string match clock_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} break
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [net_loads $output] {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $load setDoNotTouch $kept
+        }
+        puts "series trunk buffer taken out: [$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 
@@ -193,6 +226,106 @@ set ::clock_tree_built 1
 read_sdc $timing_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# ============================================================================
+# Spare flip-flops
+# ============================================================================
+
+# The builder gives the spare flip-flops, set apart in their groups, leaves
+# of their own. Each is hung instead on an ungated leaf of its clock that
+# drives registers within spare_leaf_reach: on clk_core the one whose
+# output switches earliest at SS, so that a spare flip-flop does not set the
+# late end of the clock spread, on clk_ring the nearest. A flip-flop with no
+# such leaf keeps the builder's, since a longer wire raised its clock slew
+# past the limit (run 25). The leaves left empty are taken out.
+# Port at the root of a clock net, through buffers, or none
+proc clock_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![regexp {^BUF} [[[$output getInst] getMaster] getName]]} { return "" }
+        set net [[[$output getInst] findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc ungated_leaves {port} {
+    global block
+    set port_net [[$block findBTerm $port] getNet]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set registers 0
+        foreach iterm [net_loads $net] {
+            set load [$iterm getInst]
+            if {[string match SDFH* [[$load getMaster] getName]] && ![string match spare_* [$load getName]]} { incr registers }
+        }
+        if {!$registers} continue
+        set driver $inst
+        while {[regexp {^BUF} [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            if {$input eq $port_net} { lappend leaves $inst; break }
+            set output [$input getFirstOutput]
+            if {$output eq "NULL"} break
+            set driver [$output getInst]
+        }
+    }
+    return $leaves
+}
+
+# A buffer that drives nothing goes, with its net, and so on up to the
+# hand-placed trunk.
+proc remove_empty_branch {net} {
+    set removed 0
+    while {![llength [net_loads $net]] && [llength [$net getBTerms]] == 0} {
+        set buffer [[$net getFirstOutput] getInst]
+        if {[string match clock_* [$buffer getName]]} break
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+set spare_flops [lmap inst [$block getInsts] { expr {[string match spare_*_ff* [$inst getName]] ? $inst : [continue]} }]
+set spare_moves 0
+set spare_leaves_removed 0
+foreach port {clk_core clk_ring} {
+    set leaves [ungated_leaves $port]
+    if {![llength $leaves]} { error "no ungated leaf on $port" }
+    foreach inst $spare_flops {
+        set clock_pin [$inst findITerm CLK]
+        set old_net [$clock_pin getNet]
+        if {[clock_port $old_net] ne $port} continue
+        set old_driver [$old_net getFirstOutput]
+        if {$old_driver ne "NULL" && [$old_driver getInst] in $leaves} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 1e18
+        set best_arrival 1e18
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set d [distance $x $y $leaf_x $leaf_y]
+            if {$d > $spare_leaf_reach * $dbu} continue
+            if {$port ne "clk_core"} {
+                if {$d < $best_distance} { set best $leaf; set best_distance $d }
+                continue
+            }
+            set arrival [slow_arrival [sta::db_to_sta_pin [$leaf findITerm Y]]]
+            if {$arrival < $best_arrival} { set best $leaf; set best_arrival $arrival }
+        }
+        if {$best eq ""} continue
+        $clock_pin disconnect
+        $clock_pin connect [[$best findITerm Y] getNet]
+        incr spare_moves
+        incr spare_leaves_removed [remove_empty_branch $old_net]
+    }
+}
+puts "spare flip-flops hung on a register leaf: $spare_moves of [llength $spare_flops], empty clock buffers taken out: $spare_leaves_removed"
+
+estimate_parasitics -placement
 set register_times [dict values [dict get [::clock_arrival::sinks clk_core] slow]]
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 set macro_target [expr {$register_mean - $macro_clock_lead}]
@@ -238,8 +371,11 @@ dict for {name iterms} $groups {
         if {$d < $best_distance} { set best $leaf; set best_distance $d }
     }
 
-    # Nets from the leaf's input up to the tap
-    set feeds {}
+    # Nets from the leaf's output up to the tap. The leaf's output serves a
+    # macro whose way from the tap is early: lane 1's alignment macros came
+    # 16 ps ahead of their aim from the leaf's input and set the low end of
+    # the clock spread (run 26).
+    set feeds [list [[$best findITerm Y] getNet]]
     set feed [[$best findITerm A] getNet]
     while {1} {
         lappend feeds $feed
@@ -277,5 +413,84 @@ dict for {name iterms} $groups {
         $arrival $macro_target]
     incr index
 }
+
+# ============================================================================
+# Port registers clocked apart
+# ============================================================================
+
+# Each group of port registers in port_clock_shifts gets a leaf of its own,
+# on the net of its way from the tap, or behind its old leaf, with the
+# chain of buffers whose arrival comes closest to its present arrival plus
+# the shift. A port path has no common clock path to give back, so the
+# shift moves its setup and hold slack one for one at SS.
+proc group_arrival {pins} {
+    estimate_parasitics -placement
+    set times [lmap pin $pins { slow_arrival [sta::db_to_sta_pin $pin] }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set index 0
+foreach {pattern shift} $port_clock_shifts {
+    set pins {}
+    foreach inst [$block getInsts] {
+        # The database keeps the brackets of a bus escaped.
+        if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend pins [$inst findITerm CLK]
+        }
+    }
+    if {![llength $pins]} { error "no port register matches $pattern" }
+    set leaf_net [[lindex $pins 0] getNet]
+    set old_nets [lsort -unique [lmap pin $pins { $pin getNet }]]
+    set present [group_arrival $pins]
+    set target [expr {$present + $shift}]
+
+    # Feeds: the old leaf's output, then each net up to the tap
+    set feeds [list $leaf_net]
+    set feed $leaf_net
+    while {1} {
+        set driver [[$feed getFirstOutput] getInst]
+        if {[string match clock_tap_* [$driver getName]] || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set feed [[$driver findITerm A] getNet]
+        lappend feeds $feed
+    }
+
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set output [clock_buffer clock_port_buffer_$index [lindex $port_clock_buffers 0] $x $y $leaf_net]
+    foreach pin $pins { $pin disconnect; $pin connect $output }
+    set buffer [$block findInst clock_port_buffer_$index]
+
+    set choice ""
+    set choice_error 1e12
+    foreach feed $feeds {
+        foreach master $port_clock_buffers {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
+            $buffer swapMaster [$db findMaster $master]
+            set arrival [group_arrival $pins]
+            set error [expr {abs($arrival - $target)}]
+            if {$error < $choice_error} {
+                set choice [list $feed $master $arrival]
+                set choice_error $error
+            }
+        }
+    }
+    lassign $choice feed master arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    $buffer swapMaster [$db findMaster $master]
+    foreach net $old_nets { remove_empty_branch $net }
+    puts [format "port registers %s: %d on %s by %s at %.1f ps, were at %.1f ps, aim %.1f ps" \
+        $pattern [llength $pins] [$feed getName] $master $arrival $present $target]
+    incr index
+}
+
 detailed_placement
 global_connect

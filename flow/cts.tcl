@@ -65,7 +65,7 @@ foreach bterm [$block getBTerms] {
         insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
             -buffer_name port_buffer -net_name port_net
     } else {
-        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
+        insert_buffer -buffer_cell $port_output_buffer -load_pins [get_ports $name] \
             -buffer_name port_buffer -net_name port_net
     }
     incr port_buffers
@@ -74,6 +74,16 @@ puts "port buffers added: $port_buffers"
 
 # Repairs would take hand-placed buffers out again.
 if {$port_buffers} { set_dont_touch [get_cells port_buffer*] }
+
+# Accepted-word registers in SLVT
+set slvt_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp -- $port_slvt_registers [string map {\\ {}} [$inst getName]]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $port_slvt_flop]
+    incr slvt_flops
+}
+puts "port registers on $port_slvt_flop: $slvt_flops"
+if {$slvt_flops != 8} { error "$slvt_flops accepted-word registers found, 8 expected" }
 
 # ============================================================================
 # Trees

@@ -107,6 +107,14 @@ proc buffer_class {name} {
     return registers
 }
 
+# Hold margin of a buffer's class: port paths keep the smaller one, since
+# their hold delay is setup slack that their budgets lack.
+proc class_margin {name} {
+    global eco_hold_margin eco_port_hold_margin classes
+    if {![dict exists $classes $name]} { dict set classes $name [buffer_class $name] }
+    return [expr {[dict get $classes $name] eq "ports" ? $eco_port_hold_margin : $eco_hold_margin}]
+}
+
 # Takes out each buffer of the list that hold no longer needs, in order of
 # the slack through it, most first, so that the first buffer taken from a
 # chain is the one that leaves most. A buffer goes when the early slack at
@@ -123,9 +131,8 @@ proc take_out_spare {names} {
     set dbu [$block getDbUnitsPerMicron]
     set candidates {}
     foreach name $names {
-        if {![dict exists $classes $name]} { dict set classes $name [buffer_class $name] }
         set slack [slack_at [get_pins -of_objects [get_cells $name] -filter "direction == output"] min]
-        if {$slack >= $eco_hold_margin} { lappend candidates [list $name $slack] }
+        if {$slack >= [class_margin $name]} { lappend candidates [list $name $slack] }
     }
 
     foreach candidate [lsort -real -decreasing -index 1 $candidates] {
@@ -148,18 +155,51 @@ proc take_out_spare {names} {
 
         set hold_after  [slack_at $loads min]
         set setup_after [slack_at [concat $drivers $loads] max]
-        if {$hold_after >= $eco_hold_margin && ($setup_after >= $eco_setup_margin || $setup_after >= $setup_before)} {
+        set margin [class_margin $name]
+        if {$hold_after >= $margin && ($setup_after >= $eco_setup_margin || $setup_after >= $setup_before)} {
             lappend removed $name
             continue
         }
 
-        dict set restore_reason $name [expr {$hold_after < $eco_hold_margin ? "hold" : "setup"}]
+        dict set restore_reason $name [expr {$hold_after < $margin ? "hold" : "setup"}]
         set buffer [insert_buffer -buffer_cell $master -load_pins $loads \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name]
         [$block findInst [get_full_name $buffer]] rename $name
         lappend restored $name
     }
     return [llength $candidates]
+}
+
+# A hold buffer on a path below the setup margin whose loads keep more hold
+# slack than the margin is swapped to the first faster master of the trim
+# list that keeps the hold margin. The input ports' registers need a
+# buffer or two for hold at FF, and a whole buffer is often more than they
+# need, where the surplus is setup slack at SS that the port path lacks.
+proc trim_hold_buffers {names} {
+    global eco_setup_margin eco_hold_trim_cells trimmed
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set cell   [get_cells $name]
+        set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set loads  [concat [get_pins -quiet -of_objects $output -filter "direction == input"] \
+                           [get_ports -quiet -of_objects $output]]
+        set setup_before [slack_at $loads max]
+        if {$setup_before >= $eco_setup_margin} continue
+        set margin [class_margin $name]
+        if {[slack_at $loads min] <= $margin} continue
+        set master [[$inst getMaster] getName]
+        foreach faster $eco_hold_trim_cells {
+            if {$faster eq $master} break
+            $inst swapMaster [[ord::get_db] findMaster $faster]
+            if {[slack_at $loads min] >= $margin && [slack_at $loads max] > $setup_before} {
+                lappend trimmed [list $name $master $faster]
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
 }
 
 # Repair below the margins, then take out the buffers that the hold repair
@@ -176,6 +216,7 @@ proc repair_below_margins {} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
         set added [lmap name [hold_buffers] { if {$name in $before} continue; set name }]
         set tried [take_out_spare $added]
+        trim_hold_buffers [hold_buffers]
         puts [format "hold repair: %d buffers added, %d tried for removal" [llength $added] $tried]
     }
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} { repair_design }
@@ -232,9 +273,42 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "macro clock buffers brought down to $eco_macro_clock_cap: $capped"
 
+# The port register groups of the clock tree stage stand on leaves of their
+# own. Where a group's setup at SS is short of the port aim and its hold at
+# FF has room, its leaf is stepped to the next slower buffer, which clocks
+# the group later, as long as hold keeps the ECO's margin.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_port_buffer_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set pins {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == D"]
+    }
+    set master [[$inst getMaster] getName]
+    set start [lsearch $eco_port_clock_cells $master]
+    if {$start < 0} continue
+    foreach slower [lrange $eco_port_clock_cells [expr {$start + 1}] end] {
+        set setup [slack_at $pins max]
+        if {$setup >= $eco_port_setup_aim} break
+        set before [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        if {[slack_at $pins min] < $eco_hold_margin || [slack_at $pins max] <= $setup} {
+            $inst swapMaster [[ord::get_db] findMaster $before]
+            break
+        }
+    }
+    puts [format "port clock leaf %s: %s to %s, setup %.1f ps, hold %.1f ps" [$inst getName] $master \
+        [[$inst getMaster] getName] [slack_at $pins max] [slack_at $pins min]]
+}
+
 set tried [take_out_spare $entry_buffers]
 puts [format "hold buffers: %d tried, %d removed, %d put back, in %d s" \
     $tried [llength $removed] [llength $restored] [expr {[clock seconds] - $started}]]
+set trimmed {}
+trim_hold_buffers [hold_buffers]
+puts "hold buffers swapped to a faster master: [llength $trimmed]"
+foreach entry $trimmed { puts "  trimmed [join $entry { }]" }
 repair_below_margins
 
 # The estimate of the edited nets is checked against their routed wires.

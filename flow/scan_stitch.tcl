@@ -8,7 +8,7 @@ set_thread_count $thread_count
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_db $flow_dir/5_global_place.odb
+read_db $flow_dir/5_spares.odb
 
 set block [ord::get_db_block]
 

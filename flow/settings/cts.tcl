@@ -68,8 +68,35 @@ set clock_h_buffer      BUFx16f_ASAP7_75t_L
 # a lead of 26 ps (Clock Structure Trials, section 4).
 set macro_clock_lead    20
 
-# Buffer between a port and its logic
+# Buffer between a port and its logic. At 666 ps the output ports' paths
+# (the clip flags) are the worst at SS, with 40 ps of hold slack at FF, so
+# outputs take the SLVT twin, which is about 15 ps faster at SS. Inputs
+# keep LVT, since their paths also need their delay for hold at FF.
 set port_buffer         BUFx4_ASAP7_75t_L
+set port_output_buffer  BUFx4_ASAP7_75t_SL
+
+# Port registers clocked apart from the mean, by register name and shift in
+# ps at SS. At 666 ps the registers that take the accepted-word logic of
+# adc_valid and adc_iq met setup by 6.5 to 10.1 ps with 11.7 to 15.8 ps of
+# hold slack at FF, and the clip flags' outputs by 4 ps with 17 ps of hold
+# at FF behind them (runs 22 and 24), so the first are clocked later and the
+# second earlier. The sign-off holds port registers within 5% of the period
+# (33 ps) of the mean arrival.
+set port_clock_shifts {
+    {^(run_(control|lane0|lane1|output)|commit_(control|lane0|lane1)|expect_q)\$}  8
+    {^adc_clip\[}                                                              -10
+}
+
+# The same accepted-word registers take the SLVT scan flop, whose setup at
+# SS is 21.4 ps against 25.8 ps while its hold at FF is within 0.3 ps of the
+# LVT flop's.
+set port_slvt_registers {^(run_(control|lane0|lane1|output)|commit_(control|lane0|lane1)|expect_q)\$}
+set port_slvt_flop      SDFHx1_ASAP7_75t_SL
+
+# Reach in um within which a spare flip-flop takes a register leaf
+set spare_leaf_reach    10
+
+set port_clock_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # ============================================================================
 # Repair
