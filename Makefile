@@ -153,12 +153,14 @@ SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-tar
                  check-spares check-spares-bad-input crossing-1500 crossing-1500-bad-input unit-rec_regs-bad-input
 
 # Both speed grades judge the one layout: the 1.40 GHz configuration, then
-# the 1.50 GHz one, then the project's own checks.
+# the 1.50 GHz one, then the project's own checks. The release bars apply
+# unless SIGNOFF_FLAGS is set empty.
 SIGNOFF_CONFIGS = koel_rec koel_rec_1500
+SIGNOFF_FLAGS  ?= --release
 
 signoff: gds views picture
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j 6 --out $(BUILD)/signoff/$$config; echo "$$?" > $(BUILD)/signoff/$$config.status; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$$config; echo "$$?" > $(BUILD)/signoff/$$config.status; \
 	done
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
