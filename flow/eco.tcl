@@ -276,7 +276,7 @@ puts "macro clock buffers brought down to $eco_macro_clock_cap: $capped"
 # The port register groups of the clock tree stage stand on leaves of their
 # own. Where a group's setup at SS is short of the port aim and its hold at
 # FF has room, its leaf is stepped to the next slower buffer, which clocks
-# the group later, as long as hold keeps the ECO's margin.
+# the group later, as long as hold keeps the port margin.
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_port_buffer_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
@@ -293,7 +293,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$setup >= $eco_port_setup_aim} break
         set before [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster $slower]
-        if {[slack_at $pins min] < $eco_hold_margin || [slack_at $pins max] <= $setup} {
+        if {[slack_at $pins min] < $eco_port_hold_margin || [slack_at $pins max] <= $setup} {
             $inst swapMaster [[ord::get_db] findMaster $before]
             break
         }

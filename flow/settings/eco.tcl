@@ -10,15 +10,16 @@
 # 666 ps, since the repair stops short of its margin on the port paths.
 # Hold is repaired to 5 ps, since the sign-off read hold at FF about 1.3 ps
 # below the final stage (run 20: +1.07 against +2.4 ps) and the aim is 3 ps.
-# Port paths keep 3 ps, since every picosecond of hold delay on an input
-# path costs more than two of setup at SS.
+# Port paths take 6.5 ps, since the sign-off read a scan input's hold at FF
+# 3.4 ps below the ECO's margin (run 31: -0.43 against +3.0 ps).
 set eco_hold_margin      5
-set eco_port_hold_margin 3
+set eco_port_hold_margin 6.5
 set eco_setup_margin     30
 
 # Leaves of the port register groups, fastest first, and the setup slack at
-# SS that a group's leaf is slowed for: 10 ps, the aim at 666 ps, and 3 ps
-# for the sign-off's reading against the ECO's
+# SS that a group's leaf is slowed for, while hold keeps the port margin:
+# 10 ps, the aim at 666 ps, and 3 ps for the sign-off's reading against the
+# ECO's
 set eco_port_clock_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set eco_port_setup_aim   13
 
