@@ -41,6 +41,18 @@ taps and macros.
    17   Sign-off            +30.6      0.0       +0.9       0          86,764    0    13,353         ``release_1_2.rst``
    18   Sign-off            +30.6      0.0       +1.0       0          86,763    0    13,352         ``release_1_2.rst``
    19   Sign-off            +30.6      0.0       +1.0       0          86,763    0    13,352         ``release_1_2.rst``
+   20   Final               +4.4       0.0       +2.4       0          88,918    0    13,566         ``release_1_3.rst``
+   21   Final               +6.6       0.0       +2.3       0          89,175    0    13,616         ``release_1_3.rst``
+   22   Final               +2.8       0.0       +2.5       0          89,246    0    13,629         ``release_1_3.rst``
+   23   Final               -0.9       -3.6      +2.7       0          89,333    0    13,609         ``release_1_3.rst``
+   24   Final               +6.5       0.0       +3.0       0          89,413    0    13,677         ``release_1_3.rst``
+   25   Final               +16.7      0.0       +2.8       0          89,385    0    13,615         ``release_1_3.rst``
+   26   Final               +16.2      0.0       +3.0       0          89,306    0    13,618         ``release_1_3.rst``
+   28   Final               +9.6       0.0       +3.0       0          89,210    0    13,620         ``release_1_3.rst``
+   29   Final               +1.8       0.0       +3.2       0          89,197    0    13,604         ``release_1_3.rst``
+   30   Final               +9.5       0.0       +3.0       0          89,209    0    13,620         ``release_1_3.rst``
+   31   Final               +17.5      0.0       +3.0       0          89,214    0    13,621         ``release_1_3.rst``
+   34   Sign-off            +21.9      0.0       +3.4       0          89,263    0    13,626         ``release_1_3.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -80,3 +92,17 @@ Run 16 is the build of commit ``334d2ed`` from a clean checkout, whose
 ECO sign-off failed for want of the patched RTL's synthesis, and run 19
 the release build (``release_1_2.rst``). The ECO and its final stage used
 6 threads. The trials of the ECO stage are in the same record, section 7.
+
+Runs 20 to 34 are release 1.3's, the new base layout closed at 666 ps,
+with the folded RTL and the spare cells; their figures are the final
+stage's at 666 ps, but run 34's, which are the 1.50 GHz sign-off's. Run 34
+is the working-tree build whose ``--record`` runs wrote the figures of both
+configurations to ``signoff.csv``, and the release build repeats its final
+DEF. Run 20 let the outline and pins follow the 1.50 GHz
+netlist, which the frozen check refused, and from run 21 on both are
+release 1.2's. Run 27 was stopped at its clock tree stage for a change of
+the spare groups' places, run 32 in its ECO, and run 33 repeated run 31.
+Runs 30, 31 and 34 repeat run 28's placement, tree and routing and change
+the ECO stage alone. The record of each run's
+change and cause is ``release_1_3.rst``, section 4. All used 8 threads for
+placement and 6 from the clock tree on.
