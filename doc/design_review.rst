@@ -85,3 +85,32 @@ model.
          but a second commit 64 run cycles later
          hands the NCO the newer frequency.
    ====  ==============================================  ========  ====================================================  ===============================
+
+3. Speed grade review
+=====================
+
+The plan of the 1.50 GHz grade, one layout signed off at 666 ps and at
+714 ps, was read for faults in operation, at limits and mode changes, and
+against the budgets before it was built. The findings and the run or check
+that covers each are given below.
+
+.. table:: Speed grade review findings
+
+   ====  ==============================================  ========  ====================================================  ===============================
+   Id    Failing case                                    Severity  Fix                                                   Covered by
+   ====  ==============================================  ========  ====================================================  ===============================
+   G1    The bench runs at 714 ps, so the 1.50 GHz       Serious   ``design.json`` stays at 714 ps. The 1.50 GHz         1.50 GHz configuration's power
+         grade has no power figure, and at 666 ps the              configuration runs its workload at 666 ps, and the    and ir checks; ``make
+         locked ``reset_crossing`` case holds the core             crossing and reset scenarios run at 666 ps outside    crossing-1500`` and its bad
+         reset for 52.6 ns, below the 55.3 ns minimum.             the locked bench with the 1.50 GHz reset minimum.     input target
+   G2    Port budgets scaled with the period leave the   Serious   The outside delays stay 465 ps west and 320 ps east   1.50 GHz configuration's
+         top 32 ps and 20 ps short, since the routes               at 1.50 GHz.                                          timing check, ``make
+         beyond the pins do not get faster.                                                                              check-views``
+   G3    At 666 ps the static drop reaches about 2.7 to  Serious   Macro power for the drop scaled by 714/666; the       1.50 GHz configuration's ir
+         2.8% and block and top together pass 3%.                  drop of each rail aims at release 1.2's 2.56%.        check and goal
+   G4    The crossing bounds of one 714 ps period are    Serious   Each bound is the mode's own ``clk_core`` period.     sdc and exceptions checks, the
+         1.07 periods at 666 ps, so their reasons are                                                                    held-word assertions in every
+         false there.                                                                                                    bench run
+   G5    Two figures of the plan were wrong: the clock   Minor     8.90 mW and about 16 ps are used.                     release targets, release record
+         power aim and the slack to be found at 666 ps.
+   ====  ==============================================  ========  ====================================================  ===============================

@@ -14,12 +14,13 @@ on ASAP7 with ten SRAM macros. Each channel instantiates the same block. The
 block is addressed on the register ring by its position (hop count), so the
 four copies need no strap or identifier port.
 
-The die is 206.496 x 130.680 um. Every figure below comes from the build
-of release 1.1 (``runs/release_1_1.rst``), unless it names release 1.0
-(run 12, ``runs/release_1_0.rst``) or release 1.2 (section 8,
-``runs/release_1_2.rst``), and names the make target or report that gave
-it. Figures that rest on the SRAM macros use their
-typical-only views and are estimates.
+The die is 206.496 x 130.680 um, and from release 1.3 one layout serves two
+speed grades, ``clk_core`` at 1.40 GHz (714 ps) and at 1.50 GHz (666 ps),
+with the same views, pins and cycle behaviour (Koel-REC Recombiner
+Specification, section 12). Every figure below comes from the build of
+release 1.3 (``runs/release_1_3.rst``) and names the make target or report
+that gave it, and the grade where the two differ. Figures that rest on the
+SRAM macros use their typical-only views and are estimates.
 
 2. Views
 ========
@@ -42,7 +43,8 @@ below.
    ``koel_rec.v``                all           Routed netlist with fill and well taps
    ``koel_rec_logic.v``          all           Routed netlist without fill and taps
    ``koel_rec_{ss,tt,ff}.spef``  SS, TT, FF    Parasitics of the routed block
-   ``koel_rec_func.sdc``         func          Functional constraints, written flat
+   ``koel_rec_func.sdc``         func          Functional constraints at 1.40 GHz, flat
+   ``koel_rec_func_1500.sdc``    func_1500     Functional constraints at 1.50 GHz, flat
    ``koel_rec_shift.sdc``        shift         Scan shift constraints, written flat
    ``koel_rec_views_*.sdc``      SS, TT, FF    Constraints the timing models were written from
    ============================  ============  ===============================================
@@ -62,9 +64,11 @@ clock-to-output of each corner is its own.
 ``make check-views`` holds the views to the routed block. It compares the
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
-that corner. On the release 1.1 build all 14 items passed, and the largest
-difference of the 668 arcs of each model was 0.52 ps at SS, 0.34 ps at TT
-and 0.27 ps at FF.
+that corner. On the release 1.3 build all 14 items passed, and the largest
+difference of the 668 arcs of each model was 0.37 ps at SS, 0.25 ps at TT
+and 0.25 ps at FF. The timing models hold no clock period, so both grades
+use the same three models; they were written from the 1.50 GHz
+constraints.
 
 3. Clocks
 =========
@@ -75,57 +79,59 @@ pin to a BUFx24 at the core's centre and four BUFx16f taps, one in each
 quadrant, and from each tap through the clock gates to clusters of at most
 24 registers, most of them driven by a BUFx4. ``clk_ring`` has its own
 tree. The tree cells are LVT buffers (``BUFx24`` to ``BUFx2``) on M4 to
-M7. The insertion delay and
-skew at each corner are given in the following table.
+M7. The accepted-word port registers and the clip flag registers at the
+west edge have leaves of their own, clocked 8 to 10 ps after and 10 ps
+before the mean, within the sign-off's window for port registers. The
+insertion delay and spread at each corner are given in the following
+table. They do not depend on the grade.
 
-.. table:: Clock insertion delay and skew
+.. table:: Clock insertion delay and spread
 
    =========  ======  ================  ================  ==============  ==============
    Clock      Corner  Mean arrival      Model tree path   Register        Port register
                       (ps)              (ps)              spread (ps)     off mean (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      261.3             212.8 to 270.4    46.3            14.5
-   clk_core   TT      198.6             164.2 to 206.9    33.4            10.1
-   clk_core   FF      163.5             137.2 to 172.9    27.6            7.9
-   clk_ring   SS      84.3              71.8 to 78.3      1.9             1.0
-   clk_ring   TT      62.6              54.1 to 59.3      2.0             1.1
-   clk_ring   FF      50.5              44.1 to 48.6      2.2             1.2
+   clk_core   SS      268.1             232.8 to 295.5    51.0            14.5
+   clk_core   TT      203.5             177.2 to 219.5    34.4            7.7
+   clk_core   FF      167.3             145.8 to 176.3    24.2            6.4
+   clk_ring   SS      86.4              63.2 to 69.6      1.5             0.8
+   clk_ring   TT      62.8              48.2 to 53.1      1.5             0.8
+   clk_ring   FF      50.1              39.9 to 43.8      1.6             0.8
    =========  ======  ================  ================  ==============  ==============
 
-The mean arrival at the registers is the sign-off's figure, with a
-``BUFx4_ASAP7_75t_R`` driving the clock pin as the constraints model it.
-The mean arrival includes that driver's delay, which the model's tree path
-leaves to the channel's own tree. The model tree path is the model's
-minimum and maximum clock tree path at zero slew on the pin (``make
-check-views``). The register spread, macros' clock pins included, and the
+The mean arrival, the register spread, macros' clock pins included, and the
 port register offset are the final stage's (``reports/final_summary.rpt``,
-``make final``). The sign-off bounds the port register offset at 35.7 ps
-for ``clk_core`` and 500 ps for ``clk_ring``.
+``make final``), with a ``BUFx4_ASAP7_75t_R`` driving the clock pin as the
+constraints model it. The model tree path is the model's minimum and
+maximum clock tree path at zero slew on the pin (``make check-views``). The
+sign-off bounds the port register offset at 35.7 ps at 1.40 GHz and
+33.3 ps at 1.50 GHz for ``clk_core``, and 500 ps for ``clk_ring``.
 
-The changes from release 1.0 are given below. The channel's tree must
-follow the new mean arrival of ``clk_core``, which is 21 ps earlier at SS.
-``clk_ring`` moves by less than 2 ps at every corner.
+The changes from release 1.2 are given below. The channel's tree must
+follow the new mean arrival of ``clk_core``, which is 6.8 ps later at SS.
 
-.. table:: Changes of the insertion delay from release 1.0
+.. table:: Changes of the insertion delay from release 1.2
 
    =========  ======  ================  ================  ===========
-   Clock      Corner  Release 1.0 (ps)  Release 1.1 (ps)  Change (ps)
+   Clock      Corner  Release 1.2 (ps)  Release 1.3 (ps)  Change (ps)
    =========  ======  ================  ================  ===========
-   clk_core   SS      282.3             261.3             -21.0
-   clk_core   TT      211.8             198.6             -13.2
-   clk_core   FF      172.2             163.5             -8.7
-   clk_ring   SS      86.0              84.3              -1.7
-   clk_ring   TT      62.8              62.6              -0.2
-   clk_ring   FF      50.1              50.5              +0.4
+   clk_core   SS      261.3             268.1             +6.8
+   clk_core   TT      198.6             203.5             +4.9
+   clk_core   FF      163.4             167.3             +3.9
+   clk_ring   SS      84.3              86.4              +2.1
+   clk_ring   TT      62.6              62.8              +0.2
+   clk_ring   FF      50.5              50.1              -0.4
    =========  ======  ================  ================  ===========
 
-The port budgets count from the block's mean register arrival. The channel's
-tree must therefore clock the ADC retiming flops and the range processor's
-input flops one mean arrival later than the block's ``clk_core`` pin (261.3
-ps at SS, 198.6 ps at TT, 163.5 ps at FF), and the ring neighbours one
-``clk_ring`` mean arrival later. The block's tree is built of LVT buffers,
-so a channel tree of the same cells tracks it across the corners. Any
-difference at a corner comes out of the port budgets of section 4.
+Release 1.2's figures are the sign-off's mean arrivals and release 1.3's
+the final stage's. The sign-off reads release 1.3's mean arrival at SS as
+270.2 ps. The port budgets count from the block's mean register arrival. The
+channel's tree must therefore clock the ADC retiming flops and the range
+processor's input flops one mean arrival later than the block's
+``clk_core`` pin, and the ring neighbours one ``clk_ring`` mean arrival
+later. The block's tree is built of LVT buffers, so a channel tree of the
+same cells tracks it across the corners. Any difference at a corner comes
+out of the port budgets of section 4.
 
 4. Ports
 ========
@@ -153,20 +159,25 @@ the channel can run its own straps and wires there between them.
 4.2 Budgets
 -----------
 
-The port budgets below are those that the block was closed against, counted
-from the mean clock arrival at the block's registers.
+The port budgets below are those that the block was closed against at
+1.50 GHz and signed off against at both grades, counted from the mean clock
+arrival at the block's registers. The outside delays at the west and east
+edges are the same at both grades, since the routes beyond the pins do not
+get faster with the clock, so the share of the period that the block keeps
+there is smaller at 1.50 GHz.
 
 .. table:: Port budgets
 
-   ===============  ====================  ===================  ================================
-   Ports            Edge                  Budget outside       Notes
-   ===============  ====================  ===================  ================================
-   ``adc_*``        West                  465 ps in and out    ADC retiming flops beyond the
-                                                               converter keep-out
-   ``rp_*``         East                  320 ps out           Range processor
-   ``ring_*``       North                 5 ns in and out      Register ring at 100 MHz
-   ``scan_*``       South                 30% of the period    Both clocks at 10 ns in ``shift``
-   ===============  ====================  ===================  ================================
+   ===============  ====================  ===================  ====================  ================================
+   Ports            Edge                  Budget outside       Left inside, 1.40     Notes
+                                                               and 1.50 GHz
+   ===============  ====================  ===================  ====================  ================================
+   ``adc_*``        West                  465 ps in and out    249 ps, 201 ps        ADC retiming flops beyond the
+                                                                                     converter keep-out
+   ``rp_*``         East                  320 ps out           394 ps, 346 ps        Range processor
+   ``ring_*``       North                 5 ns in and out      5 ns                  Register ring at 100 MHz
+   ``scan_*``       South                 30% of the period    70%                   Both clocks at 10 ns in ``shift``
+   ===============  ====================  ===================  ====================  ================================
 
 Every port is modelled with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 The minimum input and output delay of every port is 0.
@@ -183,13 +194,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -84.8             -68.1             -57.0
-   ``adc_*`` in      Hold, largest     206.1             157.9             132.6
-   ``ring_*`` in     Setup, largest    21.8              10.8              6.6
-   ``ring_*`` in     Hold, largest     42.5              36.4              32.6
-   ``adc_clip``      Clock to output   358.9 to 387.0    270.9 to 287.8    220.4 to 231.8
-   ``rp_*``          Clock to output   372.2 to 434.4    275.0 to 319.4    220.2 to 257.2
-   ``ring_*`` out    Clock to output   187.8 to 217.2    135.4 to 154.0    105.3 to 118.3
+   ``adc_*`` in      Setup, largest    -133.3            -103.9            -86.2
+   ``adc_*`` in      Hold, largest     232.0             175.3             143.6
+   ``ring_*`` in     Setup, largest    21.0              9.8               6.1
+   ``ring_*`` in     Hold, largest     33.3              29.5              27.7
+   ``adc_clip``      Clock to output   370.3 to 388.7    276.0 to 288.8    222.0 to 232.4
+   ``rp_*``          Clock to output   363.5 to 445.7    273.7 to 326.6    222.9 to 259.6
+   ``ring_*`` out    Clock to output   170.3 to 202.6    124.5 to 145.1    98.2 to 112.3
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -199,12 +210,14 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 714 - 21.4 + 84.8 - 261.3 = 516.1 ps
-outside the block for setup, against the budget of 465 ps. The largest
-``adc_*`` hold arc at FF, 132.6 ps, taken from the mean arrival of 163.5 ps
-together with the 8 ps hold uncertainty, leaves 22.9 ps of hold margin at
-an input delay of 0. These two margins are taken from the tables above, so they
-mix a mean with a worst arc and are approximate.
+the model leaves the ``adc_*`` inputs 666 - 20.0 + 133.3 - 268.1 = 511.2 ps
+outside the block for setup at 1.50 GHz, and 557.8 ps at 1.40 GHz, against
+the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 143.6 ps, taken
+from the mean arrival of 167.3 ps together with the 8 ps hold uncertainty,
+leaves 15.7 ps of hold margin at an input delay of 0. These margins are
+taken from the tables above, so they mix a mean with a worst arc and are
+approximate. The flat timing of every ``adc_*`` path meets its budget
+(Release 1.3 Build Record, section 5).
 
 5. Power
 ========
@@ -239,29 +252,26 @@ within the rest.
 
 .. table:: Drop and power
 
-   ============================  ====================  ==============================
-   Figure                        Value                 Source
-   ============================  ====================  ==============================
-   Static drop, VDD              2.56% (17.9 mV)       sign-off
-   Static drop, VSS              2.02% (14.1 mV)       sign-off
-   Left to the channel           0.44% (3.1 mV)        3% less the VDD drop
-   Power at TT, workload         132.3 mW              sign-off
-   Of it, clock network          8.06 mW               sign-off
-   Of it, SRAM macros            82.1 mW               sign-off
-   Of it, leakage                1.5 mW                sign-off
-   Release 1.0, VDD drop         2.40% (16.8 mV)       sign-off, run 12
-   Release 1.0, power            133.7 mW              sign-off, run 12
-   ============================  ====================  ==============================
+   ========================  ===============  ===============  ======================
+   Figure                    1.40 GHz         1.50 GHz         Source
+   ========================  ===============  ===============  ======================
+   Static drop, VDD          2.28% (16.0 mV)  2.44% (17.1 mV)  sign-off
+   Static drop, VSS          2.02% (14.2 mV)  2.17% (15.2 mV)  sign-off
+   Left to the channel       0.72%            0.56%            3% less the worse rail
+   Power at TT, workload     135.1 mW         143.6 mW         sign-off
+   Of it, clock network      10.02 mW         10.57 mW         sign-off
+   Of it, SRAM macros        82.1 mW          88.0 mW          sign-off
+   Of it, leakage            1.52 mW          1.52 mW          sign-off
+   Release 1.2, VDD and VSS  2.56% and 2.02%  n/a              sign-off, run 19
+   Release 1.2, power        132.3 mW         n/a              sign-off, run 19
+   ========================  ===============  ===============  ======================
 
-The block's worst VDD point lies on its top row at x = 85 um, in the
-channel between lane 0's alignment banks beside the macros' clock buffers;
-release 1.1's block drop there is 0.16 points over release 1.0's, so the
-channel's share is smaller by as much. The power is that of the bench's
-sustained workload at 1.40 GHz. The drop
-is analysed at that workload, with 4 mW for each 1R1W macro and 2 mW for
-each single-port macro added from the sign-off limits to the macros'
-Liberty power. Both rest on the macros' typical-only power and are
-estimates.
+The power is that of the bench's sustained workload at each grade's
+period, and the drop is analysed at that workload, with the macros' power
+for the drop from each grade's limits (4 and 2 mW a macro at 1.40 GHz,
+4.29 and 2.15 mW at 1.50 GHz) added to the macros' Liberty power. Both rest
+on the macros' typical-only power and are estimates. The channel's share
+of the 3% is the smaller of the two grades' where the channel runs both.
 
 6. Resets and bring-up
 ======================
@@ -289,14 +299,11 @@ profile needs new references.
 
 Scan replaces every flip-flop. ``scan_en`` drives the chains' select pins
 and the test enable of every clock gate, and in the ``shift`` mode both
-clocks run at 100 MHz. The ``shift`` mode times ``scan_en`` as an input
-launched from ``clk_core`` with the scan budget of 30%, so the tester must
-change it within 3 ns of the core's scan clock edge. Its tree holds 276
-buffers in 15 levels. At SS its latest pin sees a change 4,505.9 ps after
-the clock edge, 3,000 ps of it the budget, with 5,334.6 ps of setup slack,
-and at FF its hold slack is 20.5 ps (``make scan-enable-report``). Each
-chain runs through one clock gate's flops at a time. The chains were traced
-in the routed netlist by the scan shift check (``make scan-shift``) and are
+clocks run at 100 MHz at both grades. The ``shift`` mode times ``scan_en``
+as an input launched from ``clk_core`` with the scan budget of 30%, so the
+tester must change it within 3 ns of the core's scan clock edge. Each chain
+runs through one clock gate's flops at a time. The chains were traced in
+the routed netlist by the scan shift check (``make scan-shift``) and are
 given below.
 
 .. table:: Scan chains
@@ -304,55 +311,42 @@ given below.
    ======================================  ==========  ==========  =============
    Chains                                  Clock       Flip-flops  Data inverted
    ======================================  ==========  ==========  =============
-   0, 3, 6, 9, 12                          clk_core    936         no
-   1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15    clk_core    937         yes
-   16                                      clk_ring    200         no
+   0 to 15                                 clk_core    938         no
+   16                                      clk_ring    201         yes
    ======================================  ==========  ==========  =============
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
-Each scan flop's output is inverted, so a chain with an odd number of flops
-inverts its data. All 17 chains shift together, so a pattern takes the 937
-shift cycles of the longest chain and one capture cycle, 9.38 us at 100 MHz.
-Loading the next pattern overlaps unloading the last one.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains hold the
+18 spare flip-flops of section 8, one of them (the handshake group's second)
+on chain 16. Each scan flop's output is inverted, so a chain with an odd
+number of flops inverts its data. All 17 chains shift together, so a
+pattern takes the 938 shift cycles of the longest chain and one capture
+cycle, 9.39 us at 100 MHz. Loading the next pattern overlaps unloading the
+last one. The chains are stitched by place afresh in every build, so their
+order differs from release 1.2's, and patterns must be generated again from
+the release 1.3 netlist.
 
-8. Release 1.2
-==============
+8. Register change and spare cells
+==================================
 
-Release 1.2 adds bit 1 of each lane's ``LOCK`` register, ``LOST``, which
+Release 1.2 added bit 1 of each lane's ``LOCK`` register, ``LOST``, which
 holds a loss of lock until firmware clears it (Koel-REC Interface, section
-2.1). A write to ``LOCK`` is now answered done, and a write with bit 1 set
+2.1). A write to ``LOCK`` is answered done, and a write with bit 1 set
 clears ``LOST``. Firmware that polls ``LOCK`` should read it, discard the
 range gates of the burst if bit 1 is set, and then write 2 to clear it.
 Release 1.1's firmware, which never writes ``LOCK``, sees bit 1 set after
 any loss of lock and must mask it if it compares the whole word with 1.
+Release 1.3 keeps the register map and behaviour of release 1.2, with the
+flag in the RTL instead of an ECO.
 
-The change is an ECO on release 1.1's routed database, built by ``make
-eco1-final`` into ``build/eco1/``, whose hand-off views are built by ``make
-eco1-views`` into ``build/eco1/build/handoff/`` and committed in
-``views/eco1/``. Their changes from release 1.1 are given below, from the
-sign-off of run 18 and the committed views.
-
-.. table:: View changes from release 1.1
-
-   ================================  ===========================================================
-   View or figure                    Change
-   ================================  ===========================================================
-   Pins and abstract                 None: the LEF is byte for byte release 1.1's
-   Timing model arcs                 At most 0.18 ps at SS, 0.17 ps at TT and 0.08 ps at FF over
-                                     the 1,244 tables of each model, with the same pins
-   Mean arrival of ``clk_core``      261.28 ps at SS, 198.57 ps at TT, 163.44 ps at FF, each
-                                     within 0.02 ps of release 1.1
-   Mean arrival of ``clk_ring``      None
-   Scan chain 8                      941 flip-flops, four more than in release 1.1, still
-                                     inverting. The other 16 chains are unchanged
-   Shift cycles of a pattern         941 and one capture cycle, 9.42 us at 100 MHz
-   Power at TT, workload             132.32 mW, 0.016 mW more, with 8.06 mW of clock power
-   Static drop                       2.56% on VDD, unchanged
-   ================================  ===========================================================
-
-The four new registers are the last four flip-flops ahead of
-``bus_status[0]`` in chain 8 (``make eco1-scan-shift`` traces them). The
-channel's tree, port budgets and supply need no change for release 1.2.
+Release 1.3 carries nine groups of spare cells for a later change in metal
+alone, at the register block, the ring handshake, each lane's loop control,
+NCO and mixer output, and the band sum. Each holds two scan flip-flops with
+D tied low, in the scan chains, and 13 gates (AND2, NAND2, NOR2, OR2, AO21,
+OA21, AOI21, OAI21, two inverters, a buffer, an XOR2 and an AO22 that makes
+a multiplexer with an inverter) with inputs tied low through a tie cell and
+outputs open. Their places are given in the Release 1.3 Build Record,
+section 6. They take 144 cells, 0.16% of the placed cells, and draw only
+leakage and the spare flip-flops' clock power.
 
 9. Known limits
 ===============

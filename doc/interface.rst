@@ -16,7 +16,7 @@ Every data port is registered at its edge. Widths are in bits.
    ======  ===================  ===  =====  ========  ===========================================
    Edge    Port                 Dir  Width  Clock     Use
    ======  ===================  ===  =====  ========  ===========================================
-   West    ``clk_core``         in   1                Sample clock, 1.40 GHz
+   West    ``clk_core``         in   1                Sample clock, 1.40 or 1.50 GHz
    West    ``rst_core_n``       in   1                Reset of the ``clk_core`` logic, active low
    West    ``adc_valid``        in   1      core      Sample-valid shared by both subbands
    West    ``adc_iq``           in   1      core      High for Q words, low for I words
@@ -180,12 +180,16 @@ for both pins:
 
 .. table:: Minimum reset length
 
-   ===============  ==================  ====================================
-   Pin              Minimum low time    At 1.40 GHz and 100 MHz
-   ===============  ==================  ====================================
-   ``rst_core_n``   5 Tr + 8 Tc         55.7 ns
-   ``rst_ring_n``   5 Tr + 8 Tc         55.7 ns
-   ===============  ==================  ====================================
+   ===============  ==================  ========================  ========================
+   Pin              Minimum low time    1.40 GHz and 100 MHz      1.50 GHz and 100 MHz
+   ===============  ==================  ========================  ========================
+   ``rst_core_n``   5 Tr + 8 Tc         55.7 ns, 79 ``Tc``        55.3 ns, 84 ``Tc``
+   ``rst_ring_n``   5 Tr + 8 Tc         55.7 ns, 6 ``Tr``         55.3 ns, 6 ``Tr``
+   ===============  ==================  ========================  ========================
+
+The cycle counts are the minimum rounded up to whole periods of the pin's
+own clock. At 1.50 GHz a reset held for 79 core cycles, enough at 1.40 GHz,
+is 2.7 ns short.
 
 A shorter pulse can be missed or can leave the crossing with an access that
 is executed after the reset ends. The handshake makes no assumption on the

@@ -53,6 +53,7 @@ taps and macros.
    30   Final               +9.5       0.0       +3.0       0          89,209    0    13,620         ``release_1_3.rst``
    31   Final               +17.5      0.0       +3.0       0          89,214    0    13,621         ``release_1_3.rst``
    34   Sign-off            +21.9      0.0       +3.4       0          89,263    0    13,626         ``release_1_3.rst``
+   35   Sign-off            +21.9      0.0       +3.4       0          89,263    0    13,626         ``release_1_3.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -93,12 +94,13 @@ ECO sign-off failed for want of the patched RTL's synthesis, and run 19
 the release build (``release_1_2.rst``). The ECO and its final stage used
 6 threads. The trials of the ECO stage are in the same record, section 7.
 
-Runs 20 to 34 are release 1.3's, the new base layout closed at 666 ps,
+Runs 20 to 35 are release 1.3's, the new base layout closed at 666 ps,
 with the folded RTL and the spare cells; their figures are the final
-stage's at 666 ps, but run 34's, which are the 1.50 GHz sign-off's. Run 34
+stage's at 666 ps, but those of runs 34 and 35, which are the 1.50 GHz
+sign-off's. Run 34
 is the working-tree build whose ``--record`` runs wrote the figures of both
-configurations to ``signoff.csv``, and the release build repeats its final
-DEF. Run 20 let the outline and pins follow the 1.50 GHz
+configurations to ``signoff.csv``, and run 35, the release build of commit
+``d37993f`` from a clean clone, repeats its final DEF byte for byte. Run 20 let the outline and pins follow the 1.50 GHz
 netlist, which the frozen check refused, and from run 21 on both are
 release 1.2's. Run 27 was stopped at its clock tree stage for a change of
 the spare groups' places, run 32 in its ECO, and run 33 repeated run 31.
