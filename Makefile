@@ -67,7 +67,7 @@ $(FLOW_DIR)/synth/koel_rec.v: $(KEYS)/synth.md5
 
 $(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(CONSTRAINTS) signoff/release_1_2_pins.def,$(FLOW_DIR)/synth/koel_rec.v,1_floorplan.odb,floorplan scan))
 $(eval $(call flow_stage,taps,flow/taps.tcl,$(FLOW_DIR)/1_floorplan.odb,2_taps.odb,floorplan taps))
-$(eval $(call flow_stage,grid,flow/grid.tcl,$(FLOW_DIR)/2_taps.odb,3_grid.odb,floorplan grid))
+$(eval $(call flow_stage,grid,flow/grid.tcl flow/grid_feeds.tcl,$(FLOW_DIR)/2_taps.odb,3_grid.odb,floorplan grid))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/3_grid.odb,4_scan.odb,scan))
 $(eval $(call flow_stage,global_place,flow/global_place.tcl $(CONSTRAINTS),$(FLOW_DIR)/4_scan.odb,5_global_place.odb,place))
 $(eval $(call flow_stage,spare_cells,flow/spare_cells.tcl,$(FLOW_DIR)/5_global_place.odb,5_spares.odb,spare))

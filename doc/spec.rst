@@ -679,6 +679,16 @@ every strap are given below.
 A register file draws about eight times the core's mean power density, and
 the macro straps are sized for it.
 
+From release 1.3 each macro that no M9 strap of a net crosses also has M8
+feed straps of that net, 1.6 um wide, in the bands between the core M8
+straps that leave 1 um to every other M8 shape. Each runs from the nearest
+M9 strap of the net across the macro's M7 straps of the net, with via arrays
+to both. A register file is 8.36 um wide against the 21.6 um pitch of
+each net's M9 straps, so one net reached its macro only through a single
+core M8 strap at one end of its M7 straps; the feed straps took the 1.50
+GHz drop on VSS from 2.17% to 1.38% (Macro Feed Straps). They are wires,
+not pins: the supply pins stay as in release 1.2.
+
 11.5 Scan
 ---------
 
@@ -698,8 +708,9 @@ to the core's centre, and an H of four taps, one at the centre of each
 quadrant, splits it between the lane halves and the west and east ends of
 the pipeline. Each clock gate is placed at the centroid of its registers
 and driven from its nearest tap, so that every gate stands at the same
-level. Below the taps, the builder forms clusters of at most 24 registers
-within 20 um and balances them, gated branches included. The levels, their
+level. Below the taps, the builder forms clusters of at most 32 registers
+within 25 um (24 within 20 um up to release 1.3's first build) and
+balances them, gated branches included. The levels, their
 cells and their delays at SS are given below, early to late, read from the
 worst setup path of the first trial of the tree (run A of the trials), a
 path through the tracking loop's gate.
@@ -723,13 +734,17 @@ insertion of 255 to 285 ps at SS (``clk_ring`` keeps the builder's tree).
 
 The builder sizes each of its cells to the smallest that meets its slew
 aim. Its branches draw on six sizes, BUFx4, BUFx5, BUFx6f, BUFx8, BUFx12
-and BUFx12f, and its leaves on four, BUFx4, BUFx8, BUFx12 and BUFx12f.
-With the two middle sizes in the branches, each branch drives a lighter
-load and most leaves come out as BUFx4, which has half a BUFx8's internal
+and BUFx12f. Up to release 1.2 its leaves drew on BUFx4, BUFx8, BUFx12 and
+BUFx12f, and most came out as BUFx4, which has half a BUFx8's internal
 energy a transition; the leaves take most of the clock power, since their
-switching power is mostly the registers' clock pins. The middle sizes are
-kept off the leaves, where they raised the register clock slew and, with
-it, the share of SLVT cells that setup repair needed.
+switching power is mostly the registers' clock pins. At 666 ps the
+builder, which by default sizes the tree against the data paths, upsized
+the leaves wherever setup was short (release 1.3's first build: 533 BUFx8
+and 174 BUFx12 or BUFx12f leaves, 10.57 mW of clock power). From then on
+the tree is built for slew and skew alone, with leaves of BUFx8, BUFx6f,
+BUFx5 and BUFx4 and a slew aim of 52 ps at SS, and setup rests on the
+repair after the tree; the leaves come out mostly as BUFx6f (Clock Power
+at 1.50 GHz).
 
 The ten macros' clock pins have a buffer chain each, hung on a net between
 the tap and the nearest free leaf buffer, and chosen among ten chains

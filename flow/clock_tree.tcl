@@ -130,8 +130,11 @@ global_connect
 # everything below the taps, the gated branches included.
 set_dont_touch [get_cells {clock_trunk_* clock_tap_*}]
 
+# Options of the tree builder that only the place and route tool of the day
+# knows come from its hook for this stage.
+set ::tree_options {}
 run_hook cts
-clock_tree_synthesis \
+clock_tree_synthesis {*}$::tree_options \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \

@@ -57,6 +57,18 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
+
+# ============================================================================
+# Feed straps
+# ============================================================================
+
+# Each macro that no M9 strap of a net crosses gets M8 straps of that net
+# from the nearest M9 strap (flow/grid_feeds.tcl). Trial on run 34's
+# routed layout with the sign-off's own drop solver: VSS 15.2 to 9.7 mV,
+# VDD 17.1 to 15.3 mV at 666 ps (Macro Feed Straps, section 2).
+source flow/grid_feeds.tcl
+puts "feed straps added: [add_feed_straps $macro_names $feed_strap_width $feed_strap_clearance]"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

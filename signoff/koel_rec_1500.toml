@@ -132,14 +132,16 @@ reason = "release 1.3 is a new base layout of the same block, which the top take
 figure = "setup_slack_ns"
 min    = 0.010
 
-# Power at TT on the workload at 666 ps at most 146.0 mW: release 1.2's
-# 132.32 mW scaled to 1.50 GHz, plus 3%. The aim for clock power, 8.90 mW,
-# is missed (10.57 mW in run 34) and stands in the release record instead,
-# since a failing goal fails the whole sign-off and the locked list of open
-# items takes no row for it.
+# Power at TT on the workload at 666 ps at most 146.0 mW and clock power at
+# most 8.90 mW: release 1.2's 132.32 mW and 8.06 mW scaled to 1.50 GHz, plus
+# 3%
 [[goal]]
 figure = "power_mw"
 max    = 146.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 8.90
 
 # Static drop at 666 ps no higher than release 1.2's 2.56% at 1.40 GHz, so
 # that the top keeps its share of the 3%

@@ -22,18 +22,24 @@ set clock_root_buffer   BUFx12f_ASAP7_75t_L
 
 # The builder sizes each cell to the smallest that meets its slew aim, and
 # the leaf buffers take most of the clock power. BUFx6f and BUFx5 fill the
-# step between BUFx4 and BUFx8 in the branches, at 70% and 63% of a
-# BUFx8's internal energy; the branches then drive lighter loads and the
-# leaves come out mostly as BUFx4. At the leaves themselves the two sizes
-# raised the register clock slew to 54 ps and, through setup repair, the
-# SLVT share to 9.8%, so the leaves keep the four sizes of release 1.0
-# (Clock Structure Trials, section 4).
+# step between BUFx4 and BUFx8 at 70% and 63% of a BUFx8's internal energy.
+# Built against the data paths at 666 ps, the tree upsized its leaves to
+# BUFx8 and BUFx12f wherever setup was short (run 34: 533 BUFx8 and 174
+# BUFx12 leaves against release 1.2's 525 BUFx4) and clock power rose to
+# 10.57 mW. The tree is therefore built for slew and skew alone (the
+# stage's tool hook sets that option), with leaves of BUFx8 down to BUFx4
+# that drive up to 32 registers within 25 um: on run 34's placement that
+# gave 659 leaves, 478 of them BUFx6f, 82 branch buffers against 188, and
+# 20% less clock power by the estimate, at 59 ps of slew at SS, which
+# routing took to 62 ps (run 36). An aim of 52 ps kept 547 BUFx6f leaves,
+# at 49 ps on the placement and 0.1 mW more (Clock Power at 1.50 GHz,
+# section 2). Setup then rests on the repair that follows.
 set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_leaf_buffers  {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_leaf_buffers  {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew      25
-set clock_max_slew      60
-set clock_cluster_size  24
-set clock_cluster_span  20
+set clock_max_slew      52
+set clock_cluster_size  32
+set clock_cluster_span  25
 
 # Macro clock pins, the buffer chains that may hang each on the register
 # tree, and the largest slew at SS that the choice may give. A register

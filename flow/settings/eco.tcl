@@ -8,12 +8,20 @@
 
 # Setup is repaired toward 30 ps at SS, well above the aim of 10 ps at
 # 666 ps, since the repair stops short of its margin on the port paths.
-# Hold is repaired to 5 ps, since the sign-off read hold at FF about 1.3 ps
-# below the final stage (run 20: +1.07 against +2.4 ps) and the aim is 3 ps.
-# Port paths take 6.5 ps, since the sign-off read a scan input's hold at FF
-# 3.4 ps below the ECO's margin (run 31: -0.43 against +3.0 ps).
-set eco_hold_margin      5
-set eco_port_hold_margin 6.5
+# Hold was repaired to 5 ps, since the sign-off read hold at FF about
+# 1.3 ps below the final stage (run 20: +1.07 against +2.4 ps) and the aim
+# is 3 ps, and port paths to 6.5 ps, since the sign-off read a scan input's
+# hold at FF 3.4 ps below the ECO's margin (run 31: -0.43 against +3.0 ps).
+# In run 37 the sign-off read +1.9 ps at FF on an ADC input's port path
+# that the router's timer read at +6.3 ps, and +2.7 ps on a register path
+# read at +4.7 ps. The first comes from the port budgets' reference: the
+# sign-off's helper takes a register clocked at FF 5.5 ps earlier than the
+# one that the router's copy of it takes (139.0 against 144.5 ps at the
+# early edge); the second from extraction, since the router's timer gave
+# +2.7 ps too on the sign-off's FF parasitics. So registers take 6.5 ps
+# and port paths 10 ps.
+set eco_hold_margin      6.5
+set eco_port_hold_margin 10
 set eco_setup_margin     30
 
 # Leaves of the port register groups, fastest first, and the setup slack at

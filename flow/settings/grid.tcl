@@ -22,3 +22,8 @@ set macro_m7_pitch    2.160
 
 # Fits four pairs of M7 straps across the 8.36 um width of every macro
 set macro_m7_offset   0.300
+
+# M8 feed straps of a net to the macros that no M9 strap of it crosses:
+# the core M8 width, and the space kept to every other M8 strap
+set feed_strap_width     1.600
+set feed_strap_clearance 1.000
