@@ -65,8 +65,8 @@ clock-to-output of each corner is its own.
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
 that corner. On the release 1.3 build all 14 items passed, and the largest
-difference of the 668 arcs of each model was 0.37 ps at SS, 0.25 ps at TT
-and 0.25 ps at FF. The timing models hold no clock period, so both grades
+difference of the 668 arcs of each model was 0.36 ps at SS, 0.25 ps at TT
+and 0.29 ps at FF. The timing models hold no clock period, so both grades
 use the same three models; they were written from the 1.50 GHz
 constraints.
 
@@ -77,7 +77,7 @@ constraints.
 east half of the north edge. ``clk_core`` runs from a BUFx24 root at the
 pin to a BUFx24 at the core's centre and four BUFx16f taps, one in each
 quadrant, and from each tap through the clock gates to clusters of at most
-24 registers, most of them driven by a BUFx4. ``clk_ring`` has its own
+32 registers within 25 um, most of them driven by a BUFx6f. ``clk_ring`` has its own
 tree. The tree cells are LVT buffers (``BUFx24`` to ``BUFx2``) on M4 to
 M7. The accepted-word port registers and the clip flag registers at the
 west edge have leaves of their own, clocked 8 to 10 ps after and 10 ps
@@ -91,12 +91,12 @@ table. They do not depend on the grade.
    Clock      Corner  Mean arrival      Model tree path   Register        Port register
                       (ps)              (ps)              spread (ps)     off mean (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      268.1             232.8 to 295.5    51.0            14.5
-   clk_core   TT      203.5             177.2 to 219.5    34.4            7.7
-   clk_core   FF      167.3             145.8 to 176.3    24.2            6.4
-   clk_ring   SS      86.4              63.2 to 69.6      1.5             0.8
-   clk_ring   TT      62.8              48.2 to 53.1      1.5             0.8
-   clk_ring   FF      50.1              39.9 to 43.8      1.6             0.8
+   clk_core   SS      236.0             197.6 to 252.6    43.1            10.1
+   clk_core   TT      179.2             151.7 to 190.9    30.6            7.7
+   clk_core   FF      147.5             125.6 to 156.0    23.4            7.0
+   clk_ring   SS      85.0              72.0 to 78.3      1.8             0.9
+   clk_ring   TT      62.8              54.2 to 58.7      1.4             0.7
+   clk_ring   FF      50.4              44.3 to 47.7      1.2             0.6
    =========  ======  ================  ================  ==============  ==============
 
 The mean arrival, the register spread, macros' clock pins included, and the
@@ -108,24 +108,26 @@ sign-off bounds the port register offset at 35.7 ps at 1.40 GHz and
 33.3 ps at 1.50 GHz for ``clk_core``, and 500 ps for ``clk_ring``.
 
 The changes from release 1.2 are given below. The channel's tree must
-follow the new mean arrival of ``clk_core``, which is 6.8 ps later at SS.
+follow the new mean arrival of ``clk_core``, which is 25.3 ps earlier at
+SS.
 
 .. table:: Changes of the insertion delay from release 1.2
 
    =========  ======  ================  ================  ===========
    Clock      Corner  Release 1.2 (ps)  Release 1.3 (ps)  Change (ps)
    =========  ======  ================  ================  ===========
-   clk_core   SS      261.3             268.1             +6.8
-   clk_core   TT      198.6             203.5             +4.9
-   clk_core   FF      163.4             167.3             +3.9
-   clk_ring   SS      84.3              86.4              +2.1
+   clk_core   SS      261.3             236.0             -25.3
+   clk_core   TT      198.6             179.2             -19.4
+   clk_core   FF      163.4             147.5             -15.9
+   clk_ring   SS      84.3              85.0              +0.7
    clk_ring   TT      62.6              62.8              +0.2
-   clk_ring   FF      50.5              50.1              -0.4
+   clk_ring   FF      50.5              50.4              -0.1
    =========  ======  ================  ================  ===========
 
 Release 1.2's figures are the sign-off's mean arrivals and release 1.3's
 the final stage's. The sign-off reads release 1.3's mean arrival at SS as
-270.2 ps. The port budgets count from the block's mean register arrival. The
+239.6 ps (release 1.3's first build, run 35: 270.2 ps, since the tree's
+leaves were larger and it had more levels). The port budgets count from the block's mean register arrival. The
 channel's tree must therefore clock the ADC retiming flops and the range
 processor's input flops one mean arrival later than the block's
 ``clk_core`` pin, and the ring neighbours one ``clk_ring`` mean arrival
@@ -194,13 +196,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -133.3            -103.9            -86.2
-   ``adc_*`` in      Hold, largest     232.0             175.3             143.6
-   ``ring_*`` in     Setup, largest    21.0              9.8               6.1
-   ``ring_*`` in     Hold, largest     33.3              29.5              27.7
-   ``adc_clip``      Clock to output   370.3 to 388.7    276.0 to 288.8    222.0 to 232.4
-   ``rp_*``          Clock to output   363.5 to 445.7    273.7 to 326.6    222.9 to 259.6
-   ``ring_*`` out    Clock to output   170.3 to 202.6    124.5 to 145.1    98.2 to 112.3
+   ``adc_*`` in      Setup, largest    -103.5            -83.3             -70.1
+   ``adc_*`` in      Hold, largest     203.7             152.3             125.4
+   ``ring_*`` in     Setup, largest    24.8              13.5              8.9
+   ``ring_*`` in     Hold, largest     25.4              25.3              23.5
+   ``adc_clip``      Clock to output   336.4 to 360.3    251.4 to 268.0    203.2 to 216.5
+   ``rp_*``          Clock to output   339.4 to 425.6    253.9 to 312.5    204.7 to 248.9
+   ``ring_*`` out    Clock to output   181.8 to 217.2    132.1 to 154.3    103.3 to 118.6
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -210,11 +212,11 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 666 - 20.0 + 133.3 - 268.1 = 511.2 ps
-outside the block for setup at 1.50 GHz, and 557.8 ps at 1.40 GHz, against
-the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 143.6 ps, taken
-from the mean arrival of 167.3 ps together with the 8 ps hold uncertainty,
-leaves 15.7 ps of hold margin at an input delay of 0. These margins are
+the model leaves the ``adc_*`` inputs 666 - 20.0 + 103.5 - 236.0 = 513.5 ps
+outside the block for setup at 1.50 GHz, and 560.1 ps at 1.40 GHz, against
+the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 125.4 ps, taken
+from the mean arrival of 147.5 ps together with the 8 ps hold uncertainty,
+leaves 14.1 ps of hold margin at an input delay of 0. These margins are
 taken from the tables above, so they mix a mean with a worst arc and are
 approximate. The flat timing of every ``adc_*`` path meets its budget
 (Release 1.3 Build Record, section 5).
@@ -255,13 +257,13 @@ within the rest.
    ========================  ===============  ===============  ======================
    Figure                    1.40 GHz         1.50 GHz         Source
    ========================  ===============  ===============  ======================
-   Static drop, VDD          2.28% (16.0 mV)  2.44% (17.1 mV)  sign-off
-   Static drop, VSS          2.02% (14.2 mV)  2.17% (15.2 mV)  sign-off
-   Left to the channel       0.72%            0.56%            3% less the worse rail
-   Power at TT, workload     135.1 mW         143.6 mW         sign-off
-   Of it, clock network      10.02 mW         10.57 mW         sign-off
+   Static drop, VDD          2.17% (15.2 mV)  2.32% (16.2 mV)  sign-off
+   Static drop, VSS          1.29% (9.1 mV)   1.39% (9.7 mV)   sign-off
+   Left to the channel       0.83%            0.68%            3% less the worse rail
+   Power at TT, workload     132.9 mW         141.3 mW         sign-off
+   Of it, clock network      8.11 mW          8.55 mW          sign-off
    Of it, SRAM macros        82.1 mW          88.0 mW          sign-off
-   Of it, leakage            1.52 mW          1.52 mW          sign-off
+   Of it, leakage            1.48 mW          1.48 mW          sign-off
    Release 1.2, VDD and VSS  2.56% and 2.02%  n/a              sign-off, run 19
    Release 1.2, power        132.3 mW         n/a              sign-off, run 19
    ========================  ===============  ===============  ======================

@@ -54,6 +54,11 @@ taps and macros.
    31   Final               +17.5      0.0       +3.0       0          89,214    0    13,621         ``release_1_3.rst``
    34   Sign-off            +21.9      0.0       +3.4       0          89,263    0    13,626         ``release_1_3.rst``
    35   Sign-off            +21.9      0.0       +3.4       0          89,263    0    13,626         ``release_1_3.rst``
+   36   Final               +9.1       0.0       +4.4       0          88,941    0    13,540         ``clock_power.rst``
+   37   Sign-off            +18.6      0.0       +1.9       0          89,035    0    13,545         ``clock_power.rst``
+   38   Final               +15.8      0.0       +4.7       0          89,035    0    13,545         ``release_1_3.rst``
+   39   Sign-off            +18.6      0.0       +4.2       0          89,141    0    13,555         ``release_1_3.rst``
+   40   Sign-off            +18.6      0.0       +4.2       0          89,141    0    13,555         ``release_1_3.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -108,3 +113,17 @@ Runs 30, 31 and 34 repeat run 28's placement, tree and routing and change
 the ECO stage alone. The record of each run's
 change and cause is ``release_1_3.rst``, section 4. All used 8 threads for
 placement and 6 from the clock tree on.
+
+Runs 36 to 40 are release 1.3's second build, which meets the three
+targets that run 35 missed; their figures are the 1.50 GHz sign-off's, but
+those of runs 36 and 38, which are the final stage's. Run 36 builds the
+tree for slew and skew alone with smaller leaves and adds the grid's feed
+straps, run 37 lowers the tree's slew aim, run 38 repeats run 37 after
+comments in its settings changed, to the same final DEF, and run 39 raises
+the ECO's hold margins; it is the working-tree build whose ``--record``
+runs wrote both configurations' figures to ``signoff.csv``. Runs 37 and 39
+were first judged by the sign-off's slack, power, ir and clocks groups
+alone. Run 40 is the release build from a clean clone, whose final DEF
+equals run 39's byte for byte. The causes are in ``clock_power.rst``,
+``grid_feeds.rst`` and ``release_1_3.rst``, section 4. All used 8 threads
+for placement and 6 from the clock tree on.

@@ -95,8 +95,10 @@ leaves, which drive only spare flip-flops.
 3. Result
 =========
 
-On the build of run 31 (``make check-spares``, 3.5 s) all 13 items passed.
-The groups table as the check printed it:
+On the build of run 31 (``make check-spares``, 3.5 s) all 13 items passed,
+and on run 39, the build of the release, all 13 again, with the groups
+within 0.15 um of run 31's places (Release 1.3 Build Record, section 6).
+The groups table of run 31 as the check printed it:
 
 .. code-block:: text
 
@@ -155,7 +157,8 @@ Every run exited with status 1 on its expected item, and the target passed.
 spare groups highlighted and labelled (``build/spares/spares.png``). The
 viewer has eight highlight colours, so regs and band_sum share one. It
 marks and labels cells only with its window open, so the picture is drawn
-in GUI mode on the offscreen platform. The picture of run 31 is committed as
+in GUI mode on the offscreen platform. The picture of run 39, scaled to
+1,000 pixels wide with 64 colours, is committed as
 ``runs/release_1_3_spares.png``.
 
 6. Not Checked
