@@ -17,18 +17,26 @@ Its RTL is release 1.2's, with the loss-of-lock flag folded into the source
 (Loss-of-Lock Flag Folded into the RTL), and it carries nine spare cell
 groups. No RTL change was made for timing.
 
-The release build is commit ``d37993f``, run 35. A clone with an empty
-build folder built the layout, GDS, views and picture by ``make gds views
-picture`` at commit ``896099a`` in 303 s, was brought to ``d37993f``, whose
-later commits change only configurations, records and docs and no flow
-input, and then ran ``make signoff`` (4,237 s), which runs the sign-off of
-both grades with the release bars and every own check. Placement used 8
-threads and the stages from the clock tree on 6; the sign-off ran with
--j 6. The clone stood where no lock is, so its lock check was not
-applicable; the working tree's ``--record`` runs compared the lock and
-passed it. Its final DEF is byte for byte that of run 34 in the working
-tree (md5 ``1318f34c45d78ab5403d34dc83735f46``), whose ``--record`` runs
-at 1.40 and 1.50 GHz wrote ``runs/signoff.csv``.
+Release 1.3 was built twice. The first build (commit ``d37993f``, run 35)
+passed both sign-offs under the release bars but missed three of the
+release's own targets: clock power at 666 ps (10.57 mW against 8.90 mW),
+the static drop on VSS at 666 ps (2.17% against release 1.2's 2.02%) and
+the clock spread at SS (51.0 ps against 50 ps). Runs 36 to 39 met all
+three (section 4), and the release build is now commit ``e5d0234``,
+run 40.
+
+A clone with an empty build folder built the layout, GDS, views and
+picture by ``make gds views picture`` at commit ``0d5abc0`` in 492 s,
+was brought to ``e5d0234``, whose later commits change only the
+sign-off record and docs and no flow input, and then ran ``make signoff``
+(4,030 s), which runs the sign-off of both grades with the release
+bars and every own check. Placement used 8 threads and the stages from
+the clock tree on 6; the sign-off ran with -j 6. The clone stood where no
+lock is, so its lock check was not applicable; the working tree's
+``--record`` runs compared the lock and passed it. Its final DEF is byte
+for byte that of run 39 in the working tree (md5
+``1bbef769e48c0b71072175b803e4a8cf``), whose ``--record`` runs at 1.40 and 1.50 GHz wrote
+``runs/signoff.csv``.
 
 2. Verdicts
 ===========
@@ -58,41 +66,46 @@ checks of ``make signoff`` are given below.
    15 passed, 0 failed
 
 Both runs applied the release bars (``--release``). The working tree's
-``--record`` runs on the same DEF, without the release bars, gave SIGNOFF
-PASS at 1.40 GHz with 30 checks, and at 1.50 GHz 29 checks and a failed
-goal, clock power at 10.57 mW against 8.90 mW, which was then taken out of
-the goals (section 4).
+``--record`` runs on the same DEF, without the release bars, gave
+SIGNOFF PASS at 1.40 GHz and at 1.50 GHz, with 30 checks passed each
+and the record check not applicable, since those runs wrote the figures. Local CI
+(``.ci/run`` on a clean clone with an empty home folder) passed 28 of 28
+checks on commit ``e5d0234`` in 899 s.
 
 3. Before and after
 ===================
 
-The figures of release 1.2 (run 19) and release 1.3 are given below, at
-each grade. Release 1.2 was closed and signed off at 1.40 GHz only.
+The figures of release 1.2 (run 19), release 1.3's first build (run 35,
+at 1.50 GHz) and release 1.3 (run 39, the figures of the release build)
+are given below. Release 1.2 was closed and signed off at 1.40 GHz only.
 
 .. table:: Release 1.2 against release 1.3
 
-   =========================  ==========================  =====================  =====================
-   Figure                     Release 1.2, 1.40 GHz       Release 1.3, 1.40 GHz  Release 1.3, 1.50 GHz
-   =========================  ==========================  =====================  =====================
-   Setup at SS                +30.6 ps                    +68.5 ps               +21.9 ps
-   Hold at SS, TT, FF         +14.9, +6.4, +1.0 ps        +12.1, +8.6, +3.4 ps   +12.1, +8.6, +3.4 ps
-   Power at TT, workload      132.32 mW                   135.06 mW              143.57 mW
-   Clock power at TT          8.06 mW                     10.02 mW               10.57 mW
-   Leakage at TT              1.45 mW                     1.52 mW                1.52 mW
-   Static drop, VDD and VSS   2.56%, 2.02%                2.28%, 2.02%           2.44%, 2.17%
-   clk_core mean arrival, SS  261.3 ps                    270.2 ps               same
-   Placed cells               86,763                      89,263                 same
-   Synthesized cells          82,911                      84,103                 same
-   Cell area                  13,352 um2                  13,626 um2             same
-   Wire length                386,539 um                  393,587 um             same
-   SLVT share                 8.8%                        18.0%                  same
-   Hold buffers               683                         926                    same
-   Scan chains                16 of 936 to 941, 1 of 200  16 of 938, 1 of 201    same
-   =========================  ==========================  =====================  =====================
+   =========================  ==========================  =====================  =====================  =====================
+   Figure                     Release 1.2, 1.40 GHz       First build, 1.50 GHz  Release 1.3, 1.40 GHz  Release 1.3, 1.50 GHz
+   =========================  ==========================  =====================  =====================  =====================
+   Setup at SS                +30.6 ps                    +21.9 ps               +65.1 ps               +18.6 ps
+   Hold at SS, TT, FF         +14.9, +6.4, +1.0 ps        +12.1, +8.6, +3.4 ps   +13.6, +8.8, +4.2 ps   +13.6, +8.8, +4.2 ps
+   Power at TT, workload      132.32 mW                   143.57 mW              132.91 mW              141.30 mW
+   Clock power at TT          8.06 mW                     10.57 mW               8.11 mW                8.55 mW
+   Leakage at TT              1.45 mW                     1.52 mW                1.48 mW                1.48 mW
+   Static drop, VDD and VSS   2.56%, 2.02%                2.44%, 2.17%           2.17%, 1.29%           2.32%, 1.39%
+   clk_core mean arrival, SS  261.3 ps                    270.2 ps               239.6 ps               same
+   Clock pin slew at TT       n/a                         34.5 ps                33.2 ps                same
+   Placed cells               86,763                      89,263                 89,141                 same
+   Synthesized cells          82,911                      84,103                 84,103                 same
+   Cell area                  13,352 um2                  13,626 um2             13,555 um2             same
+   Wire length                386,539 um                  393,587 um             396,230 um             same
+   SLVT share                 8.8%                        18.0%                  12.1%                  same
+   Hold buffers               683                         926                    1,077                  same
+   Scan chains                16 of 936 to 941, 1 of 200  16 of 938, 1 of 201    16 of 938, 1 of 201    same
+   =========================  ==========================  =====================  =====================  =====================
 
 Release 1.2's figures are those of its release run (run 19) on the ECO's
 configuration. The outline, pins, abstract, latency of 19 cycles and
-throughput of 100% are unchanged.
+throughput of 100% are unchanged. The hold buffers rose by 151: run 37,
+with the new tree and the first build's ECO margins, kept 971, and the
+larger margins of run 39 106 more (section 4).
 
 4. Closure at 666 ps
 ====================
@@ -144,14 +157,21 @@ run to run, because setup repair writes the accepted-word logic anew
    30   Run 28 with the ECO's repair price at 30                        +9.5   +3.0   51.0    17.7%   taken back: no gain
    31   Run 28 with an ECO step that slows the port registers' leaf     +17.5  +3.0   51.0    18.0%   sign-off: hold at FF -0.43 ps on a
                                                                                                       scan input's port path
-   34   Run 31 with a hold margin of 6.5 ps on port paths in the ECO    +17.8  +4.6   51.0    18.0%   release build
+   34   Run 31 with a hold margin of 6.5 ps on port paths in the ECO    +17.8  +4.6   51.0    18.0%   first release build
+   36   Tree for slew and skew alone, leaves BUFx4 to BUFx8 for up to   +9.1   +4.4   46.4    12.0%   clock pin slew 62.3 ps at SS, over the
+        32 registers within 25 um, slew aim 60 ps; M8 feed straps to                                  final stage's bound of 60 ps
+        the macros
+   37   Slew aim 52 ps                                                  +15.8  +4.7   43.0    12.1%   sign-off: hold at FF +1.9 ps on an ADC
+                                                                                                      input's port path
+   39   ECO hold margins 6.5 ps, port paths 10 ps                       +15.8  +6.4   43.1    12.1%   release build
    ===  ==============================================================  =====  =====  ======  ======  ========================================
 
-Runs 27, 32 and 33 were stopped or left out: run 27 at its tree for the
-change of run 28; run 32 in its ECO, whose step for macros ahead of their
-20 ps lead found none in the ECO's reading and was taken out again, since
-it cost minutes and changed nothing; run 33 repeated run 31 without that
-step, to the same final DEF.
+Runs 27, 32, 33 and 38 were stopped or left out: run 27 at its tree for
+the change of run 28; run 32 in its ECO, whose step for macros ahead of
+their 20 ps lead found none in the ECO's reading and was taken out again,
+since it cost minutes and changed nothing; run 33 repeated run 31 without
+that step, to the same final DEF; run 38 repeated run 37 after comments of
+its settings changed, to the same final DEF.
 
 The changes of the release build, each with the report that called for it,
 are the following.
@@ -180,7 +200,8 @@ are the following.
   20), so the ECO repairs hold to 5 ps. Port paths first kept 3 ps, since
   their hold delay costs most setup, but the sign-off read a scan input's
   hold at FF at -0.43 ps where the ECO had read +3.0 ps (run 31, three
-  endpoints), so they take 6.5 ps (run 34). A hold buffer with surplus on a
+  endpoints), so they took 6.5 ps (run 34), and from run 39 10 ps, with
+  6.5 ps on the other paths (see below). A hold buffer with surplus on a
   path short of setup is swapped to the first faster master that keeps the
   margin.
 * Repair price. The repair stopped short of its setup margin with a
@@ -189,37 +210,68 @@ are the following.
   from 9.5% to between 11% and 22% over the runs, within the cap of 25%.
 
 The register to register paths, the ten worst of release 1.1 among them,
-needed no change of their own: they met by +21.8 ps and more in the
-release build (section 5). Their skew of -41 to -48 ps and uncommon clock
-path of 128 to 262 ps are as in release 1.1.
+needed no change of their own: they met by +21.6 ps and more in the first
+release build and by +15.8 ps and more in the release build's final stage
+(section 5). Their skew of -35 to -52 ps and uncommon clock path of 72 to
+245 ps are of the same kind as in release 1.1.
 
-The clock spread at SS stays open at 51.0 ps against 50. Its late end is
-lane 0's coefficient and history request registers, 31.5 ps after the
-mean, and its early end the macros, at their 20 ps lead. A macro clock
-also fed from its leaf's output (run 28) brought lane 1's alignment macros
-to their aim and the spread from 58.8 to 51.0 ps; a lead of 17 ps gave
-48.7 ps (run 29), but that run's repair lengthened the port paths and was
-taken back; and the ECO step for macros ahead of their lead (run 32) found
-none.
+The first release build (run 35, the layout of run 34) missed three
+targets, which runs 36 to 39 met, each at its cause.
 
-Clock power misses its aim: 10.57 mW at 666 ps against 8.90 mW, and
-10.02 mW at 714 ps against release 1.2's 8.06 mW. The sign-off's power
-report by instance shows the cause in the leaves: the builder sized 533
-leaves BUFx8 and 148 BUFx12f, with 106 BUFx4, where release 1.2 had 525
-BUFx4, 185 BUFx8 and 24 BUFx12f, and there are 188 branch buffers against
-106. A trial of the tree stage on the release build's placement without
-the repair price of the tree stage's hook gave the same leaves, so the
-price is not the cause; the leaves follow the builder's slew aim on this
-placement. No attempt to bring them back was made within the release, and
-the aim is not a goal of the 1.50 GHz configuration, since a failing goal
-fails the whole sign-off and the locked list of open items takes no row.
+* Clock power, 10.57 mW against 8.90 mW at 666 ps. The sign-off's power
+  report by instance put the difference from release 1.2 in the leaves:
+  the builder had sized 533 leaves BUFx8 and 174 BUFx12 or BUFx12f, where
+  release 1.2 had 525 BUFx4, and there were 188 branch buffers against 106.
+  Trials of the tree stage alone on run 34's placement showed that the
+  builder, which sizes the tree against the data paths by default, upsized
+  the leaves where setup was short at 666 ps (release 1.2's placement gave
+  the same leaves under the 1.50 GHz constraints), and that the repair
+  price of the stage's hook and a price for power changed nothing. The
+  tree is now built for slew and skew alone, with leaves of BUFx8 down to
+  BUFx4 for up to 32 registers within 25 um, at a slew aim of 52 ps, since
+  the aim of 60 ps gave 62.3 ps at SS after routing in run 36. Clock power
+  is 8.55 mW at 666 ps and 8.11 mW at 714 ps (Clock Power at 1.50 GHz).
+* Static drop on VSS, 2.17% against 2.02%. The worst VSS pin was the same
+  as release 1.2's, lane 0's first alignment register file, which no VSS
+  M9 strap crosses: its VSS current reached the M9 strap beside it through
+  one core M8 strap at one end of its M7 straps. M8 feed straps now join
+  each macro to the nearest M9 strap of the net that does not cross it, in
+  the free bands between the core M8 straps, which stay the block's pins.
+  A trial on run 34's layout with the sign-off's own drop run gave 1.39%
+  on VSS; run 39's sign-off reads 2.32% on VDD and 1.39% on VSS at
+  1.50 GHz (Macro Feed Straps).
+* Clock spread at SS, 51.0 ps against 50 ps. Three attempts on the tree of
+  run 28 had moved it between 48.7 and 58.8 ps: a macro clock fed from the
+  leaf's output (run 28: 51.0 ps), a lead of 17 ps for the macros (run 29:
+  48.7 ps, taken back, since that run's repair lengthened the port paths)
+  and an ECO step for macros ahead of their lead (run 32: none found).
+  The shallower tree of the clock power fix (96 branch buffers against
+  188, mean arrival 236.0 ps at SS against 268.1 ps) brought it to 43.1 ps,
+  with the late end at lane 0's coefficient and history request registers
+  as before.
+
+Built without the data paths, the tree left setup at -24.6 ps ahead of
+the repair after it (run 34: -32.8 ps), and the repair met it with fewer
+SLVT cells: the share fell from 18.0% to 12.1%, and setup at SS at 666 ps
+reads +18.6 ps in the sign-off against the aim of +10 ps.
+
+Hold needed one more change. Run 37's sign-off read hold at FF at +1.9 ps
+on an ADC input's port path (``adc_sb1_data[0]`` to ``port_word1[0]``) that
+the router's timer read at +6.3 ps, and +2.7 ps on a register block path
+that it read at +4.7 ps. The port budgets count from the register whose
+clock arrives nearest the mean, and the sign-off's helper took a register
+clocked at FF 5.5 ps earlier at its early edge than the one that the
+router's copy of the helper took (139.0 against 144.5 ps); the register
+path's difference is extraction, since the router's timer read +2.7 ps too
+on the sign-off's FF parasitics. The ECO now repairs hold to 6.5 ps, and
+port paths to 10 ps (run 39), and the sign-off reads +4.2 ps at FF.
 
 5. Worst paths at 666 ps
 ========================
 
 The ten worst setup paths at SS and hold paths at FF of the release build
-at 666 ps, from ``make path-report``, are given below, then the ten worst
-register to register setup paths. Slack, skew and delays are in ps.
+at 666 ps, from ``make path-report`` on the final stage's timing, are given
+below, then the ten worst register to register setup paths. Slack, skew and delays are in ps.
 Uncommon is the launch and capture clock paths below their last common
 pin.
 
@@ -228,59 +280,60 @@ pin.
    ====  =================================  ===============  ==============================  ===============  ============  =====  ========  =====
    Rank  Startpoint                         Unit             Endpoint pin                    Unit             Cells, delay  Skew   Uncommon  Slack
    ====  =================================  ===============  ==============================  ===============  ============  =====  ========  =====
-   1     adc_iq                             ports            commit_control/D                port registers   4, 104        n/a    n/a       +17.8
-   2     adc_iq                             ports            commit_lane1/D                  port registers   4, 104        n/a    n/a       +17.8
-   3     adc_iq                             ports            commit_lane0/D                  port registers   4, 104        n/a    n/a       +17.8
-   4     adc_iq                             ports            run_lane0/D                     port registers   4, 102        n/a    n/a       +19.4
-   5     adc_iq                             ports            run_lane1/D                     port registers   4, 102        n/a    n/a       +19.4
-   6     adc_iq                             ports            run_output/D                    port registers   4, 102        n/a    n/a       +19.5
-   7     adc_iq                             ports            run_control/D                   port registers   4, 102        n/a    n/a       +19.7
-   8     adc_valid                          ports            expect_q/D                      port registers   4, 112        n/a    n/a       +20.1
-   9     adc_clip[1]                        port registers   adc_clip[1]                     ports            3, 136        n/a    n/a       +20.9
-   10    u_lane0/u_halfband/products[0][1]  lane 0 halfband  u_lane0/u_halfband/total[25]/D  lane 0 halfband  16, 589       -42.0  130.4     +21.6
+   1     u_lane0/u_halfband/products[0][1]  lane 0 halfband  u_lane0/u_halfband/total[32]/D  lane 0 halfband  16, 601       -40.6  137.9     +15.8
+   2     u_lane1/u_halfband/products[0][1]  lane 1 halfband  u_lane1/u_halfband/total[29]/D  lane 1 halfband  17, 594       -34.7  138.6     +17.0
+   3     u_lane1/u_halfband/products[0][1]  lane 1 halfband  u_lane1/u_halfband/total[31]/D  lane 1 halfband  17, 592       -34.7  138.6     +17.6
+   4     adc_iq                             ports            run_lane0/D                     port registers   4, 104        n/a    n/a       +18.6
+   5     adc_iq                             ports            run_lane1/D                     port registers   4, 104        n/a    n/a       +18.7
+   6     adc_iq                             ports            run_output/D                    port registers   4, 103        n/a    n/a       +18.8
+   7     adc_iq                             ports            commit_lane1/D                  port registers   4, 106        n/a    n/a       +18.9
+   8     adc_iq                             ports            commit_lane0/D                  port registers   4, 106        n/a    n/a       +18.9
+   9     adc_iq                             ports            commit_control/D                port registers   4, 106        n/a    n/a       +18.9
+   10    adc_iq                             ports            run_control/D                   port registers   4, 103        n/a    n/a       +19.1
    ====  =================================  ===============  ==============================  ===============  ============  =====  ========  =====
 
 
 .. table:: Ten worst register to register setup paths at SS
 
-   ====  =========================================  ====================  =========================================  ====================  ============  =====  ========  =====
-   Rank  Startpoint                                 Unit                  Endpoint pin                               Unit                  Cells, delay  Skew   Uncommon  Slack
-   ====  =========================================  ====================  =========================================  ====================  ============  =====  ========  =====
-   1     u_lane0/u_halfband/products[0][1]          lane 0 halfband       u_lane0/u_halfband/total[25]/D             lane 0 halfband       16, 589       -42.0  130.4     +21.6
-   2     u_lane1/u_halfband/pairs[3][6]             lane 1 halfband       u_lane1/u_halfband/products[3][21]/D       lane 1 halfband       17, 591       -42.6  174.5     +23.0
-   3     u_lane0/u_halfband/products[0][1]          lane 0 halfband       u_lane0/u_halfband/total[32]/D             lane 0 halfband       16, 594       -42.8  129.6     +23.1
-   4     u_lane0/u_fir/g_mult[9].u_mult/product[8]  lane 0 FIR            u_lane0/u_fir/g_tap[9].node_sum[30]/D      lane 0 FIR            14, 581       -43.3  193.9     +24.1
-   5     u_lane1/u_fir/g_mult[8].u_mult/product[9]  lane 1 FIR            u_lane1/u_fir/g_tap[15].node_sum[22]/D     lane 1 FIR            14, 581       -40.7  196.5     +24.2
-   6     u_lane0/u_loop/u_cordic/iteration[1]       lane 0 tracking loop  u_lane0/u_loop/u_cordic/y[27]/D            lane 0 tracking loop  15, 592       -40.0  79.1      +24.3
-   7     u_lane0/u_fir/g_mult[1].u_mult/product[0]  lane 0 FIR            u_lane0/u_fir/g_tap[1].node_sum[31]/D      lane 0 FIR            17, 578       -42.4  190.8     +24.3
-   8     u_lane1/u_nco/nco_cos[2]                   lane 1 NCO            u_lane1/u_mixer/i_cos[20]/D                lane 1 mixer          16, 566       -47.5  260.9     +24.4
-   9     u_lane0/u_fir/g_tap[4].node_delayed[0]     lane 0 FIR            u_lane0/u_fir/g_tap[3].node_sum[31]/D      lane 0 FIR            17, 577       -42.2  191.0     +24.4
-   10    u_lane0/u_loop/u_pilot1/rows_cos[42]       lane 0 tracking loop  u_lane0/u_loop/u_pilot1/rotated_imag[8]/D  lane 0 tracking loop  16, 588       -40.4  131.6     +24.5
-   ====  =========================================  ====================  =========================================  ====================  ============  =====  ========  =====
+   ====  ====================================  ====================  =======================================  ====================  ============  =====  ========  =====
+   Rank  Startpoint                            Unit                  Endpoint pin                             Unit                  Cells, delay  Skew   Uncommon  Slack
+   ====  ====================================  ====================  =======================================  ====================  ============  =====  ========  =====
+   1     u_lane0/u_halfband/products[0][1]     lane 0 halfband       u_lane0/u_halfband/total[32]/D           lane 0 halfband       16, 601       -40.6  137.9     +15.8
+   2     u_lane1/u_halfband/products[0][1]     lane 1 halfband       u_lane1/u_halfband/total[29]/D           lane 1 halfband       17, 594       -34.7  138.6     +17.0
+   3     u_lane1/u_halfband/products[0][1]     lane 1 halfband       u_lane1/u_halfband/total[31]/D           lane 1 halfband       17, 592       -34.7  138.6     +17.6
+   4     u_lane1/u_halfband/products[0][1]     lane 1 halfband       u_lane1/u_halfband/total[34]/D           lane 1 halfband       17, 593       -34.9  138.4     +21.1
+   5     u_lane1/u_halfband/products[0][1]     lane 1 halfband       u_lane1/u_halfband/total[28]/D           lane 1 halfband       16, 593       -34.6  138.7     +21.4
+   6     u_lane0/u_halfband/products[0][1]     lane 0 halfband       u_lane0/u_halfband/total[16]/D           lane 0 halfband       16, 593       -40.2  72.4      +21.6
+   7     u_lane0/u_halfband/products[0][1]     lane 0 halfband       u_lane0/u_halfband/total[27]/D           lane 0 halfband       16, 590       -41.3  137.2     +22.5
+   8     u_lane1/u_halfband/products[0][1]     lane 1 halfband       u_lane1/u_halfband/total[30]/D           lane 1 halfband       16, 588       -34.6  138.7     +23.5
+   9     u_lane0/u_nco/nco_sin[8]              lane 0 NCO            u_lane0/u_mixer/q_sin[41]/D              lane 0 mixer          17, 562       -51.9  245.4     +24.9
+   10    u_lane1/u_loop/u_pilot1/phase_top[8]  lane 1 tracking loop  u_lane1/u_loop/u_pilot1/sine_early[2]/D  lane 1 tracking loop  14, 587       -41.7  82.7      +25.0
+   ====  ====================================  ====================  =======================================  ====================  ============  =====  ========  =====
 
 
 The uncommon clock path of the ten worst register to register setup paths
-is a mean of 167.8 ps over 10 register pairs, largest 260.9 ps.
+is a mean of 136.9 ps over 10 register pairs, largest 245.4 ps (first build:
+167.8 ps).
 
 .. table:: Ten worst hold paths at FF
 
-   ====  ==========================================  ==============  =============================================  ==============  ============  =====  ========  =====
-   Rank  Startpoint                                  Unit            Endpoint pin                                   Unit            Cells, delay  Skew   Uncommon  Slack
-   ====  ==========================================  ==============  =============================================  ==============  ============  =====  ========  =====
-   1     u_regs/g_staged[0].lock_thresh_value[1]     register block  u_regs/active_lock_thresh[0][1]/D              register block  1, 41         +29.2  238.9     +4.6
-   2     spare_band_sum_ff0                          port registers  spare_band_sum_ff1/SI                          port registers  0, 26         +15.3  234.2     +4.9
-   3     u_regs/g_staged[1].pilot1_freq_value[27]    register block  u_regs/active_pilot1_freq[1][27]/D             register block  1, 37         +24.4  243.3     +4.9
-   4     u_lane1/u_fir/g_mult[4].u_mult/sum_row[19]  lane 1 FIR      u_lane1/u_fir/g_mult[4].u_mult/sum_row[20]/SI  lane 1 FIR      0, 30         +25.6  119.3     +4.9
-   5     u_regs/g_staged[0].lock_thresh_value[4]     register block  u_regs/active_lock_thresh[0][4]/D              register block  1, 41         +29.0  238.1     +4.9
-   6     u_regs/bus_read_data[12]                    register block  u_regs/bus_read_data[13]/SI                    register block  0, 29         +23.7  149.0     +5.0
-   7     u_regs/g_staged[0].pilot1_ref_value[8]      register block  u_regs/active_pilot1_ref[0][8]/D               register block  1, 41         +29.0  237.7     +5.1
-   8     u_regs/g_staged[0].pilot1_ref_value[13]     register block  u_regs/active_pilot1_ref[0][13]/D              register block  1, 40         +28.2  238.1     +5.1
-   9     u_regs/g_staged[0].pilot1_ref_value[4]      register block  u_regs/active_pilot1_ref[0][4]/D               register block  1, 42         +29.7  238.0     +5.1
-   10    u_regs/g_staged[0].pilot1_ref_value[0]      register block  u_regs/active_pilot1_ref[0][0]/D               register block  1, 42         +29.6  238.5     +5.1
-   ====  ==========================================  ==============  =============================================  ==============  ============  =====  ========  =====
+   ====  ==========================================  ====================  ==============================================  ====================  ============  =====  ========  =====
+   Rank  Startpoint                                  Unit                  Endpoint pin                                    Unit                  Cells, delay  Skew   Uncommon  Slack
+   ====  ==========================================  ====================  ==============================================  ====================  ============  =====  ========  =====
+   1     u_lane1/u_fir/g_mult[3].u_mult/sum_row[24]  lane 1 FIR            u_lane1/u_fir/g_mult[2].u_mult/digit_two[7]/SI  lane 1 FIR            0, 31         +24.4  95.9      +6.4
+   2     u_regs/g_staged[0].kp_value[0]              register block        u_regs/active_kp[0][0]/D                        register block        1, 45         +30.2  208.5     +6.4
+   3     u_lane0/u_loop/lookup_corr[3]               lane 0 tracking loop  u_lane0/u_halfband/corr_line[0][3]/D            lane 0 halfband       1, 42         +27.7  204.8     +6.5
+   4     u_lane1/u_loop/stat_correction[0]           lane 1 tracking loop  u_lane1/u_loop/stat_correction[9]/SI            lane 1 tracking loop  0, 26         +24.2  46.8      +6.5
+   5     u_regs/g_staged[0].pilot0_freq_value[0]     register block        u_regs/active_pilot0_freq[0][0]/D               register block        1, 44         +31.1  210.6     +6.5
+   6     u_regs/g_staged[1].pilot1_freq_value[1]     register block        u_regs/active_pilot1_freq[1][1]/D               register block        1, 43         +28.2  211.9     +6.5
+   7     u_lane1/u_loop/stat_correction[4]           lane 1 tracking loop  u_lane1/u_loop/stat_correction[0]/SI            lane 1 tracking loop  0, 27         +24.9  46.7      +6.5
+   8     u_regs/g_staged[0].lock_count_value[3]      register block        u_regs/active_lock_count[0][3]/D                register block        1, 42         +27.0  212.9     +6.5
+   9     u_regs/g_staged[1].pilot0_freq_value[1]     register block        u_regs/active_pilot0_freq[1][1]/D               register block        1, 42         +28.4  211.5     +6.5
+   10    u_regs/g_staged[0].pilot0_freq_value[3]     register block        u_regs/active_pilot0_freq[0][3]/D               register block        1, 45         +31.3  210.4     +6.6
+   ====  ==========================================  ====================  ==============================================  ====================  ============  =====  ========  =====
 
 
-The hold paths' uncommon clock path is a mean of 217.5 ps over 10 register pairs, largest 243.3 ps.
+The hold paths' uncommon clock path is a mean of 166.0 ps over 10 register pairs, largest 212.9 ps.
 
 The stall and broadcast paths at SS, 666 ps, from the final stage, are
 given below.
@@ -290,17 +343,17 @@ given below.
    =================================  =========  ===========  ========================
    Path                               Slack      Fanout       Limits
    =================================  =========  ===========  ========================
-   Stall, four start registers        +143.0 ps  13 largest   met, no slew or load
+   Stall, four start registers        +106.3 ps  13 largest   met, no slew or load
                                                               violation
-   Stall to 42 clock-gate enables     +173.5 ps
-   Broadcast, 24 start registers      +27.1 ps   51 largest   met, no slew or load
+   Stall to 42 clock-gate enables     +118.2 ps
+   Broadcast, 24 start registers      +32.0 ps   49 largest   met, no slew or load
                                                               violation
    =================================  =========  ===========  ========================
 
 6. Spare cells
 ==============
 
-Nine groups of 16 cells, 144 cells or 0.161% of the 89,263 placed cells,
+Nine groups of 16 cells, 144 cells or 0.162% of the 89,141 placed cells,
 stand where their units' cells are densest after global placement. Their
 contents are given in the Koel-REC Recombiner Specification, section 11.8,
 and their places, from ``make check-spares``, are given below, with the
@@ -311,15 +364,15 @@ count of the unit's cells within 10 um of the group.
    =========  ===========  ===========  ============  =====================
    Group      x (um)       y (um)       Unit cells    Of them within 10 um
    =========  ===========  ===========  ============  =====================
-   regs       85.65        64.63        2,538         816
-   handshake  136.19       104.81       525           356
-   loop0      114.79       74.17        3,889         1,108
-   loop1      104.75       54.07        3,863         1,098
-   nco0       175.83       64.65        1,889         1,277
-   nco1       176.35       24.86        1,890         1,156
-   out0       194.25       44.95        3,496         1,245
-   out1       195.26       14.80        3,489         1,391
-   band_sum   202.01       66.74        342           152
+   regs       85.76        64.68        2,577         850
+   handshake  136.25       104.78       525           356
+   loop0      114.65       74.25        3,900         1,118
+   loop1      104.86       54.07        3,869         1,102
+   nco0       175.74       64.63        1,898         1,268
+   nco1       176.33       24.82        1,889         1,153
+   out0       194.32       44.97        3,498         1,240
+   out1       195.26       14.80        3,500         1,398
+   band_sum   201.96       66.77        342           151
    =========  ===========  ===========  ============  =====================
 
 The picture marks the groups on the layout (``make spares-picture``).
@@ -362,8 +415,9 @@ sign-off are in section 2.
    Held-word assertions, bad input        fail on the faulty copy as they must
    Floorplan and scan check               pass, 17 chains, every scan flop chained
    Spare cell check                       13 of 13 items, and each of 8 bad inputs fails its item
-   Views check                            14 of 14 items, arcs within 0.37 ps of the flat timing
-   Release targets check                  6 of 6 without a failure, two of them open
+   Views check                            14 of 14 items, arcs within 0.36 ps of the flat timing
+   Release targets check                  6 of 6 without a failure, one of them open (uncommon
+                                          clock path)
    Equivalence, routed netlist to RTL     EQUIVALENT
    Scan shift simulation                  pass, 16 chains of 938 and one of 201 flip-flops
    Folding proof                          EQUIVALENT (section 7)
@@ -395,10 +449,14 @@ The following was not checked or not covered.
   macro power scaled by 714/666 from those estimates.
 * No RTL change was made for timing, so the specification's rules for such
   a change were not exercised.
-* The static drop on VSS at 1.50 GHz (2.17%) is over release 1.2's
-  2.02%, and no grid change was tried; the clock power aim is missed
-  (section 4).
+* The feed straps' trial used the sign-off's drop run on a patched copy
+  of run 34's database; the straps of the release build were judged by the
+  sign-off's own checks (grid, ir, drc, lvs, frozen) only.
+* The tree trials of the clock power record ran the tree stage alone and
+  read power with the router's estimate on placement wires; only runs 36,
+  37 and 39 went through routing.
 * The flow's readings of hold at FF differ from the sign-off's by up to
-  3.4 ps on port paths; the ECO's margins are set from the runs of this
-  record, not from a model of that difference.
+  4.4 ps on port paths and about 2 ps on register paths; the ECO's margins
+  are set from the runs of this record, not from a model of that
+  difference.
 
