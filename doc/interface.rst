@@ -47,15 +47,16 @@ register space, bits 9:8 select the global block (0), lane 0 (1) or lane 1
 (2), and bits 7:0 the offset. Staged registers read back their staged value
 and take effect at a commit. An address that maps to nothing reads 0 and
 ignores writes, with a done status. A write to a read-only register or to a
-history memory is answered failed. ``LOCK`` is the exception: its bit 1 is
-cleared by a write (Section 2.1).
+history memory is answered failed. ``LOCK`` is the exception: its bits 1 and
+2 are cleared by a write (Sections 2.1 and 2.2).
 
 .. table:: Global registers (base 0x000)
 
    ======  ================  ====  ===========  =================================================
    Offset  Name              Mode  Reset        Fields
    ======  ================  ====  ===========  =================================================
-   0x00    ``ID``            RO    0x4B520001   Block identifier
+   0x00    ``ID``            RO    0x4B520002   Block identifier. Bits 7:0, register map
+                                                revision
    0x01    ``CONTROL``       W     0            Bit 0 ``SWITCH``: write 1 to request a profile
                                                 switch. Reads 0
    0x02    ``STATUS``        RO    0            Bit 0 ``SWITCH_PENDING``, bit 1 ``SWITCH_REFUSED``
@@ -80,14 +81,19 @@ cleared by a write (Section 2.1).
    0x09    ``LOCK_THRESH``    Staged  0x0400      Bits 15:0, largest ``|e|`` counted as locked
    0x0A    ``LOCK_COUNT``     Staged  8           Bits 7:0, consecutive dumps needed for lock
    0x10    ``LOCK``           Status  0           Bit 0, lock status. Bit 1 ``LOST``, set when
-                                                  bit 0 falls, cleared by a write with bit 1 set
+                                                  bit 0 falls, cleared by a write with bit 1 set.
+                                                  Bit 2 ``CLIPPED``, set when the lane's FIR
+                                                  saturates, cleared by a write with bit 2 set
    0x11    ``DUMP_COUNT``     RO      0           Bits 15:0, dumps since reset; bits 7:0 are the
                                                   next history address
    0x12    ``CORRECTION``     RO      0           Newest loop correction ``c``
    ======  =================  ======  ==========  ================================================
 
 Bit 1 of ``LOCK`` is new in release 1.2. In release 1.1 ``LOCK`` holds
-bit 0 alone and a write to it is answered failed.
+bit 0 alone and a write to it is answered failed. Bit 2 of ``LOCK`` is new in
+release 1.4, which reads ``ID`` as 0x4B520002. Up to release 1.3 ``ID`` reads
+0x4B520001 and bit 2 of ``LOCK`` reads 0, so firmware can tell the two apart
+by the revision in bits 7:0 of ``ID``.
 
 .. table:: Memory windows (lane 0 base 0x400, lane 1 base 0x800)
 
@@ -128,7 +134,7 @@ each other. The rules are given in the following table.
    =============================================  ===================================================
 
 A write to ``LOCK`` is answered done, whether or not a switch is pending.
-Bit 0 and bits 31:2 ignore writes. The register block records a fall one
+Bit 0 and bits 31:3 ignore writes. The register block records a fall one
 ``clk_core`` edge after the dump edge at which bit 0 falls. A read of bit 1
 returns the recorded flag OR a fall that is still to be recorded, so bit 1
 reads set in the same read that first shows bit 0 clear. In the timing of
@@ -143,6 +149,49 @@ are as follows:
   sets it again at ``D + 1``. One performed at ``E = D + 1`` meets the
   recording of the fall, and ``LOST`` is not cleared. In both cases
   ``LOST`` ends set. One at ``E = D + 2`` or later clears it.
+
+2.2 Saturation record
+---------------------
+
+``adc_clip`` shows the saturation of the FIR output word that it carries, and
+changes with every accepted word, so a saturation between two reads of the
+port can go unseen. ``CLIPPED`` holds it until firmware clears it. It is set
+at the ``clk_core`` edge at which that subband's ``adc_clip`` register loads
+a 1, that is at each run cycle whose FIR output word saturated (Koel-REC
+Specification, section 3.3). In a cycle with no accepted word ``adc_clip``
+holds its value and ``CLIPPED`` is not set, even where ``adc_clip`` reads 1.
+Each lane has its own bit, and the two never affect each other. The rules
+are given in the following table.
+
+.. table:: ``CLIPPED`` of one lane
+
+   =============================================  ===================================================
+   Event                                          Effect on ``CLIPPED``
+   =============================================  ===================================================
+   ``adc_clip`` of the lane loads a 1             Set
+   ``adc_clip`` loads a 0, or holds               None
+   Write to ``LOCK`` with bit 2 set               Cleared, unless a saturation meets the write (below)
+   Write to ``LOCK`` with bit 2 clear             None
+   Saturation and clearing write in one cycle     Ends set
+   Core reset (``rst_core_n``)                    Cleared
+   Ring reset (``rst_ring_n``) alone              None
+   Commit                                         None
+   =============================================  ===================================================
+
+Bits 1 and 2 of ``LOCK`` are cleared independently. A write of 0x2 clears
+``LOST`` alone, 0x4 ``CLIPPED`` alone and 0x6 both, in the lane addressed.
+A read of bit 2 returns the recorded flag. In the timing of Section 4.4,
+with ``adc_clip`` of the lane loading a 1 at edge ``C``, the outcomes are as
+follows:
+
+- A read performed at ``E = C`` returns ``CLIPPED`` as it stood before
+  ``C``.
+- A read performed at ``E = C + 1`` or later returns ``CLIPPED`` set, until
+  a write clears it. The first read to show the saturation is therefore
+  performed at the edge after the one at which ``adc_clip`` goes to, or
+  stays at, 1 for that word.
+- A clearing write performed at ``E = C`` meets the saturation, and
+  ``CLIPPED`` ends set. One performed at ``E = C + 1`` or later clears it.
 
 3. Resets
 =========
@@ -210,6 +259,7 @@ state. The outcomes are given in the following table.
    ==============================  ==================================================  ==================================================
    Registers (Section 2)           Return to their reset values                        Keep their values
    ``LOST`` (Section 2.1)          Cleared, and not set by the lock status clearing    Kept
+   ``CLIPPED`` (Section 2.2)       Cleared                                             Kept
    Coefficient and history words   Keep their contents                                 Keep their contents
    ADC words                       Not accepted while the core logic is in reset       Accepted as usual
    Ring frames                     Forwarded as usual                                  Not forwarded, ``ring_out_valid`` low
@@ -308,8 +358,9 @@ on the address and on ``SWITCH_PENDING``, as the following table gives.
    Coefficient word                             done                 busy, not written
    ``CONTROL`` with bit 0 set                   done or failed       busy
    ``CONTROL`` with bit 0 clear                 done, no effect      done, no effect
-   ``LOCK`` with bit 1 set                      done, clears LOST    done, clears LOST
-   ``LOCK`` with bit 1 clear                    done, no effect      done, no effect
+   ``LOCK`` with bit 1 or bit 2 set             done, clears LOST    done, clears LOST
+                                                or CLIPPED, or both  or CLIPPED, or both
+   ``LOCK`` with bits 1 and 2 clear             done, no effect      done, no effect
    Other read-only register or history window   failed               failed
    Unmapped address                             done, ignored        done, ignored
    ===========================================  ===================  ===================
@@ -356,7 +407,8 @@ relative to ``E`` are given in the following table.
    Register read                         The value held just before ``E``, with a pending ``LOST``
                                          (Section 2.1)
    Staged register or ``CONTROL`` write  Takes effect at ``E``
-   ``LOCK`` write                        Clears ``LOST`` at ``E``, unless a fall meets it (Section 2.1)
+   ``LOCK`` write                        Clears ``LOST`` or ``CLIPPED`` at ``E``, unless a fall or a
+                                         saturation meets it (Sections 2.1 and 2.2)
    Switch accepted                       May commit from the Q word taken at edge ``E`` + 17 on
    Coefficient word access               Memory cycle at ``E`` + 2
    History read                          Memory cycle at ``E`` + 2, or ``E`` + 3 when a dump of the

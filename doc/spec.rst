@@ -877,3 +877,97 @@ power check runs the workload at 666 ps, and the crossing and reset
 scenarios are run at 666 ps outside the locked testbench, with cases
 generated for 666 ps and the 1.50 GHz reset minimum of the Koel-REC
 Interface, section 3.1 (Crossing and Reset Runs at 1.50 GHz).
+
+13. Saturation record
+=====================
+
+Release 1.4 adds bit 2 of each lane's ``LOCK`` register, ``CLIPPED``, and
+sets the register map revision in bits 7:0 of ``ID`` to 0x02 (Koel-REC
+Interface, sections 2 and 2.2). It is a metal-only change on release 1.3's
+routed layout, made with the spare cells of section 11.8. No cell is added,
+removed, moved or resized, fill stays, and the layers from V5 up are
+release 1.3's, so only the masks M1 to M5 and V1 to V4 change.
+
+13.1 Logic
+----------
+
+Each lane ``l`` has one flag register, with the terms below. ``run`` is
+``run_control``, which is loaded from the accepted-word strobe in the same
+cycle as ``run_output``, the enable of the ``adc_clip`` registers, so the
+flag sets exactly when ``adc_clip[l]`` loads a 1. The FIR's own clip
+register holds its value through an ADC gap, so it is never used alone.
+
+.. table:: Terms of the flag of lane l
+
+   ==================  ===================================================================
+   Term                Function
+   ==================  ===================================================================
+   Set                 ``run & fir_clip[l]``
+   Clear               ``bus_request & bus_write & lock_select[l] & bus_write_data[2]``
+   Next value          ``~rst & (set | (clipped[l] & ~clear))``, ``rst`` the register
+                       block's core reset copy
+   Read, bit 2         ``clipped[l]`` when ``LOCK`` of lane ``l`` is read
+   ==================  ===================================================================
+
+``lock_select[l]`` decodes address 0x110 or 0x210, so the clear of one lane
+never touches the other, and the request term makes it one cycle long,
+since the capture registers hold the access until the next one. ``LOST``
+keeps its own clear on bit 1. The read term enters ``bus_read_data[2]`` only
+on a read, so a write's answer still carries data 0. ``ID`` reads 0x4B520002
+by clearing bit 0 and setting bit 1 of ``bus_read_data`` on a read of
+address 0x000.
+
+13.2 Spare cells used
+---------------------
+
+The change uses 23 gates and two flip-flops of three spare groups. The
+register block's group makes lane 0's flag, the request and write term and
+the read of both flags, the loop1 group makes lane 1's flag, and the loop0
+group, beside the read data registers, the read strobe and the ``ID``
+revision. An OA21 with both A pins joined serves as an AND2 where the
+group's own is taken. The cells are given below.
+
+.. table:: Spare cells of the saturation record
+
+   ======  ==============================  ===============================================
+   Group   Cells                           Function
+   ======  ==============================  ===============================================
+   regs    SDFHx1                          Flag of lane 0, ``clipped[0]`` on QN inverted
+           NOR2                            Set of lane 0, from the QN of ``run_control``
+                                           and of the FIR's clip register
+           AND2                            ``lock_select[0]``, lane block and offset 0x10
+           AOI21                           Hold of lane 0, ``clipped & ~clear``
+           OA21                            Next value of lane 0, with the core reset
+           INV                             ``clipped[0]`` for the read
+           NAND2, INV                      ``bus_request & bus_write``
+           AO22                            ``CLIPPED`` of the lane read
+           OR2                             ``ID`` bit 1, on the register's own value in
+                                           the hold term of ``bus_read_data[1]``
+   loop1   SDFHx1, NOR2, AND2, AOI21,      The flag of lane 1, as lane 0's
+           OA21, INV
+   loop0   OA21 as AND2                    With ``bus_write_data[2]``, the clearing write
+                                           of either lane
+           NOR2                            Read strobe, ``bus_request & ~bus_write``
+           AO21                            Read term into ``bus_read_data[2]``
+           NAND2, INV                      Address 0x000, from the block and offset
+                                           decode
+           OAI21, INV                      ``ID`` read, with the read strobe
+           OR2                             ``ID`` bit 1, on the inverted enable in the
+                                           hold term of ``bus_read_data[1]``
+           AND2                            ``ID`` bit 0, on the global block's term of
+                                           ``bus_read_data[0]``
+   ======  ==============================  ===============================================
+
+The read data registers of bits 0 and 1 end the register block's longest
+read paths, with 56 ps to spare at 666 ps, and the read mux's own ID
+decode arrives late, so the revision decodes address 0x000 afresh from the
+early block and offset terms, and enters where the change leaves the most
+slack. Bit 1 is set on both inputs of the AND term that holds the
+register's value, so that the term that carries the late read data is not
+lengthened.
+
+The flags stay in the scan chains that release 1.3 stitched them into, and
+keep their clock leaves. The nets that the change taps are found in release
+1.3's netlist by their function, since synthesis and repair renamed the
+decode nets, and the equivalence checks prove the result against the
+patched RTL.
