@@ -43,9 +43,12 @@ $(CROSSING_1500_STAMP): tests/gen_cases.py $(wildcard model/*.py) $(CROSSING_150
 # Sources
 # ============================================================================
 
-# Design files with the held-word checker, testbench and macro models
+# Design files with the held-word checker, testbench, macro models and the
+# access time checker
+CROSSING_1500_CHECKER ?= tests/crossing_1500/koel_rec_access_checker.sv
+
 CROSSING_1500_FILES := $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))') \
-                       $(wildcard tests/models/*.sv)
+                       $(wildcard tests/models/*.sv) $(CROSSING_1500_CHECKER)
 
 # Absolute paths, with rtl/ taken from the folder given
 crossing_1500_sources = $(patsubst $(CURDIR)/rtl/%,$(1)/%,$(addprefix $(CURDIR)/,$(CROSSING_1500_FILES)))
@@ -70,12 +73,15 @@ CROSSING_1500_LOGS = $(foreach run,$(CROSSING_1500_RUNS),$(CROSSING_1500_DIR)/$(
 $(CROSSING_1500_LOGS): $(CROSSING_1500_DIR)/%.log: $(CROSSING_1500_STAMP)
 	$(call crossing_1500_run,$*,$(CROSSING_1500_RTL),$@)
 
-# An assertion error fails a run even where the testbench passes it.
+# An assertion error fails a run even where the testbench passes it. A run
+# without the access time checker's summary, or with no access checked, fails
+# too.
 crossing-1500: $(CROSSING_1500_LOGS)
 	@failed=0; \
 	for run in $(CROSSING_1500_RUNS); do \
 	    log=$(CROSSING_1500_DIR)/$$run.log; \
-	    if grep -q '^BENCH PASS' $$log && grep -q '^exit status 0$$' $$log && ! grep -q -E '^(ERROR|%Error)' $$log; then \
+	    if grep -q '^BENCH PASS' $$log && grep -q '^exit status 0$$' $$log && ! grep -q -E '^(ERROR|%Error)' $$log && \
+	       grep -q '^NOTE access time checked on [1-9]' $$log; then \
 	        grep '^NOTE' $$log; \
 	        echo "PASS $$run at $(CROSSING_1500_PERIOD_NS) ns"; \
 	    else \
@@ -93,13 +99,17 @@ crossing-1500: $(CROSSING_1500_LOGS)
 
 # Each patch of tests/crossing_1500/ goes with the run that must catch it and
 # the message that the run must fail on.
-CROSSING_1500_BAD ?= request_sync_one_stage core_hold_reset
+CROSSING_1500_BAD ?= request_sync_one_stage core_hold_reset acknowledge_sync_one_stage
 
 CROSSING_1500_BAD_RUN_request_sync_one_stage     = ring_traffic
 CROSSING_1500_BAD_MESSAGE_request_sync_one_stage = ^ERROR ring .* gave [0-9a-fx]+ with done, expected
 
 CROSSING_1500_BAD_RUN_core_hold_reset            = reset_crossing
 CROSSING_1500_BAD_MESSAGE_core_hold_reset        = ^ERROR ring .* gave 00000000 with done, expected [0-9a-f]+
+
+# The testbench passes this copy, and the access time checker fails it.
+CROSSING_1500_BAD_RUN_acknowledge_sync_one_stage     = ring_traffic
+CROSSING_1500_BAD_MESSAGE_acknowledge_sync_one_stage = access_time: answer to [0-9a-f]+ left [0-9]+ ring cycles after its request, expected 10
 
 # An empty CROSSING_1500_PATCHED runs the copies unchanged, where the target
 # fails.
