@@ -98,6 +98,9 @@ include tests/unit/rec_regs_bad_input.mk
 include tests/crossing_1500/crossing_1500.mk
 include tests/spares/spares.mk
 
+# Release 1.4: the saturation record ECO on release 1.3's final layout
+include eco/eco2.mk
+
 # Folding proof of release 1.3: synthesis of the RTL on main against
 # release 1.2's RTL, which is commit f313c57's RTL with the ECO's patch
 # applied. The checker compares the netlist with the patched RTL register
