@@ -282,6 +282,78 @@ def read_def(path, cells):
 
 
 # ============================================================================
+# Used cell table
+# ============================================================================
+
+USED_HEADER = ["group", "cell", "master", "function", "pins"]
+
+
+def read_used(path):
+    """Rows of the ECO's table of connected spare cells, by cell."""
+    try:
+        with open(path) as source:
+            lines = source.read().split("\n")
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    if lines[0].rstrip("\r").split("\t") != USED_HEADER:
+        raise Failure(f"{path}: the first line is not the header {' '.join(USED_HEADER)}")
+    if lines[-1]:
+        raise Failure(f"{path}: the last line has no line end, the file is cut short")
+    rows = {}
+    for number, line in enumerate(lines[1:-1], 2):
+        fields = line.rstrip("\r").split("\t")
+        if len(fields) != len(USED_HEADER) or not all(field.strip() for field in fields):
+            raise Failure(f"{path}:{number}: unparsed row, {len(fields)} fields")
+        group, cell, master, function, pin_text = fields
+        pins = {}
+        for pair in pin_text.split():
+            pin, equals, net = pair.partition("=")
+            if not pin or not equals or not net or pin in pins:
+                raise Failure(f"{path}:{number}: unparsed pin and net {pair!r}")
+            pins[pin] = net
+        if cell in rows:
+            raise Failure(f"{path}:{number}: {cell} listed twice")
+        rows[cell] = {"group": group, "master": master, "function": function, "pins": pins}
+    return rows
+
+
+def read_clock_nets(path):
+    """Net on the CLK pin of each spare flip-flop in the layout before the
+    change. A plain scan, since the rest of that DEF is not needed."""
+    clocks = {}
+    pin = re.compile(r"\( (spare_\w+) CLK \)")
+    section = False
+    ended = False
+    net = None
+    try:
+        source = open(path)
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    with source:
+        for line in source:
+            stripped = line.strip()
+            if not section:
+                if stripped.startswith("NETS "):
+                    section = True
+                elif stripped == "END DESIGN":
+                    ended = True
+                continue
+            if stripped == "END NETS":
+                section = False
+                continue
+            if stripped.startswith("- "):
+                net = stripped.split()[1]
+            if "spare_" in line:
+                for instance in pin.findall(line):
+                    clocks[instance] = net
+    if section or not ended:
+        raise Failure(f"{path}: ends inside {'its nets' if section else 'the design'}, the file is cut short")
+    if not clocks:
+        raise Failure(f"{path}: no spare flip-flop clock in its nets")
+    return clocks
+
+
+# ============================================================================
 # Layout
 # ============================================================================
 
@@ -388,7 +460,7 @@ class Report:
             print(f"PASS {key}: {text}")
 
 
-def check(layout, settings, report):
+def check(layout, settings, report, used=None, base_clocks=None):
     groups, gates, flop_cell, tie_cell, share_max = settings
 
     # Expected cells of each group
@@ -434,6 +506,14 @@ def check(layout, settings, report):
     def exists(name):
         return name in layout.components
 
+    # Cells that the ECO connected are judged by their rows alone.
+    listed = set(used or {})
+
+    def unlisted(name):
+        return exists(name) and name not in listed
+
+    spare_word = "" if used is None else "unlisted "
+
     # Tie nets
     tie_nets = {}
     problems = []
@@ -455,18 +535,18 @@ def check(layout, settings, report):
         tie_net = tie_nets.get(group["name"])
         if tie_net is None:
             continue
-        for gate in filter(exists, group["gates"]):
+        for gate in filter(unlisted, group["gates"]):
             for pin, direction in layout.cells[layout.master(gate)]["pins"].items():
                 if direction != "INPUT":
                     continue
                 net = layout.net_of.get((gate, pin))
                 if net != tie_net:
                     problems.append(f"{gate} {pin} on {net or 'no net'}, not {tie_net}")
-        for flop in filter(exists, group["flops"]):
+        for flop in filter(unlisted, group["flops"]):
             net = layout.net_of.get((flop, "D"))
             if net != tie_net:
                 problems.append(f"{flop} D on {net or 'no net'}, not {tie_net}")
-    report.item("inputs", "every gate input and flip-flop D on its group's tie net", problems)
+    report.item("inputs", f"every {spare_word}gate input and flip-flop D on its group's tie net", problems)
 
     problems = list(tie_problems)
     for group in groups:
@@ -486,7 +566,7 @@ def check(layout, settings, report):
     # Gate outputs
     problems = []
     for group in groups:
-        for gate in filter(exists, group["gates"]):
+        for gate in filter(unlisted, group["gates"]):
             for pin, direction in layout.cells[layout.master(gate)]["pins"].items():
                 if direction == "INPUT":
                     continue
@@ -494,7 +574,10 @@ def check(layout, settings, report):
                 if net is not None and len(layout.nets[net]) > 1:
                     others = [" ".join(other) for other in layout.nets[net] if other != (gate, pin)]
                     problems.append(f"{gate} {pin} drives {net} to {', '.join(others[:3])}")
-    report.item("outputs", "every gate output open (no net, or a net with no other pin)", problems)
+    report.item("outputs", f"every {spare_word}gate output open (no net, or a net with no other pin)", problems)
+
+    if used is not None:
+        check_used(layout, groups, tie_nets, used, base_clocks, report)
 
     # Flip-flop clocks
     def clock_input(instance):
@@ -656,6 +739,157 @@ def check(layout, settings, report):
 
 
 # ============================================================================
+# Used cells
+# ============================================================================
+
+def chain_load(layout, instance, pin):
+    """A scan input, scan port or a repeater of the chain on a QN net."""
+    if instance == "PIN":
+        return pin.startswith("scan_out")
+    if pin == "SI":
+        return True
+    return not instance.startswith("spare_") and layout.repeater_input(instance) == pin
+
+
+def check_used(layout, groups, tie_nets, used, base_clocks, report):
+    group_of = {cell: group for group in groups for cell in group["cells"]}
+
+    # Rows against the layout
+    problems = []
+    lines = []
+    flops = []
+    for cell, row in used.items():
+        group = group_of.get(cell)
+        if cell not in layout.components:
+            problems.append(f"{cell}: no such cell in the layout")
+            continue
+        if group is None or cell == group["tie"]:
+            problems.append(f"{cell}: no spare gate or flip-flop of the settings")
+            continue
+        if group["name"] != row["group"]:
+            problems.append(f"{cell} belongs to group {group['name']}, the table gives {row['group']}")
+        master = layout.master(cell)
+        if master != row["master"]:
+            problems.append(f"{cell} is {master}, the table gives {row['master']}")
+        pins = layout.cells[master]["pins"]
+        is_flop = cell in group["flops"]
+        if is_flop:
+            flops.append(cell)
+            inputs, outputs = ["D"], ["QN"]
+        else:
+            inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+            outputs = [pin for pin, direction in pins.items() if direction != "INPUT"]
+
+        for pin in inputs + outputs:
+            if pin not in row["pins"]:
+                problems.append(f"{cell}: the table gives no net for {pin}")
+        for pin, net in row["pins"].items():
+            if pin not in pins:
+                problems.append(f"{cell}: the table names {pin}, which {master} lacks")
+                continue
+            found = layout.net_of.get((cell, pin))
+            if found != net:
+                problems.append(f"{cell} {pin} on {found or 'no net'}, the table gives {net}")
+
+        for pin in inputs:
+            net = layout.net_of.get((cell, pin))
+            if net is None:
+                problems.append(f"{cell} {pin} is open")
+            elif net == tie_nets.get(group["name"]):
+                problems.append(f"{cell} {pin} left on the tie net {net}")
+            elif len(layout.drivers(net)) != 1:
+                problems.append(f"{cell} {pin} on {net}, which has {len(layout.drivers(net))} drivers")
+
+        for pin in outputs:
+            net = layout.net_of.get((cell, pin))
+            if net is None:
+                problems.append(f"{cell} {pin} is open")
+                continue
+            drivers = layout.drivers(net)
+            if drivers != [(cell, pin)]:
+                others = [" ".join(driver) for driver in drivers if driver != (cell, pin)]
+                problems.append(f"{cell} {pin} shares {net} with {', '.join(others)}")
+            loads = [(instance, load) for instance, load in layout.nets[net]
+                     if (instance, load) not in drivers]
+            if is_flop:
+                loads = [(instance, load) for instance, load in loads if not chain_load(layout, instance, load)]
+            if not loads:
+                problems.append(f"{cell} {pin} on {net} drives {'no logic beside the chain' if is_flop else 'nothing'}")
+
+        # Farthest driver of an input or load of the output
+        reach = 0.0
+        nets = []
+        for pin in row["pins"]:
+            net = layout.net_of.get((cell, pin))
+            shown = net.replace("\\", "") if net else "-"
+            nets.append(f"{pin}={shown}")
+            if net is None or not layout.placed(cell):
+                continue
+            if pin in outputs:
+                others = [instance for instance, load in layout.nets[net] if (instance, load) != (cell, pin)]
+            else:
+                others = [instance for instance, driver in layout.drivers(net)]
+            for instance in others:
+                if instance not in ("PIN", cell) and layout.placed(instance):
+                    reach = max(reach, distance(layout.centre(cell), layout.centre(instance)))
+        kind = cell[len(f"spare_{group['name']}_"):]
+        lines.append(f"  {group['name']:<10} {kind:<6} {master:<20} {row['function']:<20} {reach:>6.1f}  "
+                     f"{' '.join(nets)}")
+
+    print()
+    print("Spare cells in use, with the layout's nets on the pins that the table lists. Reach is the")
+    print("distance in um from the cell to the farthest driver of its inputs or load of its output.")
+    print()
+    print(f"  {'Group':<10} {'Kind':<6} {'Master':<20} {'Function':<20} {'Reach':>6}  Nets")
+    for line in lines:
+        print(line)
+    print()
+    report.item("used", f"each of the {len(used)} cells of the table ({len(used) - len(flops)} gates, "
+                f"{len(flops)} flip-flops) in its group, of its master, on the table's nets, with no input "
+                "open or tied and its output driving logic", problems)
+
+    # Connected spares missing from the table
+    problems = []
+    for group in groups:
+        tie_net = tie_nets.get(group["name"])
+        for gate in group["gates"]:
+            if gate not in layout.components or gate in used:
+                continue
+            for pin, direction in layout.cells[layout.master(gate)]["pins"].items():
+                net = layout.net_of.get((gate, pin))
+                if direction == "INPUT" and net is not None and net != tie_net:
+                    problems.append(f"{gate} {pin} on {net}")
+                elif direction != "INPUT" and net is not None and len(layout.nets[net]) > 1:
+                    problems.append(f"{gate} {pin} drives {net}")
+        for flop in group["flops"]:
+            if flop not in layout.components or flop in used:
+                continue
+            net = layout.net_of.get((flop, "D"))
+            if net is not None and net != tie_net:
+                problems.append(f"{flop} D on {net}")
+            net = layout.net_of.get((flop, "QN"))
+            if net is not None:
+                taps = [f"{instance} {pin}" for instance, pin in layout.nets[net]
+                        if (instance, pin) != (flop, "QN") and not chain_load(layout, instance, pin)]
+                if taps:
+                    problems.append(f"{flop} QN on {net} reaches {', '.join(taps[:3])}")
+    report.item("listed", "every spare cell connected beyond its tie net and scan chain listed in the table",
+                problems)
+
+    # Clocks of the used flip-flops
+    problems = []
+    for flop in flops:
+        before = base_clocks.get(flop)
+        now = layout.net_of.get((flop, "CLK"))
+        if before is None:
+            problems.append(f"{flop} has no clock net in the layout before the change")
+        elif now != before:
+            problems.append(f"{flop} CLK on {now or 'no net'}, before the change on {before}")
+    report.item("clock", f"each used flip-flop's CLK on its net before the change ({len(flops)} flip-flops)",
+                problems)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -664,24 +898,38 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="table of the spare cells that an ECO connected")
+    parser.add_argument("--base", help="DEF before the ECO, for the used flip-flops' clocks")
     args = parser.parse_args()
+    if (args.used is None) != (args.base is None):
+        parser.error("--used and --base must be given together")
 
     report = Report()
+    inputs = "settings, LEF files and DEF"
+    if args.used:
+        inputs = "settings, LEF files, DEF, used cell table and DEF before the change"
+    used = base_clocks = None
     try:
         settings = read_settings(args.settings)
+        if args.used:
+            used = read_used(args.used)
+            base_clocks = read_clock_nets(args.base)
         layout = Layout(args.def_file, args.lef)
         groups, gates, flop_cell, tie_cell, share_max = settings
         for cell in [flop_cell, tie_cell] + [cell for kind, cell in gates]:
             if cell not in layout.cells:
                 raise Failure(f"the settings name {cell}, which no LEF file holds")
     except Failure as error:
-        report.item("read", "settings, LEF files and DEF read", [str(error)])
+        report.item("read", f"{inputs} read", [str(error)])
     except Exception as error:
-        report.item("read", "settings, LEF files and DEF read", [f"{type(error).__name__}: {error}"])
+        report.item("read", f"{inputs} read", [f"{type(error).__name__}: {error}"])
     else:
-        report.item("read", f"settings, LEF files and {args.def_file} read", [])
+        if args.used:
+            report.item("read", f"settings, LEF files, {args.def_file}, {args.used} and {args.base} read", [])
+        else:
+            report.item("read", f"settings, LEF files and {args.def_file} read", [])
         try:
-            check(layout, settings, report)
+            check(layout, settings, report, used, base_clocks)
         except Exception as error:
             report.item("run", "the check ran to its end", [f"{type(error).__name__}: {error}"])
     print(f"spare check: {report.passed} passed, {report.failed} failed")
