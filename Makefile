@@ -98,8 +98,10 @@ include tests/unit/rec_regs_bad_input.mk
 include tests/crossing_1500/crossing_1500.mk
 include tests/spares/spares.mk
 
-# Release 1.4: the saturation record ECO on release 1.3's final layout
+# Release 1.4: the saturation record ECO on release 1.3's final layout, and
+# its own testbench runs
 include eco/eco2.mk
+include tests/clipped/clipped.mk
 
 # Folding proof of release 1.3: synthesis of the RTL on main against
 # release 1.2's RTL, which is commit f313c57's RTL with the ECO's patch
@@ -153,15 +155,20 @@ signoff-sources:
 
 # Whole sign-off of the routed block, then the project's own checks
 SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift \
-                 check-spares check-spares-bad-input crossing-1500 crossing-1500-bad-input unit-rec_regs-bad-input
+                 check-spares check-spares-bad-input crossing-1500 crossing-1500-bad-input unit-rec_regs-bad-input \
+                 $(ECO2_CHECKS)
 
-# Both speed grades judge the one layout: the 1.40 GHz configuration, then
-# the 1.50 GHz one, then the project's own checks. The release bars apply
-# unless SIGNOFF_FLAGS is set empty.
-SIGNOFF_CONFIGS = koel_rec koel_rec_1500
+# Release 1.4's checks of the patched copy and the ECO netlist
+ECO2_CHECKS = eco2-reset-xcheck eco2-review-cases eco2-unit eco2-unit-bad-input eco2-check-views eco2-check-targets \
+              eco2-check-spares eco2-check-spares-bad-input clipped-rtl clipped-netlist clipped-bad-input eco2-equiv eco2-scan-shift
+
+# Both speed grades judge release 1.3's layout and release 1.4's ECO of it:
+# the 1.40 GHz configurations, then the 1.50 GHz ones, then the project's
+# own checks. The release bars apply unless SIGNOFF_FLAGS is set empty.
+SIGNOFF_CONFIGS = koel_rec koel_rec_1500 koel_rec_eco2 koel_rec_eco2_1500
 SIGNOFF_FLAGS  ?= --release
 
-signoff: gds views picture
+signoff: gds views picture eco2-final eco2-gds eco2-views eco2-picture
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$$config; echo "$$?" > $(BUILD)/signoff/$$config.status; \
 	done
@@ -180,7 +187,8 @@ signoff: gds views picture
 # Every check runs, and the closing line counts them.
 CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) unit-rec_regs-bad-input \
             crossing-1500 crossing-1500-bad-input place report early check-floorplan final check-spares check-spares-bad-input \
-            check-views check-targets equiv scan-shift
+            check-views check-targets equiv scan-shift \
+            eco2-source eco2-sources eco2-final $(ECO2_CHECKS)
 
 ci:
 	@passed=0; failed=0; \

@@ -206,5 +206,13 @@ eco2-reset-xcheck eco2-review-cases eco2-unit-bad-input: eco2-source
 eco2-unit: eco2-source
 	$(ECO2_MAKE) unit-rec_regs
 
-eco2-check-views eco2-check-targets: eco2-views
-	$(ECO2_MAKE) $(patsubst eco2-%,%,$@)
+eco2-check-views: eco2-views
+	$(ECO2_MAKE) check-views
+
+# The path report of the ECO reads release 1.3's table of the hold buffers
+# that its ECO stage took out or put back, which the metal-only change
+# keeps.
+eco2-check-targets: eco2-final tests/release_targets.py tests/release_targets_eco2.toml
+	cp $(FLOW_DIR)/reports/eco_hold_buffers.tsv $(ECO2_FLOW)/reports/eco_hold_buffers.tsv
+	$(ECO2_MAKE) path-report
+	$(PYTHON) tests/release_targets.py tests/release_targets_eco2.toml $(ECO2_FLOW) $(ECO2_DIR)/build/paths

@@ -137,6 +137,12 @@ max    = 133.6
 figure = "clock_power_mw"
 max    = 8.16
 
+# Latency of release 1.3, on the patched RTL and the ECO's netlists
+[[goal]]
+figure = "bench_fixed_latency_cycles"
+min    = 19
+max    = 19
+
 # Metal-only: no cell added, removed, resized or moved, and few nets routed
 # again
 [[goal]]

@@ -151,6 +151,12 @@ max    = 8.60
 figure = "ir_drop_pct"
 max    = 2.56
 
+# Latency of release 1.3, on the patched RTL and the ECO's netlists
+[[goal]]
+figure = "bench_fixed_latency_cycles"
+min    = 19
+max    = 19
+
 # Metal-only: no cell added, removed, resized or moved, and few nets routed
 # again
 [[goal]]
