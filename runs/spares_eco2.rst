@@ -160,7 +160,7 @@ are deleted after their runs. The runs on the edited DEF are listed below.
    =====================  ======================================================  ========  ======================
    Damage                 Change                                                  Expected  Items failed
    =====================  ======================================================  ========  ======================
-   used-row-removed       the row of ``spare_loop0_mux2`` taken out of the table  listed    inputs, outputs, listed
+   used-row-removed       the row of ``spare_regs_mux2`` taken out of the table  listed    inputs, outputs, listed
    used-wrong-master      the row of ``spare_regs_and2`` gives AND2x4             used      used
    used-wrong-group       the row of ``spare_loop1_nor2`` gives group regs        used      used
    used-table-cut         the table cut short inside its last row                 read      read

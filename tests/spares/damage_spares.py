@@ -22,7 +22,7 @@ DAMAGES = {
 
 # Damages of an ECO layout and its table of used cells
 USED_DAMAGES = {
-    "used-row-removed": "the row of spare_loop0_mux2 taken out of the table",
+    "used-row-removed": "the row of spare_regs_mux2 taken out of the table",
     "used-wrong-master": "the row of spare_regs_and2 giving AND2x4_ASAP7_75t_L",
     "used-wrong-group": "the row of spare_loop1_nor2 giving group regs",
     "used-table-cut": "the table cut short inside its last row",
@@ -170,7 +170,7 @@ def damage_table(source_path, target_path, damage):
         lines = source.read().split("\n")
     rows = {line.split("\t")[1]: index for index, line in enumerate(lines) if line.count("\t") >= 4}
 
-    for cell in ("spare_loop0_mux2", "spare_regs_and2", "spare_loop1_nor2"):
+    for cell in ("spare_regs_mux2", "spare_regs_and2", "spare_loop1_nor2"):
         if cell not in rows:
             sys.exit(f"{source_path}: no row of {cell}")
 
@@ -180,7 +180,7 @@ def damage_table(source_path, target_path, damage):
         lines[rows[cell]] = "\t".join(fields)
 
     if damage == "used-row-removed":
-        del lines[rows["spare_loop0_mux2"]]
+        del lines[rows["spare_regs_mux2"]]
     elif damage == "used-wrong-master":
         change_field("spare_regs_and2", 2, "AND2x4_ASAP7_75t_L")
     elif damage == "used-wrong-group":
