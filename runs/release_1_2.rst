@@ -366,7 +366,7 @@ of the ECO stage changed.
                                                 caught by ``acquire``
    ``equiv`` against the patched synthesis      6 of 6 items passed
    ``rtl`` against the patched RTL              7 of 7 items passed
-   eqcheck of the ECO netlist                   equivalent, ``make eco1-equiv``
+   Equivalence proof of the ECO netlist         equivalent, ``make eco1-equiv``
    Scan shift through every chain               17 of 17 chains, chain 8 with 941 flip-flops
    Four-state reset check                       BENCH PASS, with both lanes' ``lock_lost`` and
                                                 ``lock_previous`` known after reset
