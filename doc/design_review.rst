@@ -114,3 +114,37 @@ that covers each are given below.
    G5    Two figures of the plan were wrong: the clock   Minor     8.90 mW and about 16 ps are used.                     release targets, release record
          power aim and the slack to be found at 666 ps.
    ====  ==============================================  ========  ====================================================  ===============================
+
+4. Metal-only change review
+===========================
+
+The plan of release 1.4, ``CLIPPED`` and the ``ID`` revision made with
+release 1.3's spare cells on its routed layout, was read for faults in
+operation, at limits and mode changes, and against the budgets before it
+was built. The findings and the run or check that covers each are given
+below.
+
+.. table:: Metal-only change review findings
+
+   ====  ==============================================  ========  ====================================================  ===============================
+   Id    Failing case                                    Severity  Fix                                                   Covered by
+   ====  ==============================================  ========  ====================================================  ===============================
+   T1    The FIR's clip register holds its value         Serious   The flag takes the clip term qualified by the         ``gap`` run of the saturation
+         through an ADC gap, so a flag set from it                 accepted-word strobe that loads ``adc_clip``, so it   record runs on the patched RTL
+         alone sets with ``adc_clip`` at 0 and defeats             sets exactly when ``adc_clip`` loads a 1.             and the ECO netlist; unit case
+         a clearing write made in the gap.                                                                               and broken copy ``clipped_
+                                                                                                                         without_run``; review case T1
+   T2    Rerouting the changed nets replaces their       Serious   Taps add branches alone. The change is routed in a    frozen check of both ECO
+         wiring on V5 to M7, and the router moves                  scratch layout where every other net and the kept     configurations (base layers,
+         neighbours and clock trunks, which breaks the             wiring are special wiring, and the new wiring is      clock tree, V5 to V9); record's
+         frozen layers and the clock power aim.                    spliced in on M2 to M5.                               changed layers and shapes
+   T3    No existing write select fits the clear of      Serious   Each lane's clear is request, write, that lane's      ``lanes`` and ``clear_edge``
+         bit 2. Reusing ``LOST``'s clear leaves 0x4                ``LOCK`` decode and write data bit 2; the gates are   runs; unit cases and broken
+         without effect, and the either-lane select                counted by kind, with loop0 and loop1 as overflow     copies ``clipped_clear_both_
+         without the request clears both lanes and                 groups.                                               lanes`` and ``clipped_clear_
+         stays asserted.                                                                                                 bit1``; review case T3
+   T4    The 714 ps configuration's aims were missing.   Minor     Setup of at least 30 ps and power within 0.5% of      1.40 GHz ECO configuration's
+                                                                   release 1.3 at 714 ps.                                goals
+   T5    The plan said no buffer can be added, though    Minor     Each group's buffer stays free for the longest net;   release record, spare check
+         each group holds a spare buffer.                          none was needed.
+   ====  ==============================================  ========  ====================================================  ===============================
