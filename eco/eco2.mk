@@ -30,13 +30,17 @@ $(ECO2_KEYS)/source.md5: $(ECO2_INPUTS) FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The copy is made beside the old one and moved in whole, so that a run
+# that reads the old copy never meets release 1.3's cases in it.
 $(ECO2_DIR)/design.json: $(ECO2_KEYS)/source.md5
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r $(ECO2_COPY) $(ECO2_SRC)/
-	patch -d $(ECO2_SRC) -p1 --quiet < $(ECO2_PATCH)
-	cd $(ECO2_SRC) && $(PYTHON) tests/gen_cases.py > $(CURDIR)/$(ECO2_DIR)/gen_cases.log 2>&1 \
+	rm -rf $(ECO2_SRC).new
+	mkdir -p $(ECO2_SRC).new
+	cp -r $(ECO2_COPY) $(ECO2_SRC).new/
+	patch -d $(ECO2_SRC).new -p1 --quiet < $(ECO2_PATCH)
+	cd $(ECO2_SRC).new && $(PYTHON) tests/gen_cases.py > $(CURDIR)/$(ECO2_DIR)/gen_cases.log 2>&1 \
 	    || (tail -20 $(CURDIR)/$(ECO2_DIR)/gen_cases.log; exit 1)
+	rm -rf $(ECO2_SRC)
+	mv $(ECO2_SRC).new $(ECO2_SRC)
 	$(PYTHON) eco/design_json.py $(ECO2_SRC) $@
 
 eco2-source: $(ECO2_DIR)/design.json

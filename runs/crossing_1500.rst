@@ -236,7 +236,8 @@ data of the write cut by the reset (0xa6f6) instead of the reset value
   reset for ``CORE_RESET_CYCLES``.
 - A ring reset shorter than its minimum was not tried.
 - A copy with one stage of the acknowledge synchronizer removed passed both
-  runs, so neither case catches that fault. The in-reset flag synchronizers
-  were not tried.
+  runs of this record. The access time check added since then catches it
+  (Acknowledge Synchronizer Check). The in-reset flag synchronizers were
+  not tried.
 - ``core_hold_status_stable`` and the ring side held-word assertions did
   not fail in these runs.
