@@ -199,14 +199,23 @@ eco2-update-views: eco2-views
 eco2-sources: eco2-source
 	signoff run signoff/koel_rec_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco2_sources
 
-# The equivalence proof compares the ECO netlist with the patched RTL. Its
-# hints are release 1.3's synthesis stages, whose names the ECO netlist
-# keeps, since the patched copy's synthesis names its internal registers
-# afresh.
-eco2-equiv eco2-scan-shift: eco2-final
+# The equivalence proof compares the ECO netlist with the patched RTL,
+# relating registers through the patched synthesis's stages by name, so
+# its copy of the netlist gives the two flags' spare flip-flops the names
+# of the registers they hold.
+ECO2_CHECKS_DIR = $(abspath $(ECO2_DIR))/checks
+
+eco2-equiv: eco2-final eco2-synth tests/name_flags.py
+	rm -rf $(ECO2_DIR)/checks/netlist $(ECO2_DIR)/checks/named
+	$(ECO2_MAKE) CHECK_DB=$(ECO2_FLOW_ABS)/12_final.odb CHECK_DIR=$(ECO2_CHECKS_DIR) $(ECO2_CHECKS_DIR)/netlist/koel_rec.v
+	mkdir -p $(ECO2_DIR)/checks/named
+	$(PYTHON) tests/name_flags.py $(ECO2_DIR)/checks/netlist/koel_rec.v $(ECO2_FLOW)/reports/eco2_spares.tsv \
+	    $(ECO2_FLOW)/synth/koel_rec.v $(ECO2_DIR)/checks/named/koel_rec.v
+	$(ECO2_MAKE) CHECK_DIR=$(ECO2_CHECKS_DIR) CHECK_NETLIST=$(ECO2_CHECKS_DIR)/named/koel_rec.v equiv
+
+eco2-scan-shift: eco2-final
 	rm -rf $(ECO2_DIR)/checks/netlist
-	$(ECO2_MAKE) CHECK_DB=$(ECO2_FLOW_ABS)/12_final.odb CHECK_DIR=$(abspath $(ECO2_DIR))/checks \
-	    EQUIV_HINTS=$(abspath $(FLOW_DIR))/synth/stages $(patsubst eco2-%,%,$@)
+	$(ECO2_MAKE) CHECK_DB=$(ECO2_FLOW_ABS)/12_final.odb CHECK_DIR=$(ECO2_CHECKS_DIR) scan-shift
 
 eco2-reset-xcheck eco2-review-cases eco2-unit-bad-input: eco2-source
 	$(ECO2_MAKE) $(patsubst eco2-%,%,$(patsubst eco2-unit-bad-input,unit-rec_regs-bad-input,$@))
