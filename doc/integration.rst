@@ -350,6 +350,36 @@ outputs open. Their places are given in the Release 1.3 Build Record,
 section 6. They take 144 cells, 0.16% of the placed cells, and draw only
 leakage and the spare flip-flops' clock power.
 
+8.1 Release 1.4
+---------------
+
+Release 1.4 adds bit 2 of each lane's ``LOCK`` register, ``CLIPPED``, which
+holds a saturation of that lane's crossover FIR until firmware clears it
+with a write of bit 2, and reads ``ID`` as 0x4B520002 (Koel-REC Interface,
+sections 2 and 2.2). Firmware tells a release 1.4 block from earlier ones by
+bits 7:0 of ``ID``. Firmware that polls ``LOCK`` should read it, note bit 2,
+and write 4 to clear it, or 6 to clear ``LOST`` and ``CLIPPED`` together.
+Firmware written for release 1.3, which compares ``LOCK`` with 1 or 3,
+must mask bit 2. Every other register, the cycle behaviour and the latency
+are release 1.3's.
+
+The change is made in metal alone on release 1.3's layout, with 25 of its
+spare cells, in the regs, loop0 and loop1 groups. Only the masks of M2 to
+M5 and V1 to V4 change. M1, every base layer and every layer from V5 up are
+release 1.3's, and so are the die, every pin shape and place, the pin
+order, the supply pins and the clock tree. The sign-off's frozen check
+holds all of these against release 1.3's final DEF.
+
+The views of release 1.4 stand in ``views/eco2/`` and are built by ``make
+eco2-views`` into ``build/eco2/build/handoff/``. The abstract holds the same
+pins and shapes as release 1.3's, in another order. The timing models were
+written from the ECO's layout. The change touches no port path, and every
+table value of their 824 arc tables lies within 0.16 ps of release 1.3's
+at SS, 0.12 ps at TT and 0.09 ps at FF, so the channel's timing with
+release 1.3's models holds. The budgets, insertion delays, supply pins and
+static drop of sections 3 to 5 hold for release 1.4, with the figures of
+the release 1.4 build record.
+
 9. Known limits
 ===============
 

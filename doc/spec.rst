@@ -971,3 +971,15 @@ keep their clock leaves. The nets that the change taps are found in release
 1.3's netlist by their function, since synthesis and repair renamed the
 decode nets, and the equivalence checks prove the result against the
 patched RTL.
+
+13.3 Tests
+----------
+
+The testbench's cases of release 1.4 come from the patched case generator:
+``ID`` reads expect 0x4B520002, and ``saturate`` adds reads of both lanes'
+``LOCK`` after its clips, writes of 0x2, 0x4 and 0x6, a clearing write in
+an ADC gap with ``adc_clip`` at 1 followed by a read of 0, a ring reset
+that keeps the flag and a core reset that clears it. The other cases'
+outputs, ``gaps_a`` and ``gaps_b`` among them, are release 1.3's. The
+flag's edges are covered by the saturation record runs and the register
+block's unit test (Saturation Record Bench Runs).
