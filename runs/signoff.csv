@@ -44,6 +44,21 @@ koel_rec_1500,setup_slack_ns,0.018558
 koel_rec_1500,synth_cells,84103
 koel_rec_1500,timed_endpoints,77829
 koel_rec_1500,wire_length_um,396230
+koel_rec_eco2,bench_fixed_latency_cycles,19
+koel_rec_eco2,bench_throughput_pct,100
+koel_rec_eco2,cell_area_um2,13554.6
+koel_rec_eco2,core_area_um2,25547
+koel_rec_eco2,die_area_um2,26984.9
+koel_rec_eco2,excepted_endpoints,340
+koel_rec_eco2,exceptions,15
+koel_rec_eco2,hold_slack_ns,0.004194
+koel_rec_eco2,max_delays_ns,10.714
+koel_rec_eco2,period_ns,0.714
+koel_rec_eco2,power_mw,132.911
+koel_rec_eco2,setup_slack_ns,0.065221
+koel_rec_eco2,synth_cells,84505
+koel_rec_eco2,timed_endpoints,77833
+koel_rec_eco2,wire_length_um,396995
 koel_rec_eco2_1500,bench_fixed_latency_cycles,19
 koel_rec_eco2_1500,bench_throughput_pct,100
 koel_rec_eco2_1500,cell_area_um2,13554.6
