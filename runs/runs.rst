@@ -59,6 +59,14 @@ taps and macros.
    38   Final               +15.8      0.0       +4.7       0          89,035    0    13,545         ``release_1_3.rst``
    39   Sign-off            +18.6      0.0       +4.2       0          89,141    0    13,555         ``release_1_3.rst``
    40   Sign-off            +18.6      0.0       +4.2       0          89,141    0    13,555         ``release_1_3.rst``
+   41   ECO route check     n/a        n/a       n/a        n/a        89,141    9    13,555         ``release_1_4.rst``
+   42   ECO final           -20.6      -27.9     +6.4       n/a        89,141    0    13,555         ``release_1_4.rst``
+   43   ECO final           -59.9      -81.8     +6.4       n/a        89,141    0    13,555         ``release_1_4.rst``
+   44   ECO final           -45.4      -45.4     +6.4       n/a        89,141    0    13,555         ``release_1_4.rst``
+   45   ECO final           -13.9      -13.9     +6.4       n/a        89,141    0    13,555         ``release_1_4.rst``
+   46   ECO final           +4.5       0.0       +6.4       n/a        89,141    0    13,555         ``release_1_4.rst``
+   47   Sign-off            +18.7      0.0       +4.2       n/a        89,141    0    13,555         ``release_1_4.rst``
+   48   Sign-off            +18.7      0.0       +4.2       n/a        89,141    0    13,555         ``release_1_4.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -127,3 +135,14 @@ alone. Run 40 is the release build from a clean clone, whose final DEF
 equals run 39's byte for byte. The causes are in ``clock_power.rst``,
 ``grid_feeds.rst`` and ``release_1_3.rst``, section 4. All used 8 threads
 for placement and 6 from the clock tree on.
+
+Runs 41 to 48 are release 1.4's ECO on release 1.3's final layout, which
+they take unchanged, so cells and area are release 1.3's and no placement
+or global route ran. Runs 41 to 46 give the final stage's figures at
+666 ps, run 47 those of the 1.50 GHz sign-off in the working tree, whose
+``--record`` runs wrote both ECO configurations' figures to
+``signoff.csv``, and run 48 is the release build from a clean clone. Run 41
+stopped at the router's check of the spliced layout, whose nine
+violations counted there are given in its DRC column. The record of each
+run's change is ``release_1_4.rst``, section 6. The ECO's steps used 8
+threads and its route and final stage 6.
