@@ -205,7 +205,28 @@ The routed DEF of an earlier scratch, whose taps had pin anchors, was given
 with the plan of a later one and failed on all three scratch nets of the
 taps ("pins differ from the plan").
 
-6. Unchecked
+6. Use in Release 1.4
+=====================
+
+On release 1.4's change, 46 nets with 80 new pins, the first scratch route
+joined taps to kept wiring where it passed closer, and the router's check
+of the spliced layout reported same-net overlap markers at those joins,
+which the sign-off's routing check would count. ``eco/eco2.mk`` therefore
+joins every tap to a pin (``--anchor pin``) and wraps the step in a loop
+of at most six tries. Where the router finds no access point on an anchor
+pin, which its own kept via shuts in (``eco_route.py shut``), or where the
+router's check of the spliced layout names a tap's net (``eco_route.py
+blame``), that pin goes to an avoided list (``--avoid``) and the scratch
+layout is written again. A pin without access that is no anchor, or a
+violation that names no tap, fails the stage, and so does any router
+violation left in the spliced layout. The release build took two tries and
+avoided three pins, and the sign-off's frozen and routing checks passed
+(Release 1.4 Build Record, sections 2 to 4). A cut from a net of several
+loads once left a kept wire end that broke end-of-line spacing to a
+neighbour, which the blame loop cannot mend, so the ECO cuts only nets of
+one load.
+
+7. Unchecked
 ============
 
 * Antenna rules were not judged, as the kit has none.
