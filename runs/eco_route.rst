@@ -223,8 +223,10 @@ violation left in the spliced layout. The release build took two tries and
 avoided three pins, and the sign-off's frozen and routing checks passed
 (Release 1.4 Build Record, sections 2 to 4). A cut from a net of several
 loads once left a kept wire end that broke end-of-line spacing to a
-neighbour, which the blame loop cannot mend, so the ECO cuts only nets of
-one load.
+neighbour, which the blame loop cannot mend, so a single input of the
+``ID`` revision is taken only where it is its net's one load. The two nets
+of the hold term that bit 1 takes are cut from nets of 34 and 4 loads, and
+their spliced layout passed the check.
 
 7. Unchecked
 ============
