@@ -181,6 +181,36 @@ its output open (``make eco2-check-spares``).
    loop0   ``spare_loop0_and2``    AND2    ``ID`` bit 0, global block's term
    ======  ======================  ======  ===============================================
 
+The existing nets that the change taps or cuts are given below with the
+function by which they were found. The 23 new nets join only spare pins
+and the moved load pins, and their names begin with ``eco2_``.
+
+.. table:: Existing nets changed
+
+   =======================  ========  ==================================  =======================================
+   Net                      Change    Function                            New loads, moved loads
+   =======================  ========  ==================================  =======================================
+   ``_0745_``               tap       ``run_control``, QN                 set gates of both lanes
+   ``u_lane0/_0611_``       tap       lane 0 FIR clip register, QN        set gate of lane 0
+   ``u_lane1/_0611_``       tap       lane 1 FIR clip register, QN        set gate of lane 1
+   ``u_regs/_0499_``        tap       lane 0 block (address 11:8 is 1)    ``LOCK`` select of lane 0
+   ``u_regs/_0495_``        tap       lane 1 block (address 11:8 is 2)    ``LOCK`` select of lane 1
+   ``u_regs/_1682_``        tap       offset 0x10                         both ``LOCK`` selects
+   ``u_regs/_0497_``        tap       request                             request and write NAND2
+   ``net472``               tap       write                               request and write NAND2, read strobe
+   ``net6955``              tap       request, inverted                   read strobe
+   ``_1213_``               tap       write data bit 2                    clearing write
+   ``net309``, ``net312``   tap       core reset copy, inverted           next flag of each lane
+   ``u_regs/_0616_``        tap       global block (address 11:8 is 0)    address 0x000 NAND2
+   ``u_regs/_0492_``        tap       offset 0x00                         address 0x000 NAND2
+   ``scan_spare_*_ff0_qn``  tap       each flag's QN, its scan link       hold gate and read inverter
+   ``u_regs/_1766_``        cut, tap  next state of ``bus_read_data[2]``  AO21 of the read, D pin moved
+   ``u_regs/_1675_``        cut, tap  global block's term of bit 0        ``ID`` bit 0 AND2, AO32 input moved
+   ``net5454``              cut, tap  inverted enable, bit 1's hold term  ``ID`` bit 1 OR2, AO32 input moved
+   ``_1662_``               cut, tap  ``bus_read_data[1]``'s own value    ``ID`` bit 1 OR2, two AO32 inputs moved
+   ``spare_*_tied``         cut       tie nets of regs, loop0, loop1      25 inputs taken off
+   =======================  ========  ==================================  =======================================
+
 The change uses 23 gates and two flip-flops, against about 15 gates in the
 plan: six gates go to decoding address 0x000 and the ``ID`` read afresh and
 to setting bit 1 on two nets, since the read mux's own ``ID`` decode
