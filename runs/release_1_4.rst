@@ -98,7 +98,9 @@ capture registers (``bus_read_data[0]``, ``[24]`` and ``[30]``, +23.2 to
 +23.5 ps), whose launch and capture clock paths part about 250 ps above
 their pins. The working tree's ``--record`` runs without the release bars gave
 SIGNOFF PASS koel_rec_eco2 and koel_rec_eco2_1500, 30 checks each, with
-the record check not applicable.
+the record check not applicable. Local CI (``.ci/run`` on a clean clone
+with an empty home folder, the ECO stage and its checks among them) passed
+44 of 44 checks on commit ``da60abe`` in 1,358 s.
 
 3. ECO stage
 ============
