@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: fold-equiv unit synth floorplan place report scan-enable-report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
+.PHONY: fold-equiv fold-equiv-bad-input unit synth floorplan place report scan-enable-report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -98,28 +98,48 @@ include tests/unit/rec_regs_bad_input.mk
 include tests/crossing_1500/crossing_1500.mk
 include tests/spares/spares.mk
 
-# Release 1.4: the saturation record ECO on release 1.3's final layout, and
-# its own testbench runs
-include eco/eco2.mk
+# Saturation record runs on the RTL and the final netlist
 include tests/clipped/clipped.mk
 
-# Folding proof of release 1.3: synthesis of the RTL on main against
-# release 1.2's RTL, which is commit f313c57's RTL with the ECO's patch
-# applied. The checker compares the netlist with the patched RTL register
-# by register; the text of the two RTL sets is compared first. The netlist
-# is copied, so that the patched RTL is no input of the flow's synthesis.
-FOLD_COMMIT = f313c57
+# Folding proof of release 1.5: synthesis of the RTL on main against
+# release 1.4's RTL, which is commit c150533's RTL with its ECO's patch
+# applied. The text of the two RTL sets is compared first, then the checker
+# compares the netlist with the patched RTL register by register. The
+# netlist is copied, so that the patched RTL is no input of the flow's
+# synthesis.
+FOLD_COMMIT = c150533
+FOLD_PATCH  = eco/eco2_clipped.patch
 FOLD_DIR    = $(BUILD)/fold
 
 fold-equiv: $(FLOW_DIR)/synth/koel_rec.v
 	rm -rf $(FOLD_DIR)
 	mkdir -p $(FOLD_DIR)/src
 	git archive $(FOLD_COMMIT) | tar -x -C $(FOLD_DIR)/src
-	cd $(FOLD_DIR)/src && patch -p1 --quiet < eco/eco1_lost.patch
-	diff -r $(FOLD_DIR)/src/rtl rtl && echo "fold-equiv: RTL text equal to release 1.2's patched RTL"
+	cd $(FOLD_DIR)/src && patch -p1 --quiet < $(FOLD_PATCH)
+	diff -r $(FOLD_DIR)/src/rtl rtl && echo "fold-equiv: RTL text equal to release 1.4's patched RTL"
 	cp $(FLOW_DIR)/synth/koel_rec.v $(FOLD_DIR)/koel_rec.v
 	$(MAKE) --no-print-directory equiv CHECK_DIR=$(FOLD_DIR) CHECK_NETLIST=$(FOLD_DIR)/koel_rec.v \
 	    RTL_FILES="$(addprefix $(FOLD_DIR)/src/,$(RTL_FILES))"
+
+# The proof must fail on a broken reference: the patched RTL with a
+# clearing write given priority over a saturation in the same cycle.
+FOLD_BAD_PATCH = tests/fold/clear_wins.patch
+FOLD_BAD_DIR   = $(BUILD)/fold_bad
+
+fold-equiv-bad-input: $(FLOW_DIR)/synth/koel_rec.v $(FOLD_BAD_PATCH)
+	rm -rf $(FOLD_BAD_DIR)
+	mkdir -p $(FOLD_BAD_DIR)/src
+	git archive $(FOLD_COMMIT) | tar -x -C $(FOLD_BAD_DIR)/src
+	cd $(FOLD_BAD_DIR)/src && patch -p1 --quiet < $(FOLD_PATCH)
+	patch -d $(FOLD_BAD_DIR)/src -p1 --quiet < $(FOLD_BAD_PATCH)
+	@if diff -rq $(FOLD_BAD_DIR)/src/rtl rtl > /dev/null; then echo "FAIL the broken reference equals the RTL"; exit 1; fi
+	cp $(FLOW_DIR)/synth/koel_rec.v $(FOLD_BAD_DIR)/koel_rec.v
+	@if $(MAKE) --no-print-directory equiv CHECK_DIR=$(FOLD_BAD_DIR) CHECK_NETLIST=$(FOLD_BAD_DIR)/koel_rec.v \
+	    RTL_FILES="$(addprefix $(FOLD_BAD_DIR)/src/,$(RTL_FILES))"; then \
+	    echo "FAIL the proof passed on the broken reference"; exit 1; \
+	else \
+	    echo "PASS the proof failed on the broken reference"; \
+	fi
 
 # Directed checks of the review cases on the reference model
 review-cases:
@@ -156,19 +176,14 @@ signoff-sources:
 # Whole sign-off of the routed block, then the project's own checks
 SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift \
                  check-spares check-spares-bad-input crossing-1500 crossing-1500-bad-input unit-rec_regs-bad-input \
-                 $(ECO2_CHECKS)
+                 clipped-rtl clipped-netlist clipped-bad-input
 
-# Release 1.4's checks of the patched copy and the ECO netlist
-ECO2_CHECKS = eco2-reset-xcheck eco2-review-cases eco2-unit eco2-unit-bad-input eco2-check-views eco2-check-targets \
-              eco2-check-spares eco2-check-spares-bad-input clipped-rtl clipped-netlist clipped-bad-input eco2-equiv eco2-scan-shift
-
-# Both speed grades judge release 1.3's layout and release 1.4's ECO of it:
-# the 1.40 GHz configurations, then the 1.50 GHz ones, then the project's
-# own checks. The release bars apply unless SIGNOFF_FLAGS is set empty.
-SIGNOFF_CONFIGS = koel_rec koel_rec_1500 koel_rec_eco2 koel_rec_eco2_1500
+# Both speed grades judge the layout, then the project's own checks run.
+# The release bars apply unless SIGNOFF_FLAGS is set empty.
+SIGNOFF_CONFIGS = koel_rec koel_rec_1500
 SIGNOFF_FLAGS  ?= --release
 
-signoff: gds views picture eco2-final eco2-gds eco2-views eco2-picture
+signoff: gds views picture
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$$config; echo "$$?" > $(BUILD)/signoff/$$config.status; \
 	done
@@ -187,8 +202,7 @@ signoff: gds views picture eco2-final eco2-gds eco2-views eco2-picture
 # Every check runs, and the closing line counts them.
 CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) unit-rec_regs-bad-input \
             crossing-1500 crossing-1500-bad-input place report early check-floorplan final check-spares check-spares-bad-input \
-            check-views check-targets equiv scan-shift \
-            eco2-source eco2-sources eco2-final $(ECO2_CHECKS)
+            check-views check-targets equiv scan-shift clipped-rtl clipped-netlist clipped-bad-input
 
 ci:
 	@passed=0; failed=0; \

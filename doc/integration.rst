@@ -327,58 +327,29 @@ last one. The chains are stitched by place afresh in every build, so their
 order differs from release 1.2's, and patterns must be generated again from
 the release 1.3 netlist.
 
-8. Register change and spare cells
-==================================
+8. Lock flags and spare cells
+=============================
 
-Release 1.2 added bit 1 of each lane's ``LOCK`` register, ``LOST``, which
-holds a loss of lock until firmware clears it (Koel-REC Interface, section
-2.1). A write to ``LOCK`` is answered done, and a write with bit 1 set
-clears ``LOST``. Firmware that polls ``LOCK`` should read it, discard the
-range gates of the burst if bit 1 is set, and then write 2 to clear it.
-Release 1.1's firmware, which never writes ``LOCK``, sees bit 1 set after
-any loss of lock and must mask it if it compares the whole word with 1.
-Release 1.3 keeps the register map and behaviour of release 1.2, with the
-flag in the RTL instead of an ECO.
+Each lane's ``LOCK`` register holds two flags beside the lock status
+(Koel-REC Interface, sections 2.1 and 2.2). ``LOST`` (bit 1) holds a loss
+of lock and ``CLIPPED`` (bit 2) a saturation of the lane's crossover FIR
+until firmware clears them with a write of the flag's bit. A write to
+``LOCK`` is answered done. Firmware that polls ``LOCK`` should read it,
+discard the range gates of the burst if bit 1 is set, note bit 2, and then
+write 2, 4 or 6 to clear ``LOST``, ``CLIPPED`` or both. Firmware that
+compares the whole word with 1 must mask bits 1 and 2. ``ID`` reads
+0x4B520002, and firmware tells a block with ``CLIPPED`` from earlier ones
+by bits 7:0 of ``ID``.
 
-Release 1.3 carries nine groups of spare cells for a later change in metal
+The layout carries nine groups of spare cells for a later change in metal
 alone, at the register block, the ring handshake, each lane's loop control,
 NCO and mixer output, and the band sum. Each holds two scan flip-flops with
 D tied low, in the scan chains, and 13 gates (AND2, NAND2, NOR2, OR2, AO21,
 OA21, AOI21, OAI21, two inverters, a buffer, an XOR2 and an AO22 that makes
 a multiplexer with an inverter) with inputs tied low through a tie cell and
-outputs open. Their places are given in the Release 1.3 Build Record,
-section 6. They take 144 cells, 0.16% of the placed cells, and draw only
-leakage and the spare flip-flops' clock power.
-
-8.1 Release 1.4
----------------
-
-Release 1.4 adds bit 2 of each lane's ``LOCK`` register, ``CLIPPED``, which
-holds a saturation of that lane's crossover FIR until firmware clears it
-with a write of bit 2, and reads ``ID`` as 0x4B520002 (Koel-REC Interface,
-sections 2 and 2.2). Firmware tells a release 1.4 block from earlier ones by
-bits 7:0 of ``ID``. Firmware that polls ``LOCK`` should read it, note bit 2,
-and write 4 to clear it, or 6 to clear ``LOST`` and ``CLIPPED`` together.
-Firmware written for release 1.3, which compares ``LOCK`` with 1 or 3,
-must mask bit 2. Every other register, the cycle behaviour and the latency
-are release 1.3's.
-
-The change is made in metal alone on release 1.3's layout, with 25 of its
-spare cells, in the regs, loop0 and loop1 groups. Only the masks of M2 to
-M5 and V1 to V4 change. M1, every base layer and every layer from V5 up are
-release 1.3's, and so are the die, every pin shape and place, the pin
-order, the supply pins and the clock tree. The sign-off's frozen check
-holds all of these against release 1.3's final DEF.
-
-The views of release 1.4 stand in ``views/eco2/`` and are built by ``make
-eco2-views`` into ``build/eco2/build/handoff/``. The abstract holds the same
-pins and shapes as release 1.3's, in another order. The timing models were
-written from the ECO's layout. The change touches no port path, and every
-table value of their 824 arc tables lies within 0.16 ps of release 1.3's
-at SS, 0.12 ps at TT and 0.09 ps at FF, so the channel's timing with
-release 1.3's models holds. The budgets, insertion delays, supply pins and
-static drop of sections 3 to 5 hold for release 1.4, with the figures of
-the release 1.4 build record.
+outputs open. They take 144 cells, about 0.16% of the placed cells, and draw
+only leakage and the spare flip-flops' clock power. ``make check-spares``
+lists each group's place.
 
 9. Known limits
 ===============

@@ -98,6 +98,7 @@ class KoelRec:
         self.expect_q = 0
         self.run = 0
         self.commit = 0
+        self.fir_clip = (0, 0)
         self.run_cycles = 0
         self._status()
 
@@ -139,7 +140,8 @@ class KoelRec:
         # Lane status reaches the registers one edge after the lane step
         self.regs.edge_status()
         self._status()
-        self.regs.step({"run": self.run, "port_commit": self.commit})
+        self.regs.step({"run": self.run, "port_commit": self.commit,
+                        "lane0_fir_clip": self.fir_clip[0], "lane1_fir_clip": self.fir_clip[1]})
         self.run = 0
         self.commit = 0
 
@@ -183,6 +185,7 @@ class KoelRec:
         })
         self.run_cycles += 1
         self.clip.append(tuple(clips))
+        self.fir_clip = tuple(clips)
         band = self.band.outputs()
         self.rp_register.append((band["rp_valid"], band["rp_i"], band["rp_q"]))
         if band["rp_valid"]:

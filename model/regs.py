@@ -9,7 +9,7 @@ STATUS_BUSY = 1
 STATUS_NOT_READY = 2
 STATUS_FAILED = 3
 
-BLOCK_ID = 0x4B520001
+BLOCK_ID = 0x4B520002
 COMMIT_SPACING = 1088
 
 # clk_core cycles from an accepted switch until it may commit: the profile
@@ -39,12 +39,13 @@ STAGED = [
 ]
 STAGED_BY_OFFSET = {offset: (name, reset, mask) for offset, name, reset, mask in STAGED}
 
-# Lane status registers. LOCK holds the lock status in bit 0 and LOST in
-# bit 1, which a write with bit 1 set clears.
+# Lane status registers. LOCK holds the lock status in bit 0, LOST in bit 1
+# and CLIPPED in bit 2. A write clears each flag whose bit it sets.
 LOCK = 0x10
 DUMP_COUNT = 0x11
 CORRECTION = 0x12
 LOST_BIT = 0x2
+CLIPPED_BIT = 0x4
 
 # Memory windows, offsets within a lane's memory space
 COEF_WINDOW = 0
@@ -111,6 +112,7 @@ class RegisterBlock:
         self.settle = 0
         self.lock_previous = [0, 0]
         self.lost = [0, 0]
+        self.clipped = [0, 0]
 
     # Loss of lock
     def lock_fall(self, lane):
@@ -198,9 +200,11 @@ class RegisterBlock:
             if write:
                 if data & LOST_BIT:
                     self.lost[lane] = 0
+                if data & CLIPPED_BIT:
+                    self.clipped[lane] = 0
                 return STATUS_DONE, 0
             lost = self.lost[lane] | self.lock_fall(lane)
-            return STATUS_DONE, (self.stat[lane]["lock"] & 1) | (lost << 1)
+            return STATUS_DONE, (self.stat[lane]["lock"] & 1) | (lost << 1) | (self.clipped[lane] << 2)
         status_values = {
             DUMP_COUNT: self.stat[lane]["dump_count"] & 0xFFFF,
             CORRECTION: self.stat[lane]["correction"] & MASK32,
@@ -242,8 +246,15 @@ class RegisterBlock:
         self.commit_ready = False
 
     def step(self, inputs):
-        """One clk_core cycle with the inputs run and port_commit."""
+        """One clk_core edge with the inputs run, port_commit and laneN_fir_clip.
+
+        A clearing write at this edge has already taken CLIPPED down, and a
+        saturation of this run cycle sets it again.
+        """
         run = bool(inputs.get("run", 0))
+        for lane in range(2):
+            if run and inputs.get("lane%d_fir_clip" % lane, 0):
+                self.clipped[lane] = 1
         commit = bool(inputs.get("port_commit", 0)) and run and self.commit_ready
         ready = self.pending and not commit and self.run_count >= COMMIT_SPACING and self.settle == 0
         self.settle = max(0, self.settle - 1)

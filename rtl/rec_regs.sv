@@ -35,6 +35,7 @@ module rec_regs (
 
   // Lane 0 status and memories
   input  logic        lane0_stat_lock,
+  input  logic        lane0_fir_clip,
   input  logic [15:0] lane0_stat_dump_count,
   input  logic [31:0] lane0_stat_correction,
   output logic        lane0_coef_mem_req,
@@ -67,6 +68,7 @@ module rec_regs (
 
   // Lane 1 status and memories
   input  logic        lane1_stat_lock,
+  input  logic        lane1_fir_clip,
   input  logic [15:0] lane1_stat_dump_count,
   input  logic [31:0] lane1_stat_correction,
   output logic        lane1_coef_mem_req,
@@ -84,7 +86,7 @@ module rec_regs (
   input  logic [31:0] lane1_hist_mem_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4B52_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4B52_0002;
 
   localparam logic [1:0] STATUS_DONE   = 2'd0;
   localparam logic [1:0] STATUS_BUSY   = 2'd1;
@@ -129,6 +131,7 @@ module rec_regs (
   // ==========================================================================
 
   logic        stat_lock       [2];
+  logic        fir_clip        [2];
   logic [15:0] stat_dump_count [2];
   logic [31:0] stat_correction [2];
   logic        coef_mem_ack    [2];
@@ -139,6 +142,8 @@ module rec_regs (
 
   assign stat_lock[0]       = lane0_stat_lock;
   assign stat_lock[1]       = lane1_stat_lock;
+  assign fir_clip[0]        = lane0_fir_clip;
+  assign fir_clip[1]        = lane1_fir_clip;
   assign stat_dump_count[0] = lane0_stat_dump_count;
   assign stat_dump_count[1] = lane1_stat_dump_count;
   assign stat_correction[0] = lane0_stat_correction;
@@ -308,6 +313,30 @@ module rec_regs (
   end
 
   // ==========================================================================
+  // Saturation record
+  // ==========================================================================
+
+  logic lock_clipped  [2];
+  logic clip_set      [2];
+  logic clipped_clear [2];
+
+  // The set is qualified with run because fir_clip is a gated register that
+  // holds its value through a gap.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_clipped
+    assign clip_set[lane]      = run & fir_clip[lane];
+    assign clipped_clear[lane] = bus_request & bus_write & lock_select[lane] & bus_write_data[2];
+
+    // A saturation in the cycle of a clearing write wins.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lock_clipped[lane] <= 1'b0;
+      end else begin
+        lock_clipped[lane] <= clip_set[lane] | (lock_clipped[lane] & ~clipped_clear[lane]);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Access execution
   // ==========================================================================
 
@@ -365,7 +394,7 @@ module rec_regs (
           OFFSET_DELAY:       register_data = {23'd0, staged_delay[lane]};
           OFFSET_LOCK_THRESH: register_data = {16'd0, staged_lock_thresh[lane]};
           OFFSET_LOCK_COUNT:  register_data = {24'd0, staged_lock_count[lane]};
-          OFFSET_LOCK:        register_data = {30'd0, lock_lost[lane] | lock_fall[lane], stat_lock[lane]};
+          OFFSET_LOCK:        register_data = {29'd0, lock_clipped[lane], lock_lost[lane] | lock_fall[lane], stat_lock[lane]};
           OFFSET_DUMP_COUNT:  register_data = {16'd0, stat_dump_count[lane]};
           OFFSET_CORRECTION:  register_data = stat_correction[lane];
           default:            register_data = 32'd0;

@@ -47,9 +47,12 @@ STAGED_MASKS = [0xF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFF, 0xFFFF, 0x1F1F,
 LANE_STATUS = [LOCK, DUMP_COUNT, CORRECTION]
 READ_ONLY = [DUMP_COUNT, CORRECTION]
 
+BLOCK_ID = 0x4B520002
+
 # LOCK fields
-LOCKED = 0x1
-LOST   = 0x2
+LOCKED  = 0x1
+LOST    = 0x2
+CLIPPED = 0x4
 
 PROFILE_WINDOW  = 0x000
 HISTORY0_WINDOW = 0x100
@@ -610,6 +613,15 @@ def read_lock(case, lane, wanted, need):
     return value
 
 
+def read_clipped(case, lane, wanted, need):
+    """Reads LOCK of a lane, and stops when the model's CLIPPED is not what the case needs."""
+    value = case.read(lane_register(lane, LOCK))
+    if value & CLIPPED != wanted:
+        raise RuntimeError(f"{case.name}: CLIPPED of lane {lane} reads {value & CLIPPED:x} in the model, "
+                           f"{need} needs {wanted:x}")
+    return value
+
+
 def switch_pending(case, need):
     if not case.model.regs.pending:
         raise RuntimeError(f"{case.name}: no switch is pending in the model, {need} needs one")
@@ -819,11 +831,34 @@ def case_saturate(seed):
         level = generator.choice([2047, -2048, 1200, -900, 0])
         case.sample(level, -level, generator.randint(-2048, 2047), generator.randint(-2048, 2047))
 
+    # CLIPPED of lane 0 survives writes without bit 2, a clear of lane 1 and a
+    # ring reset, and a write with bit 2 clears it. The accesses fall in ADC
+    # gaps and leave the datapath outputs as they were.
+    read_clipped(case, 0, CLIPPED, "a saturation of lane 0")
+    read_clipped(case, 1, 0, "the lane without a saturation")
+    case.write(lane_register(0, LOCK), LOST)
+    read_clipped(case, 0, CLIPPED, "a write of LOST alone")
+    case.write(lane_register(1, LOCK), CLIPPED | LOST)
+    read_clipped(case, 0, CLIPPED, "a clear of the other lane")
+    case.reset_ring()
+    read_clipped(case, 0, CLIPPED, "CLIPPED kept by a ring reset")
+    case.write(lane_register(0, LOCK), CLIPPED)
+    read_clipped(case, 0, 0, "a clearing write")
+
     # Long steps ramp the FIR between its limits, and the corners overshoot the halfband's odd outputs
     for block in range(8):
         level = 2047 if block % 2 == 0 else -2048
         for _ in range(40):
             case.sample(level, -level, 0, 0)
+
+        # A clear in a gap while adc_clip holds 1, then a read before the
+        # next word, which must find CLIPPED clear
+        if block == 5:
+            if not case.model.clip[-1][0]:
+                raise RuntimeError("saturate: adc_clip of lane 0 is clear at the end of the ramp's sixth step")
+            read_clipped(case, 0, CLIPPED, "a saturation in the ramp")
+            case.write(lane_register(0, LOCK), CLIPPED | LOST)
+            read_clipped(case, 0, 0, "a clear with adc_clip held at 1")
 
     rp_values = [value for pair in case.model.rp for value in pair]
     if 32767 not in rp_values or -32768 not in rp_values:
@@ -831,8 +866,11 @@ def case_saturate(seed):
     if not any(clip0 for clip0, _ in case.model.clip):
         raise RuntimeError("saturate: the FIR never clips in the model")
 
-    # Full-range coefficient sets from a fresh core reset
+    # Full-range coefficient sets from a fresh core reset, which clears CLIPPED
+    read_clipped(case, 0, CLIPPED, "a saturation before the core reset")
     case.reset_core()
+    for lane in range(2):
+        read_clipped(case, lane, 0, "a core reset")
     coefficient_sweep(case)
     return case
 
@@ -1018,7 +1056,7 @@ def case_registers(seed):
     case.read(COMMIT_COUNT)
     case.read(lane_register(0, PILOT0_REF))
 
-    # LOCK takes writes, and bit 0 and bits 31:2 ignore them
+    # LOCK takes writes, and bit 0 and bits 31:3 ignore them
     for lane in range(2):
         for value in (0xFFFFFFFF, LOCKED, 0xFFFFFFFD, 0):
             case.write(lane_register(lane, LOCK), value)
@@ -1073,7 +1111,7 @@ def case_reset_traffic(seed):
 
     # Core reset alone in mid-traffic, ADC idle, then an access in the first ring cycle after it
     case.reset_core(settle_ring=False)
-    case.access_after_reset(ID, 0x4B520001)
+    case.access_after_reset(ID, BLOCK_ID)
     standard_setup(case, **setup)
     stream(case, source, 700)
 
@@ -1109,7 +1147,7 @@ def case_reset_traffic(seed):
 
     # Both together
     case.reset_both(settle_ring=False)
-    case.access_after_reset(ID, 0x4B520001, ring=True)
+    case.access_after_reset(ID, BLOCK_ID, ring=True)
     standard_setup(case, **setup)
     stream(case, source, 700)
 
@@ -1128,7 +1166,7 @@ def case_reset_traffic(seed):
     case.core_in_reset = False
     case.settle = CORE_RELEASE_SETTLE
 
-    case.access_after_reset(ID, 0x4B520001)
+    case.access_after_reset(ID, BLOCK_ID)
     case.read(lane_register(1, DELAY))
     standard_setup(case, **setup)
     stream(case, source, 500)
@@ -1742,7 +1780,7 @@ def case_ring_traffic(seed):
     case.core_in_reset = False
     case.settle = CORE_RELEASE_SETTLE
     segment = Segment(case, [(0, 0, 0, 0)] * CORE_RELEASE_SETTLE + traffic_words(source, 3000))
-    segment.after_reset(ID, 0x4B520001, NOT_READY)
+    segment.after_reset(ID, BLOCK_ID, NOT_READY)
     for lane in range(2):
         segment.read(lane_register(lane, INT_COUNT))
     standard = [(lane, name, value) for lane in range(2) for name, value in

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# review_cases.py    Directed checks of the second review cases
+# review_cases.py    Directed model checks of the review cases
 # ----------------------------------------------------------------------------
 
+import copy
 import math
 import random
 import sys
@@ -20,6 +21,11 @@ PROFILE_BASE = (0x400, 0x800)
 NCO_FREQ = 0x01
 INT_COUNT = 0x07
 DELAY = 0x08
+LOCK = 0x10
+
+# LOCK fields
+LOST = 0x2
+CLIPPED = 0x4
 
 
 def lowpass(taps, cutoff):
@@ -104,7 +110,63 @@ def case_commit_keeps_corrections():
     return good, "%d of 320 corrections at the mixer differ after a coefficient-only commit, %d nonzero" % (differing, live)
 
 
-CASES = [case_delay_phase, case_commit_keeps_corrections]
+# Both FIRs saturate on every word: all coefficients and DC words at full
+# scale, with the ADC idle for a few cycles at the end.
+def clipping_model():
+    dut = KoelRec()
+    configure(dut, 128, [32767] * (dut.taps // 2))
+    feed(dut, [(2047, 2047)] * 200)
+    for _ in range(4):
+        dut.cycle(0, 0, 0, 0)
+    return dut
+
+
+def read_lock(dut, lane):
+    return dut.ring("read", LANE_BASE[lane] + LOCK)[1]
+
+
+# A clear in an ADC gap holds, although adc_clip still reads 1, because no
+# word has been accepted since the clear. The next word sets CLIPPED again.
+def case_clipped_clear_in_gap():
+    dut = clipping_model()
+    held = dut.clip[-1][0]
+    before = read_lock(dut, 0) & CLIPPED
+    write(dut, LANE_BASE[0] + LOCK, CLIPPED)
+    for _ in range(6):
+        dut.cycle(0, 0, 0, 0)
+    cleared = read_lock(dut, 0) & CLIPPED
+    feed(dut, [(2047, 2047)])
+    dut.cycle(0, 0, 0, 0)
+    again = read_lock(dut, 0) & CLIPPED
+    good = held == 1 and before == CLIPPED and cleared == 0 and again == CLIPPED
+    return good, ("adc_clip %d in the gap, CLIPPED %x before the clear, %x after it, %x after the next word"
+                  % (held, before, cleared, again))
+
+
+# Writes of 0x2, 0x4 and 0x6 to one lane's LOCK, with both flags set in both
+# lanes, clear the named flags of the addressed lane alone.
+def case_lock_clear_per_lane():
+    base = clipping_model()
+
+    # LOST is set directly, since a loss of lock takes thousands of words
+    base.regs.lost = [1, 1]
+    misses = []
+    for lane in range(2):
+        for data in (LOST, CLIPPED, LOST | CLIPPED):
+            dut = copy.deepcopy(base)
+            before = [read_lock(dut, index) & (LOST | CLIPPED) for index in range(2)]
+            write(dut, LANE_BASE[lane] + LOCK, data)
+            after = [read_lock(dut, index) & (LOST | CLIPPED) for index in range(2)]
+            wanted = [(LOST | CLIPPED) & ~data if index == lane else LOST | CLIPPED for index in range(2)]
+            if before != [LOST | CLIPPED] * 2 or after != wanted:
+                misses.append("write %x to lane %d: flags %x %x before, %x %x after, wanted %x %x"
+                              % (data, lane, before[0], before[1], after[0], after[1], wanted[0], wanted[1]))
+    if misses:
+        return False, "; ".join(misses)
+    return True, "6 clearing writes, each clears only the addressed lane's named flags"
+
+
+CASES = [case_delay_phase, case_commit_keeps_corrections, case_clipped_clear_in_gap, case_lock_clear_per_lane]
 
 
 def main():
@@ -123,6 +185,28 @@ def main():
                 self.queue = []
             return step(self, inputs)
         tracking.RecLoop.step = flushing_step
+    if "--clip-without-run" in sys.argv:
+        # Show that the gap check fails when a held fir_clip sets CLIPPED
+        # in cycles without an accepted word
+        regs_step = model.regs.RegisterBlock.step
+
+        def unqualified_step(self, inputs):
+            for lane in range(2):
+                self.clipped[lane] |= inputs.get("lane%d_fir_clip" % lane, 0)
+            return regs_step(self, inputs)
+        model.regs.RegisterBlock.step = unqualified_step
+    if "--shared-clear" in sys.argv:
+        # Show that the per-lane check fails when a LOCK write clears both lanes
+        lane_access = model.regs.RegisterBlock._lane
+
+        def shared_lane(self, write, lane, offset, data):
+            if write and offset == model.regs.LOCK:
+                lane_access(self, write, 1 - lane, offset, data)
+            return lane_access(self, write, lane, offset, data)
+        model.regs.RegisterBlock._lane = shared_lane
+    if "--clear-bit1" in sys.argv:
+        # Show that the per-lane check fails when bit 1 clears CLIPPED
+        model.regs.CLIPPED_BIT = model.regs.LOST_BIT
     passed = failed = 0
     for case in CASES:
         good, text = case()

@@ -25,17 +25,16 @@ CLIPPED_BENCH  = $(CURDIR)/tests/clipped/clipped_tb.sv
 
 CLIPPED_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
 
-# Release 1.4 is the patched copy of the project, written by make eco2-source.
-# Release 1.3 is the RTL on main.
-CLIPPED_SOURCE   ?= $(BUILD)/eco2/src
-CLIPPED_RTL      ?= $(addprefix $(abspath $(CLIPPED_SOURCE))/,$(CLIPPED_FILES))
-CLIPPED_BAD_RTL  ?= $(addprefix $(CURDIR)/,$(CLIPPED_FILES))
+CLIPPED_RTL        = $(addprefix $(CURDIR)/,$(CLIPPED_FILES))
+CLIPPED_BAD_DIR    = $(CLIPPED_DIR)/without_clipped
+CLIPPED_BAD_PATCH  = tests/clipped/without_clipped.patch
+CLIPPED_BAD_RTL    = $(addprefix $(abspath $(CLIPPED_BAD_DIR))/src/,$(CLIPPED_FILES))
 CLIPPED_RTL_MODELS = $(addprefix $(CURDIR)/,$(wildcard tests/models/*.sv))
 
 # Netlists carry the kit's clock gates, so only the macro models are added.
 # The kit has models of its RVT cells only, and the simulated copy names
 # the RVT twins of LVT and SLVT cells.
-CLIPPED_NETLIST    ?= $(BUILD)/eco2/flow/final/koel_rec.v
+CLIPPED_NETLIST    ?= $(FLOW_DIR)/final/koel_rec.v
 CLIPPED_CELLS       = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CLIPPED_CELL_MODELS = $(wildcard $(CLIPPED_CELLS)/asap7sc7p5t_*.v) $(CLIPPED_CELLS)/empty.v \
                       $(CURDIR)/tests/models/fakeram7_256x32.sv $(CURDIR)/tests/models/fakeregfile_128x64.sv
@@ -77,14 +76,14 @@ test $$failed -eq 0
 endef
 
 # ============================================================================
-# Release 1.4 RTL and netlist
+# RTL and netlist
 # ============================================================================
 
 clipped-rtl: $(CLIPPED_BENCH)
 	$(call clipped_runs,$(CLIPPED_DIR)/rtl,$(SIM_RUN),$(CLIPPED_RTL) $(CLIPPED_RTL_MODELS))
 	$(call clipped_verdict,$(CLIPPED_DIR)/rtl,on the RTL)
 
-clipped-netlist: $(CLIPPED_NETLIST) $(CLIPPED_BENCH)
+clipped-netlist: $(FLOW_DIR)/final/koel_rec.def $(CLIPPED_BENCH)
 	rm -rf $(CLIPPED_DIR)/netlist_source
 	mkdir -p $(CLIPPED_DIR)/netlist_source
 	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(CLIPPED_NETLIST) > $(CLIPPED_DIR)/netlist_source/koel_rec.v
@@ -92,24 +91,30 @@ clipped-netlist: $(CLIPPED_NETLIST) $(CLIPPED_BENCH)
 	$(call clipped_verdict,$(CLIPPED_DIR)/netlist,on $(CLIPPED_NETLIST))
 
 # ============================================================================
-# Release 1.3 RTL, which has no CLIPPED
+# RTL without CLIPPED
 # ============================================================================
 
-# Every run must end with misses there. A run that passes, or that stops
-# without counting misses (a build error, a crash or the watchdog), is no
-# catch.
-clipped-bad-input: $(CLIPPED_BENCH)
-	$(call clipped_runs,$(CLIPPED_DIR)/release_1_3,$(SIM_RUN),$(CLIPPED_BAD_RTL) $(CLIPPED_RTL_MODELS))
+# The copy takes the patch that removes CLIPPED and the ID revision from
+# the register block, and every run must end with misses there. A run that
+# passes, or that stops without counting misses (a build error, a crash or
+# the watchdog), is no catch.
+clipped-bad-input: $(CLIPPED_BENCH) $(CLIPPED_BAD_PATCH)
+	rm -rf $(CLIPPED_BAD_DIR)
+	mkdir -p $(CLIPPED_BAD_DIR)/src
+	cp -r rtl $(CLIPPED_BAD_DIR)/src/
+	patch -d $(CLIPPED_BAD_DIR)/src -p1 --quiet < $(CLIPPED_BAD_PATCH)
+	@if diff -rq rtl $(CLIPPED_BAD_DIR)/src/rtl > /dev/null; then echo "FAIL the patch changed nothing"; exit 1; fi
+	$(call clipped_runs,$(CLIPPED_BAD_DIR)/runs,$(SIM_RUN),$(CLIPPED_BAD_RTL) $(CLIPPED_RTL_MODELS))
 	@caught=0; missed=0; \
 	for run in $(CLIPPED_RUNS); do \
-	    log=$(CLIPPED_DIR)/release_1_3/$$run.log; \
+	    log=$(CLIPPED_BAD_DIR)/runs/$$run.log; \
 	    if grep -q '^BENCH FAIL: [1-9][0-9]* misses' $$log && ! grep -q '^exit status 0$$' $$log; then \
 	        caught=$$((caught + 1)); \
-	        echo "PASS $$run failed on release 1.3: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	        echo "PASS $$run failed without CLIPPED: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
 	        grep -m 1 '^ERROR' $$log | sed 's/^/    /'; \
 	    else \
 	        missed=$$((missed + 1)); \
-	        echo "FAIL $$run did not fail as expected on release 1.3: $$(tail -1 $$log)"; \
+	        echo "FAIL $$run did not fail as expected without CLIPPED: $$(tail -1 $$log)"; \
 	    fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; \

@@ -132,6 +132,20 @@ module reset_xcheck_tb;
     end
   end
 
+  // CLIPPED of each lane, which the idle ADC never sets
+  logic [1:0] lock_clipped;
+
+  assign lock_clipped = {dut.u_regs.lock_clipped[1], dut.u_regs.lock_clipped[0]};
+
+  always @(negedge clk_core) begin
+    if (core_checking && !core_done) begin
+      if (lock_clipped !== 2'b00) begin
+        errors++;
+        if (errors <= 10) $display("ERROR %0t: lock_clipped %b", $realtime, lock_clipped);
+      end
+    end
+  end
+
   always @(negedge clk_ring) begin
     if (ring_checking && !ring_done) begin
       if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
@@ -150,7 +164,7 @@ module reset_xcheck_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d unknown control outputs or lock flags", errors);
+      $display("BENCH FAIL %0d misses in the control outputs and lock flags", errors);
       $fatal(1);
     end
     $finish;

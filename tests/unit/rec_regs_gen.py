@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# rec_regs_gen.py    Loss-of-lock cases of the register block
+# rec_regs_gen.py    LOCK flag cases of the register block
 # ----------------------------------------------------------------------------
 
 import os
@@ -18,7 +18,11 @@ OFFSET_LOCK_THRESH = 0x09
 OFFSET_LOCK_COUNT = 0x0A
 OFFSET_LOCK = 0x10
 OFFSET_DUMP_COUNT = 0x11
-BLOCK_ID = 0x4B520001
+BLOCK_ID = 0x4B520002
+
+# LOCK fields
+LOST = 0x2
+CLIPPED = 0x4
 
 STATUS_DONE = 0
 STATUS_BUSY = 1
@@ -63,6 +67,7 @@ class Case:
         self.resets = [(1, RESET_EDGES)]
         self.quiet = []
         self.status = []
+        self.clips = []
         self.accesses = []
         self.commits = []
         self.expected = []
@@ -70,6 +75,10 @@ class Case:
 
     def lock(self, edge, lane, value):
         self.status.append((edge, lane, value))
+
+    def clip(self, edge, lane, length=1):
+        # fir_clip of the lane high at the edges edge to edge + length - 1
+        self.clips.append((edge, lane, length))
 
     def read(self, edge, address):
         self.accesses.append((edge, 0, address, 0))
@@ -108,7 +117,9 @@ class Case:
 # E returns the state held just before E, with bit 1 OR-ed with a fall still
 # to be recorded (lock sampled 1 at E - 1 and 0 at E). A fall at D is
 # recorded at edge D + 1, where a reset wins over it and it wins over a
-# clearing write.
+# clearing write. CLIPPED is set at an edge that samples fir_clip and run
+# both high, and a read at that edge still returns it clear. A set wins over
+# a clearing write at the same edge, and a reset wins over both.
 
 def window_ok(int_old, int_new, delay):
     low = min(int_old, int_new)
@@ -120,13 +131,27 @@ def fail(case, message):
     sys.exit("rec_regs_gen: case %s: %s" % (case.name, message))
 
 
+def run_at(case, edge):
+    if case.mode == RUN_EVERY:
+        return True
+    if case.mode == RUN_GAPS:
+        return edge in case.commits or edge % 3 != 0
+    return edge in case.commits
+
+
 def evaluate(case):
     accesses = {edge: (write, address, data) for edge, write, address, data in case.accesses}
     if len(accesses) != len(case.accesses):
         fail(case, "two accesses at one edge")
     last = max([edge for edge, _, _, _ in case.accesses] + case.commits + [BODY]
-               + [start + length for start, length in case.resets + case.quiet])
+               + [start + length for start, length in case.resets + case.quiet]
+               + [edge + length for edge, _, length in case.clips])
     case.end = max(case.end, last + ACCESS_SPACING)
+
+    clipping = [[False] * (case.end + 2) for _ in range(2)]
+    for start, lane, length in case.clips:
+        for edge in range(start, start + length):
+            clipping[lane][edge] = True
 
     in_reset = [False] * (case.end + 2)
     for start, length in case.resets:
@@ -171,6 +196,7 @@ def evaluate(case):
             fail(case, "access answered in the reset at %d" % start)
 
     lost = [0, 0]
+    clipped = [0, 0]
     pending = 0
     commits = 0
     switch_edge = None
@@ -180,7 +206,9 @@ def evaluate(case):
     case.commit_delays = []
     for edge in range(1, case.end + 1):
         fall = [lock[lane][edge - 1] == 1 and lock[lane][edge] == 0 for lane in range(2)]
+        clip_set = [clipping[lane][edge] and run_at(case, edge) for lane in range(2)]
         clear = [False, False]
+        clip_clear = [False, False]
         accept = False
 
         if edge in accesses:
@@ -198,7 +226,7 @@ def evaluate(case):
                     value = commits
                 elif any(lane_select) and offset == OFFSET_LOCK:
                     lane = lane_select.index(True)
-                    value = lock[lane][edge] | ((lost[lane] | fall[lane]) << 1)
+                    value = lock[lane][edge] | ((lost[lane] | fall[lane]) << 1) | (clipped[lane] << 2)
                 elif any(lane_select) and offset == OFFSET_DUMP_COUNT:
                     value = dumps[lane_select.index(True)][edge]
                 elif any(lane_select) and offset == OFFSET_DELAY:
@@ -214,7 +242,8 @@ def evaluate(case):
                 else:
                     status = STATUS_FAILED
             elif any(lane_select) and offset == OFFSET_LOCK:
-                clear = [lane_select[lane] and bool(data & 2) for lane in range(2)]
+                clear = [lane_select[lane] and bool(data & LOST) for lane in range(2)]
+                clip_clear = [lane_select[lane] and bool(data & CLIPPED) for lane in range(2)]
             elif any(lane_select) and offset <= OFFSET_LOCK_COUNT:
                 if pending:
                     status = STATUS_BUSY
@@ -230,6 +259,7 @@ def evaluate(case):
 
         if in_reset[edge]:
             lost = [0, 0]
+            clipped = [0, 0]
             pending = 0
             commits = 0
             for name in staged:
@@ -242,6 +272,10 @@ def evaluate(case):
                 lost[lane] = 1
             elif clear[lane]:
                 lost[lane] = 0
+            if clip_set[lane]:
+                clipped[lane] = 1
+            elif clip_clear[lane]:
+                clipped[lane] = 0
         if edge in case.commits:
             if not pending or edge - switch_edge < SWITCH_TO_COMMIT:
                 fail(case, "commit at %d with no switch ready" % edge)
@@ -273,6 +307,24 @@ def check_rules():
         outcomes.append(case.expected[1][6])
     if outcomes != [1, 2, 2, 2, 2, 2, 0]:
         sys.exit("rec_regs_gen: the LOST rules give %s" % outcomes)
+
+    # Outcomes of one access around a set of CLIPPED at C
+    outcomes = []
+    for offset in (-1, 0, 1, 5):
+        case = Case("rule_clipped_read", "rule")
+        case.clip(BODY + 20, 0)
+        case.read(BODY + 20 + offset, lock_address(0))
+        evaluate(case)
+        outcomes.append(case.expected[0][6])
+    for offset in (-1, 0, 1):
+        case = Case("rule_clipped_clear", "rule")
+        case.clip(BODY + 20, 0)
+        case.write(BODY + 20 + offset, lock_address(0), CLIPPED)
+        case.read(BODY + 40, lock_address(0))
+        evaluate(case)
+        outcomes.append(case.expected[1][6])
+    if outcomes != [0, 0, 4, 4, 4, 4, 0]:
+        sys.exit("rec_regs_gen: the CLIPPED rules give %s" % outcomes)
 
 
 # ============================================================================
@@ -609,6 +661,133 @@ def exact_cases():
     return cases
 
 
+def clipped_cases():
+    cases = []
+
+    # Edge clip is a gap of RUN_GAPS, and clip + 1 a run edge of it
+    clip = BODY + 20
+
+    case = Case("clipped_id", "clipped")
+    case.read(BODY, ID)
+    case.read(BODY + 12, lock_address(0))
+    case.read(BODY + 24, lock_address(1))
+    cases.append(case)
+
+    # Set at C, held through later reads, and the other lane untouched
+    for lane in range(2):
+        case = Case("clipped_set_hold_lane%d" % lane, "clipped", (RUN_EVERY, RUN_GAPS)[lane])
+        case.clip(clip + 1, lane)
+        case.read(clip + 12, lock_address(lane))
+        case.read(clip + 24, lock_address(1 - lane))
+        case.read(clip + 400, lock_address(lane))
+        cases.append(case)
+
+    # Exact edges of the first read and of a clear around a set at C
+    for lane in range(2):
+        for offset in (-1, 0, 1, 2):
+            case = Case("clipped_lane%d_read_%+d" % (lane, offset), "clipped", (RUN_EVERY, RUN_GAPS)[lane])
+            case.clip(clip + 1, lane)
+            case.read(clip + 1 + offset, lock_address(lane))
+            cases.append(case)
+        for offset in (-1, 0, 1, 2):
+            case = Case("clipped_lane%d_clear_%+d" % (lane, offset), "clipped", (RUN_GAPS, RUN_EVERY)[lane])
+            case.clip(clip + 1, lane)
+            case.write(clip + 1 + offset, lock_address(lane), CLIPPED)
+            case.read(clip + 1 + offset + ACCESS_SPACING + 1, lock_address(lane))
+            cases.append(case)
+
+    # Clears by 0x4 and 0x6 but not by 0x2, in the addressed lane alone,
+    # with LOST and CLIPPED set in both lanes
+    for lane in range(2):
+        for data in (LOST, CLIPPED, LOST | CLIPPED, 0xFFFFFFFB, 0xFFFFFFFF):
+            case = Case("clipped_write_%08x_lane%d" % (data, lane), "clipped")
+            case.lose(0, clip - 10)
+            case.lose(1, clip - 9)
+            case.clip(clip, 0)
+            case.clip(clip + 1, 1)
+            case.read(clip + 12, lock_address(lane))
+            case.write(clip + 24, lock_address(lane), data)
+            case.read(clip + 36, lock_address(lane))
+            case.read(clip + 48, lock_address(1 - lane))
+            cases.append(case)
+
+    # A held fir_clip sets nothing in cycles without run
+    case = Case("clipped_without_run_idle", "clipped", RUN_IDLE)
+    case.clip(clip, 0, 40)
+    case.clip(clip + 5, 1, 40)
+    case.read(clip + 10, lock_address(0))
+    case.read(clip + 22, lock_address(1))
+    case.read(clip + 50, lock_address(0))
+    case.read(clip + 62, lock_address(1))
+    cases.append(case)
+
+    case = Case("clipped_without_run_gaps", "clipped", RUN_GAPS)
+    case.clip(clip, 0)
+    case.clip(clip + 3, 1)
+    case.read(clip + 12, lock_address(0))
+    case.read(clip + 24, lock_address(1))
+    case.clip(clip + 31, 0)
+    case.read(clip + 36, lock_address(0))
+    cases.append(case)
+
+    # While fir_clip stays high in run cycles a clear is lost, and once it
+    # falls a clear holds
+    case = Case("clipped_held_clear", "clipped")
+    case.clip(clip, 0, 30)
+    case.write(clip + 10, lock_address(0), CLIPPED)
+    case.read(clip + 22, lock_address(0))
+    case.write(clip + 40, lock_address(0), CLIPPED)
+    case.read(clip + 52, lock_address(0))
+    cases.append(case)
+
+    # A clear while a switch is pending, and a set at the commit edge
+    case = Case("clipped_pending", "clipped")
+    switch = case.switch(BODY)
+    commit = switch + SWITCH_TO_COMMIT + 12
+    case.clip(switch + 4, 0)
+    case.write(switch + 12, lock_address(0), CLIPPED)
+    case.read(switch + 24, lock_address(0))
+    case.read(switch + 36, STATUS)
+    case.commit(commit)
+    case.clip(commit, 1)
+    case.read(commit + 12, lock_address(1))
+    case.read(commit + 24, STATUS)
+    cases.append(case)
+
+    # Core reset clears both lanes, also with fir_clip and run high in it
+    case = Case("clipped_reset", "clipped")
+    case.clip(clip, 0)
+    case.clip(clip, 1)
+    case.read(clip + 12, lock_address(0))
+    case.reset(clip + 30)
+    case.clip(clip + 40, 0, 10)
+    after = clip + 30 + RESET_EDGES + 2
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    cases.append(case)
+
+    # Lane 0 set at X - 1, lane 1 at the reset edge X
+    case = Case("clipped_reset_edge", "clipped")
+    case.clip(clip - 1, 0)
+    case.clip(clip, 1)
+    case.reset(clip)
+    after = clip + RESET_EDGES + 2
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    cases.append(case)
+
+    # A ring reset alone keeps both flags
+    case = Case("clipped_ring_reset", "clipped")
+    case.clip(clip, 0)
+    case.lose(1, clip)
+    case.ring_reset(clip + 12)
+    after = clip + 12 + RING_RESET_EDGES
+    case.read(after, lock_address(0))
+    case.read(after + 12, lock_address(1))
+    cases.append(case)
+    return cases
+
+
 # ============================================================================
 # Case file
 # ============================================================================
@@ -624,6 +803,8 @@ def write_cases(path, cases):
             lines.append("quiet %d %d" % (start, length))
         for edge, lane, value in sorted(case.status):
             lines.append("lock %d %d %d" % (edge, lane, value))
+        for edge, lane, length in sorted(case.clips):
+            lines.append("clip %d %d %d" % (edge, lane, length))
         for edge, before, after in case.commit_delays:
             lines.append("commit %d %x %x" % (edge, before, after))
         for edge, write, address, data, status, mask, value in case.expected:
@@ -640,7 +821,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
     check_rules()
     cases = reset_cases() + commit_cases() + anchor_cases() + ring_reset_cases() + two_lane_cases() \
-        + pending_cases() + exact_cases()
+        + pending_cases() + exact_cases() + clipped_cases()
     names = [case.name for case in cases]
     if len(set(names)) != len(names):
         sys.exit("rec_regs_gen: case names repeat")

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rec_regs_tb.sv    Loss-of-lock testbench of the register block
+// rec_regs_tb.sv    LOCK flag testbench of the register block
 // ----------------------------------------------------------------------------
 
 `timescale 1ps / 1ps
@@ -18,6 +18,7 @@ module rec_regs_tb;
   localparam int LINE_LOCK   = 3;
   localparam int LINE_COMMIT = 4;
   localparam int LINE_ACCESS = 5;
+  localparam int LINE_CLIP   = 6;
 
   localparam int RUN_IDLE  = 0;
   localparam int RUN_EVERY = 1;
@@ -107,6 +108,11 @@ module rec_regs_tb;
           unparsed(text);
         end
         add_line(LINE_LOCK, cycle, values, text);
+      end else if (word == "clip") begin
+        if ($sscanf(text, "%s %d %d %d", word, cycle, values[0], values[1]) != 4 || values[0] > 1 || values[1] == 0) begin
+          unparsed(text);
+        end
+        add_line(LINE_CLIP, cycle, values, text);
       end else if (word == "commit") begin
         if ($sscanf(text, "%s %d %h %h", word, cycle, values[0], values[1]) != 4) begin
           unparsed(text);
@@ -151,6 +157,7 @@ module rec_regs_tb;
 
   logic [31:0] cfg [2][12];
   logic        stat_lock       [2];
+  logic        fir_clip        [2] = '{1'b0, 1'b0};
   logic [15:0] stat_dump_count [2];
   logic [31:0] stat_correction [2];
   logic        coef_mem_req    [2];
@@ -190,6 +197,7 @@ module rec_regs_tb;
     .lane0_cfg_lock_thresh (cfg[0][10][15:0]),
     .lane0_cfg_lock_count  (cfg[0][11][7:0]),
     .lane0_stat_lock       (stat_lock[0]),
+    .lane0_fir_clip        (fir_clip[0]),
     .lane0_stat_dump_count (stat_dump_count[0]),
     .lane0_stat_correction (stat_correction[0]),
     .lane0_coef_mem_req    (coef_mem_req[0]),
@@ -218,6 +226,7 @@ module rec_regs_tb;
     .lane1_cfg_lock_thresh (cfg[1][10][15:0]),
     .lane1_cfg_lock_count  (cfg[1][11][7:0]),
     .lane1_stat_lock       (stat_lock[1]),
+    .lane1_fir_clip        (fir_clip[1]),
     .lane1_stat_dump_count (stat_dump_count[1]),
     .lane1_stat_correction (stat_correction[1]),
     .lane1_coef_mem_req    (coef_mem_req[1]),
@@ -362,6 +371,18 @@ module rec_regs_tb;
     return 1'b0;
   endfunction
 
+  function automatic logic clipping(input int lane, input int cycle);
+    int first;
+    first = case_first[current];
+    for (int line = first; line < first + case_lines[current]; line++) begin
+      if (line_kind[line] == LINE_CLIP && line_field[line][0] == lane && cycle >= line_edge[line]
+          && cycle < line_edge[line] + line_field[line][1]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic drive(input int cycle);
     int   first;
     logic request;
@@ -397,6 +418,8 @@ module rec_regs_tb;
     // The crossing keeps the access fields until the next access
     bus_request = request;
     port_commit = marker;
+    fir_clip[0] = clipping(0, cycle);
+    fir_clip[1] = clipping(1, cycle);
     case (case_mode[current])
       RUN_EVERY: run = 1'b1;
       RUN_GAPS:  run = marker || (cycle % 3 != 0);
