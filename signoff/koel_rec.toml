@@ -111,20 +111,27 @@ built     = "build/handoff/*.lib"
 [frozen]
 start  = "signoff/release_1_2_pins.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a new base layout of the same block, which the top takes pin for pin as it took release 1.2"
+reason = "each base layout of the standard outline is the same block, which the top takes pin for pin as it took release 1.2"
 
 # ============================================================================
-# Release 1.3 goals at 1.40 GHz, on the layout closed at 1.50 GHz
+# Release 1.5 goals at 1.40 GHz, on the layout closed at 1.50 GHz
 # ============================================================================
 
-# Setup at SS at least 30 ps, release 1.1's goal, which the layout closed
-# at 666 ps keeps with about 47 ps more than at 666 ps
+# Setup at SS at least 30 ps, and hold at FF at least 3 ps
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.030
 
-# Power at TT on the workload at most 136.3 mW, release 1.2's 132.32 mW
-# plus 3%
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.003
+
+# Power and clock power at TT on the workload: release 1.3's 132.91 mW and
+# 8.11 mW plus 0.5%
 [[goal]]
 figure = "power_mw"
-max    = 136.3
+max    = 133.6
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 8.16

@@ -121,27 +121,30 @@ built     = "build/handoff/*.lib"
 [frozen]
 start  = "signoff/release_1_2_pins.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a new base layout of the same block, which the top takes pin for pin as it took release 1.2"
+reason = "each base layout of the standard outline is the same block, which the top takes pin for pin as it took release 1.2"
 
 # ============================================================================
-# Release 1.3 goals at 1.50 GHz
+# Release 1.5 goals at 1.50 GHz
 # ============================================================================
 
-# Setup at SS at least 10 ps at 666 ps
+# Setup at SS at least 10 ps at 666 ps, and hold at FF at least 3 ps
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.010
 
-# Power at TT on the workload at 666 ps at most 146.0 mW and clock power at
-# most 8.90 mW: release 1.2's 132.32 mW and 8.06 mW scaled to 1.50 GHz, plus
-# 3%
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.003
+
+# Power and clock power at TT on the workload at 666 ps: release 1.3's
+# 141.30 mW and 8.55 mW plus 0.5%, rounded
 [[goal]]
 figure = "power_mw"
-max    = 146.0
+max    = 142.0
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 8.90
+max    = 8.60
 
 # Static drop at 666 ps no higher than release 1.2's 2.56% at 1.40 GHz, so
 # that the top keeps its share of the 3%
