@@ -5,14 +5,31 @@
 include tools/tools.mk
 
 PYTHON       ?= python3
-BUILD        ?= build
+
+# Outline of the layout. The standard builds in build/, every other outline
+# in a folder of its own below it, so that two outlines build side by side.
+OUTLINE      ?= standard
+OUTLINES      = $(patsubst flow/settings/outline_%.tcl,%,$(wildcard flow/settings/outline_*.tcl))
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE=$(OUTLINE) has no settings, choose one of: $(OUTLINES))
+endif
+ifeq ($(OUTLINE),standard)
+BUILD          ?= build
+OUTLINE_SUFFIX  =
+else
+BUILD          ?= build/$(OUTLINE)
+OUTLINE_SUFFIX  = _$(OUTLINE)
+endif
+SIGNOFF_CONFIG  = koel_rec$(OUTLINE_SUFFIX)
 FLOW_DIR     ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 
-export FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
+export OUTLINE FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: fold-equiv fold-equiv-bad-input unit synth floorplan place report scan-enable-report check-floorplan early signoff-sources reset-xcheck review-cases signoff ci FORCE
+.PHONY: fold-equiv fold-equiv-bad-input unit synth floorplan place report scan-enable-report check-floorplan early check-targets \
+        check-targets-layout signoff-sources reset-xcheck review-cases outline-layout outline-signoff outline-checks outline-ci \
+        source-checks signoff ci FORCE
 
 # Unit simulations
 UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
@@ -37,7 +54,7 @@ unit-%:
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 export RTL_FILES
 
-SETTINGS    = flow/settings/platform.tcl
+SETTINGS    = flow/settings/platform.tcl flow/settings/outline_$(OUTLINE).tcl
 # The flow times the functional mode alone, so the shift mode's file is no
 # input of any stage.
 CONSTRAINTS = $(filter-out constraints/koel_rec_shift.sdc,$(wildcard constraints/*.sdc))
@@ -97,6 +114,7 @@ include tests/hold_checker/hold_checker.mk
 include tests/unit/rec_regs_bad_input.mk
 include tests/crossing_1500/crossing_1500.mk
 include tests/spares/spares.mk
+include tests/floorplan/floorplan.mk
 
 # Saturation record runs on the RTL and the final netlist
 include tests/clipped/clipped.mk
@@ -164,51 +182,133 @@ check-floorplan: $(FLOW_DIR)/7_placed.odb
 	$(PNR_RUN) flow/check_floorplan.tcl
 
 early: $(FLOW_DIR)/7_placed.odb
-	signoff run signoff/koel_rec.toml --early $(FLOW_DIR)/7_placed.def
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(FLOW_DIR)/7_placed.def --out $(BUILD)/signoff/early
 
-# Release targets that the sign-off has no figure for
-check-targets: path-report tests/release_targets.py tests/release_targets.toml
-	$(PYTHON) tests/release_targets.py tests/release_targets.toml $(FLOW_DIR) $(PATH_REPORT_DIR)
+# Release targets that the sign-off has no figure for, one table an outline
+TARGETS_TABLE = tests/release_targets$(OUTLINE_SUFFIX).toml
+
+# The compact's table also takes clock power and drop from its sign-off
+# run. Before that run, check-targets-layout judges every other row and
+# names the rows that it leaves to the sign-off.
+TARGETS_REPORT = $(BUILD)/signoff/$(SIGNOFF_CONFIG)/report.json
+
+check-targets: path-report report tests/release_targets.py $(TARGETS_TABLE)
+	$(PYTHON) tests/release_targets.py $(TARGETS_TABLE) $(FLOW_DIR) $(PATH_REPORT_DIR) --signoff $(TARGETS_REPORT)
+
+check-targets-layout: path-report report tests/release_targets.py $(TARGETS_TABLE)
+	$(PYTHON) tests/release_targets.py $(TARGETS_TABLE) $(FLOW_DIR) $(PATH_REPORT_DIR)
 
 signoff-sources:
-	signoff run signoff/koel_rec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
-# Whole sign-off of the routed block, then the project's own checks
-SIGNOFF_CHECKS = reset-xcheck review-cases check-floorplan check-views check-targets hold-checker-bad-input equiv scan-shift \
-                 check-spares check-spares-bad-input crossing-1500 crossing-1500-bad-input unit-rec_regs-bad-input \
-                 clipped-rtl clipped-netlist clipped-bad-input
+# ============================================================================
+# Sign-off and CI of both outlines
+# ============================================================================
 
-# Both speed grades judge the layout, then the project's own checks run.
-# The release bars apply unless SIGNOFF_FLAGS is set empty.
-SIGNOFF_CONFIGS = koel_rec koel_rec_1500
-SIGNOFF_FLAGS  ?= --release
+# Checks of the RTL and its benches, run once
+SOURCE_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input unit-rec_regs-bad-input crossing-1500 \
+                crossing-1500-bad-input clipped-rtl clipped-bad-input
 
-signoff: gds views picture
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$$config; echo "$$?" > $(BUILD)/signoff/$$config.status; \
+# Checks of one outline's layout
+LAYOUT_CHECKS = check-floorplan check-floorplan-bad-input check-views equiv scan-shift check-spares \
+                check-spares-bad-input clipped-netlist
+
+# The configurations of each outline: the standard is judged at both
+# grades, the compact at 1.40 GHz. The release bars apply unless
+# SIGNOFF_FLAGS is set empty.
+CONFIGS_standard = koel_rec koel_rec_1500
+CONFIGS_compact  = koel_rec_compact
+SIGNOFF_FLAGS   ?= --release
+
+# Threads of each outline's flow, fixed, since the router's results follow
+# them: both flows run side by side on 15 cores.
+THREADS_standard = FLOW_THREADS=8 BACKEND_THREADS=6
+THREADS_compact  = FLOW_THREADS=6 BACKEND_THREADS=6
+
+OUTLINE_MAKE = $(MAKE) --no-print-directory OUTLINE=$(1) $(THREADS_$(1))
+
+# One outline: its layout, GDS, views and picture
+outline-layout: gds views picture
+
+# One outline's sign-off configurations, one at a time, since each takes
+# up to 30 GB of memory
+outline-signoff:
+	@mkdir -p $(BUILD)/signoff
+	@for config in $(CONFIGS_$(OUTLINE)); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$$config; \
+	    echo "$$?" > $(BUILD)/signoff/$$config.status; \
 	done
+
+# Runs each named check, says PASS or FAIL for each, and counts them
+define run_checks
+passed=0; failed=0; \
+for check in $(2); do \
+    if $(1) $$check; then passed=$$((passed + 1)); echo "PASS $(3) $$check"; \
+    else failed=$$((failed + 1)); echo "FAIL $(3) $$check"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+outline-checks:
+	@$(call run_checks,$(MAKE) --no-print-directory,$(LAYOUT_CHECKS) check-targets,$(OUTLINE))
+
+outline-ci:
+	@$(call run_checks,$(MAKE) --no-print-directory,place report early $(LAYOUT_CHECKS) final check-targets-layout,$(OUTLINE))
+
+source-checks:
+	@$(call run_checks,$(MAKE) --no-print-directory,$(SOURCE_CHECKS) $(addprefix unit-,$(UNITS)),sources)
+
+# Both layouts are built side by side, then the sign-offs and the checks
+# run. The closing line counts every verdict.
+signoff:
+	@mkdir -p $(BUILD)/logs
+	$(call OUTLINE_MAKE,standard) outline-layout > $(BUILD)/logs/layout_standard.log 2>&1 & \
+	$(call OUTLINE_MAKE,compact) outline-layout > $(BUILD)/logs/layout_compact.log 2>&1 & \
+	wait
+	$(call OUTLINE_MAKE,standard) outline-layout
+	$(call OUTLINE_MAKE,compact) outline-layout
+	$(call OUTLINE_MAKE,standard) outline-signoff
+	$(call OUTLINE_MAKE,compact) outline-signoff
 	@passed=0; failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    if [ "$$(cat $(BUILD)/signoff/$$config.status)" = 0 ]; then passed=$$((passed + 1)); echo "PASS signoff $$config"; \
-	    else failed=$$((failed + 1)); echo "FAIL signoff $$config"; fi; \
+	for outline in standard compact; do \
+	    folder=$$([ $$outline = standard ] && echo build || echo build/$$outline); \
+	    for config in $$([ $$outline = standard ] && echo "$(CONFIGS_standard)" || echo "$(CONFIGS_compact)"); do \
+	        if [ "$$(cat $$folder/signoff/$$config.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "PASS signoff $$config"; \
+	        else failed=$$((failed + 1)); echo "FAIL signoff $$config"; fi; \
+	    done; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
-	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	for outline in standard compact; do \
+	    if $(MAKE) --no-print-directory OUTLINE=$$outline outline-checks > $(BUILD)/logs/checks_$$outline.log 2>&1; then :; fi; \
+	    grep -E "^(PASS|FAIL) $$outline " $(BUILD)/logs/checks_$$outline.log; \
+	    passed=$$((passed + $$(grep -c "^PASS $$outline " $(BUILD)/logs/checks_$$outline.log))); \
+	    failed=$$((failed + $$(grep -c "^FAIL $$outline " $(BUILD)/logs/checks_$$outline.log))); \
+	    grep -q '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/logs/checks_$$outline.log || { echo "FAIL checks of $$outline: no closing line"; failed=$$((failed + 1)); }; \
 	done; \
+	if $(MAKE) --no-print-directory source-checks > $(BUILD)/logs/checks_sources.log 2>&1; then :; fi; \
+	grep -E '^(PASS|FAIL) sources ' $(BUILD)/logs/checks_sources.log; \
+	passed=$$((passed + $$(grep -c '^PASS sources ' $(BUILD)/logs/checks_sources.log))); \
+	failed=$$((failed + $$(grep -c '^FAIL sources ' $(BUILD)/logs/checks_sources.log))); \
+	grep -q '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/logs/checks_sources.log || { echo "FAIL source checks: no closing line"; failed=$$((failed + 1)); }; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every check runs, and the closing line counts them.
-CI_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input $(addprefix unit-,$(UNITS)) unit-rec_regs-bad-input \
-            crossing-1500 crossing-1500-bad-input place report early check-floorplan final check-spares check-spares-bad-input \
-            check-views check-targets equiv scan-shift clipped-rtl clipped-netlist clipped-bad-input
-
+# CI builds both outlines through detailed routing side by side, each with
+# its early sign-off and layout checks, while the source checks run. Every
+# check runs, and the closing line counts them.
 ci:
-	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
-	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	@mkdir -p $(BUILD)/logs build/compact
+	@$(call OUTLINE_MAKE,standard) outline-ci > $(BUILD)/logs/ci_standard.log 2>&1 & \
+	$(call OUTLINE_MAKE,compact) outline-ci > $(BUILD)/logs/ci_compact.log 2>&1 & \
+	$(MAKE) --no-print-directory source-checks > $(BUILD)/logs/ci_sources.log 2>&1 & \
+	wait; \
+	passed=0; failed=0; \
+	for part in sources standard compact; do \
+	    log=$(BUILD)/logs/ci_$$part.log; \
+	    grep -E "^(PASS|FAIL) $$part " $$log; \
+	    grep -q '^[0-9]* passed, [0-9]* failed$$' $$log || { echo "FAIL ci $$part: no closing line"; tail -20 $$log; failed=$$((failed + 1)); }; \
+	    passed=$$((passed + $$(grep -c "^PASS $$part " $$log))); \
+	    failed=$$((failed + $$(grep -c "^FAIL $$part " $$log))); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -631,9 +631,10 @@ pair (FN, channel, N), the coefficient memory (FN) and the history pair (FN,
 channel, N). Their signal pins are on M4 along one long edge, and each pin
 edge faces a channel whose width is::
 
-    live inputs x 5 hold buffers x 0.0875 um2 / (0.5 x macro height) + 2 um
+    live inputs x 5 hold buffers x 0.0729 um2 / (0.5 x macro height) + 2 um
 
-rounded up to four sites. That gives 8.42 um for the alignment-delay pair
+rounded up to four sites, where 0.0729 um2 is the area of the hold buffer
+(BUFx2, 0.27 x 0.27 um). That gives 8.42 um for the alignment-delay pair
 (288 live inputs), 3.67 um for the history pair (84) and 2.81 um for the
 coefficient memory (42). The macros take 56.7 um of the 64.7 um band.
 
@@ -765,6 +766,18 @@ From release 1.3 the tree stage takes out any buffer that the builder put
 in series on the hand-placed trunk, one that is its net's only load, such
 as the root buffer at the pin (level 0 above): it delays every sink alike,
 and each port path loses a tenth of the insertion delay to the derates.
+The builder may also put a buffer ahead of single taps, which balances
+their quadrants against the others. The standard outline takes these out
+too, since with them the accepted-word registers kept only +4.4 ps of
+setup at 666 ps, and leaves its clock spread target open. The compact
+outline keeps them.
+
+After the macros and port registers are hung, a leaf whose registers
+arrive more than 20 ps after the registers' mean at SS has the builder's
+branch buffer of highest output slew on its way up to its gate or tap
+upsized one step, up to three times. The builder sizes each branch buffer
+to the smallest that meets the slew aim, and a BUFx4 with a long load set
+the late end of a 53.4 ps spread (run 49).
 The eight accepted-word port registers (``run_*``, ``commit_*`` and
 ``expect_q``) take the SLVT scan flop and a leaf of their own, aimed 8 ps
 after their mean arrival, which the ECO stage slows by one buffer size
@@ -814,6 +827,149 @@ scanned and its chain needs no change in metal, and a spare flip-flop's
 own faults are tested by the shift. The clock tree stage hangs each on the
 nearest ungated leaf of its clock that drives registers, where the builder
 had given the groups leaves of their own.
+
+11.9 Compact outline
+--------------------
+
+The compact outline is a second layout of the same RTL in a smaller die,
+chosen by the make variable ``OUTLINE=compact`` and built in
+``build/compact/``. It closes at the 1.40 GHz grade alone (714 ps,
+``constraints/koel_rec_func.sdc``), which synthesis also reads. Its
+limits file bounds the die to 24,000 um2. The standard outline and its 63%
+rule are unchanged.
+
+The outline is derived from the die area limit in place of a starting
+utilization: the largest core of 1.6 to 1 on the grid of row pairs
+(0.54 um) and four sites (0.216 um) whose die, with the 2.16 um margin,
+stays within the limit. The derivation is given below, with the netlist
+synthesized at 714 ps and every flip-flop counted at the size of its scan
+twin.
+
+.. table:: Compact outline derivation
+
+   ====================================  ====================================
+   Item                                  Value
+   ====================================  ====================================
+   Die area limit                        24,000 um2
+   Core, 220 row pairs x 3,520 sites     190.080 x 118.800 um (22,581.5 um2)
+   Die (2.16 um margin)                  194.400 x 123.120 um (23,934.5 um2)
+   Die with one row pair more            195.264 x 123.660 um (24,146.3 um2)
+   Standard cells, scan flops counted    12,873.6 um2
+   Macros (4 x 280.9, 6 x 351.1)         3,230.3 um2
+   Starting utilization                  71.3%
+   ====================================  ====================================
+
+The width follows from the height at 1.6 to 1, rounded to four sites, so
+221 row pairs give a die 146 um2 over the limit. The core and die are
+frozen in the compact outline's settings once derived.
+
+Each signal pin keeps its edge, its order along the edge and its place as
+a share of the core's span along that edge, taken from release 1.2's pins.
+A pin at ``p`` um along the standard's edge stands at::
+
+    2.16 + (p - 2.16) x compact core span / standard core span
+
+on the nearest track of its layer (0.048 um on M4 and M5), and the pins of
+an edge are then pushed apart in order to at least two tracks. An absolute
+copy would put the ring chain's scan pair (``scan_in[16]``, ``scan_out[16]``,
+x = 197.3 to 199.3 um) outside the 194.40 um die. The share keeps
+``clk_core`` at mid-height of the west edge (61.548 um, the track next to
+61.56 um), each scan pair under its chain's column and the ring chain's
+pair at 97% of the width. Layers and pin sizes are release 1.2's. The
+pins of each edge are given below.
+
+.. table:: Compact pins by edge
+
+   =====  ====  =====  ===================  ===================
+   Edge   Pins  Layer  Standard span (um)   Compact span (um)
+   =====  ====  =====  ===================  ===================
+   West   30    M4     46.96 to 93.04       44.27 to 87.61
+   East   33    M4     56.65 to 86.51       53.39 to 81.52
+   North  108   M5     132.59 to 154.86     124.76 to 145.74
+   South  35    M5     7.12 to 199.26       6.83 to 187.45
+   =====  ====  =====  ===================  ===================
+
+The ring pins stand 0.096 um apart in release 1.2's layout, so 85 pins are
+pushed apart, by at most 0.31 um from their share.
+
+The regions of section 11.2 are shares of the core width and carry over.
+Each band's load in one lane half (59.4 um high) is given below, from the
+synthesized unit areas before the scan swap.
+
+.. table:: Compact bands by unit area, one lane
+
+   ==================  ================  ==========================  =============  ==========  ====
+   Band                Compact x (um)    Units                       Cells (um2)    Band (um2)  Fill
+   ==================  ================  ==========================  =============  ==========  ====
+   4 to 38%            9.76 to 74.39     ``u_fir``                   2,107.3        3,838.8     55%
+   36 to 68%           70.59 to 131.41   macros, ``u_loop``,         1,615.1 and    3,613.0     100%
+                                         memory units' logic         1,995.0
+   68 to 90%           131.41 to 173.23  ``u_halfband``, ``u_nco``,  1,404.5        2,484.0     57%
+                                         ``u_mixer``
+   ==================  ================  ==========================  =============  ==========  ====
+
+The tracking band is full with its own units, so the tracking logic
+spreads east and over the lane boundary as on the standard outline. The
+macros keep the standard's arrangement from x = 70.578 um (36% of the
+width on the site grid). The channel rule of section 11.2 gives the same
+widths, 8.42, 3.67 and 2.81 um, since the live inputs and macro heights
+are unchanged. The macros take 56.7 um of the 60.8 um band, and the two
+macro rows stand 34.73 um apart.
+
+The power grid keeps the standard's layers, widths and pitches. The straps
+of both nets alternate every 10.8 um on M8 and M9, so 11 M8 straps fit the
+118.8 um core height and 18 M9 straps the 190.08 um width, against 12 and
+19 on the standard (12 M8 straps would need 120.4 um). The offset of 5.4 um
+reaches both counts. M8 starts with VDD, so VDD keeps its six straps and
+VSS has five. M9 has nine straps of each net, so VDD keeps its nine and
+VSS loses one of its ten. The counts are given below.
+
+.. table:: Supply straps by outline
+
+   =====  ==========  ======  ==========  ===========  ===========
+   Layer  Outline     Offset  First net   VDD straps   VSS straps
+   =====  ==========  ======  ==========  ===========  ===========
+   M8     Standard    5.4 um  VSS         6            6
+   M8     Compact     5.4 um  VDD         6            5
+   M9     Standard    5.4 um  VSS         9            10
+   M9     Compact     5.4 um  VSS         9            9
+   =====  ==========  ======  ==========  ===========  ===========
+
+The feed straps of section 11.4 are added by the same rule.
+
+The clock tree of section 11.6 is found by query on either outline: the
+trunk root 20 sites east of the core's west edge at the height of the
+``clk_core`` pin, the trunk's end at the core's centre (97.20, 61.56 um),
+the four taps at the quadrant centres (x = 49.68 or 144.72 um, y = 31.86
+or 91.26 um), each clock gate at its registers' centroid and each macro's
+chain chosen by arrival. The tree's own settings hold no outline figure. The outline settings say
+whether the buffers ahead of single taps are taken out (section 11.6).
+On the compact outline a macro may come at most 5 ps ahead of its aim
+(the registers' mean less the 20 ps lead) while a later feed allows it,
+since one macro with no feed nearer than 11 ps early otherwise set the low
+end of a 52.2 ps spread at SS. A spare flip-flop that the builder puts on
+a register leaf farther than 10 um away is moved to a register leaf within
+10 um, as one that it puts on a leaf of its own is. The spare groups of
+section 11.8 are placed by query in the same way.
+
+The compact layout is signed off at 714 ps with the figures below, from
+the sign-off of its routed layout and the final stage's report.
+
+.. table:: Compact layout at 714 ps
+
+   ==================================  ===============  ==============
+   Figure                              Value            Target
+   ==================================  ===============  ==============
+   Setup slack at SS (sign-off)        +35.5 ps         +30 ps or more
+   Hold slack at FF (sign-off)         +4.3 ps          +3 ps or more
+   Power at TT on the workload         132.29 mW        133.6 mW
+   Clock power at TT                   7.83 mW          8.16 mW
+   Static drop, VDD and VSS            1.83% and 1.91%  2.56%
+   ``clk_core`` spread at SS           44.0 ps          50 ps
+   SLVT share of cells                 12.9%            25%
+   Utilization, placed and final       72.4% and 73.6%  none
+   Signal wire length                  366,371 um       none
+   ==================================  ===============  ==============
 
 12. Speed grades
 ================

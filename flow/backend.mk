@@ -72,4 +72,4 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl flow/s
 	$(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 picture: $(FINAL_DIR)/layout.png
-	cp $< doc/layout.png
+	cp $< doc/layout$(OUTLINE_SUFFIX).png

@@ -43,6 +43,32 @@ set aspect [expr {$width / $height}]
 check outline_aspect [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect}] \
     [format "core %.2f x %.2f um, aspect %.3f against %.2f, long side west to east" $width $height $aspect $core_aspect]
 
+# The core is the frozen one, on the grid of row pairs and four sites, and
+# the die within its limit. Sized by the limit, one more row pair at the
+# same aspect must break it.
+set die [$block getDieArea]
+set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+set die_area   [expr {$die_width * $die_height}]
+set pair_height [expr {2 * $row_height}]
+set width_step  [expr {4 * $site_width}]
+set pairs [expr {$height / $pair_height}]
+set steps [expr {$width / $width_step}]
+set on_grid [expr {abs($pairs - round($pairs)) < 1e-6 && abs($steps - round($steps)) < 1e-6}]
+set frozen [expr {abs($width - $core_width) < 0.0005 && abs($height - $core_height) < 0.0005}]
+set next_area 0.0
+set largest 1
+if {$core_utilization eq ""} {
+    set next_height [expr {$height + $pair_height}]
+    set next_width  [expr {round($next_height * $core_aspect / $width_step) * $width_step}]
+    set next_area   [expr {($next_width + $die_width - $width) * ($next_height + $die_height - $height)}]
+    set largest     [expr {$next_area > $die_area_max}]
+}
+check outline_area [expr {$on_grid && $frozen && $die_area <= $die_area_max + 0.05 && $largest}] \
+    [format "die %.3f x %.3f um (%.1f um2, limit %.0f), core %d row pairs by %d sites, frozen %.3f x %.3f, one pair more %.1f um2" \
+        $die_width $die_height $die_area $die_area_max [expr {round($pairs)}] [expr {round($width / $site_width)}] \
+        $core_width $core_height $next_area]
+
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -58,9 +84,23 @@ foreach inst [$block getInsts] {
         if {[string match *_SL [$master getName]]} { incr slvt }
     }
 }
+# The standard is held to its 63% rule. An outline sized by its die area
+# is held to the starting utilization that its floorplan derived.
+if {$core_utilization ne ""} {
+    set target $core_utilization
+    set target_source "floorplan target"
+} else {
+    set outline_file $flow_dir/reports/outline.rpt
+    if {[info exists ::env(CHECK_OUTLINE_REPORT)]} { set outline_file $::env(CHECK_OUTLINE_REPORT) }
+    set handle [open $outline_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^starting utilization\s+([0-9.]+)$} $text -> target]} { error "$outline_file gives no starting utilization" }
+    set target_source "derived at the floorplan"
+}
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
-check utilization [expr {$utilization >= $core_utilization - 0.02 && $utilization <= $core_utilization + 0.08}] \
-    [format "%.1f%% of the core in cells and macros, floorplan target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+check utilization [expr {$utilization >= $target - 0.02 && $utilization <= $target + 0.08}] \
+    [format "%.1f%% of the core in cells and macros, %s %.1f%%" [expr {100 * $utilization}] $target_source [expr {100 * $target}]]
 set slvt_share [expr {double($slvt) / max($cells, 1)}]
 check slvt_share [expr {$slvt_share <= $slvt_share_max}] \
     [format "%d of %d cells SLVT (%.1f%%), cap %.0f%%" $slvt $cells [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
@@ -98,7 +138,10 @@ foreach inst $macros {
     set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
     set flush [expr {$lane == 0 ? $core_y1 - $y1 < $m4_pitch && $y1 <= $core_y1 : $y0 - $core_y0 < $m4_pitch && $y0 >= $core_y0}]
     check "macro_edge" $flush [format "%s lane %d, y %.2f to %.2f" $name $lane $y0 $y1]
-    check "macro_band" [expr {$x0 >= $band_x0 - 0.01 && $x1 <= $band_x1 + 0.01}] \
+    # The band's west edge is rounded to the nearest site, up to half a
+    # site outside the band.
+    set band_slack [expr {$site_width / 2 + 0.001}]
+    check "macro_band" [expr {$x0 >= $band_x0 - $band_slack && $x1 <= $band_x1 + $band_slack}] \
         [format "%s x %.2f to %.2f in %.2f to %.2f" $name $x0 $x1 $band_x0 $band_x1]
     check "macro_status" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name [$inst getPlacementStatus]"
 
@@ -175,6 +218,81 @@ foreach bterm [$block getBTerms] {
     }
 }
 check pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 5]"
+
+# Each edge holds the start's pins in the start's order, each centred on a
+# track of its layer and at least pin_spacing_tracks from the next
+set handle [open $pin_start]
+set start_text [read $handle]
+close $handle
+set pins_from [string first "\nPINS " $start_text]
+set pins_to   [string first "\nEND PINS" $start_text]
+if {$pins_from < 0 || $pins_to < 0} { error "$pin_start has no PINS section" }
+if {![regexp {DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)} $start_text -> start_die_x start_die_y]} { error "$pin_start gives no die area" }
+set pin_pattern {^\s*-\s+(\S+)\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$}
+
+# Side of a rectangle on the die's edge, and its place along that edge
+proc edge_place {x0 y0 x1 y1 die_x die_y} {
+    if {$x0 <= 0}      { return [list west  [expr {($y0 + $y1) / 2.0}]] }
+    if {$x1 >= $die_x} { return [list east  [expr {($y0 + $y1) / 2.0}]] }
+    if {$y0 <= 0}      { return [list south [expr {($x0 + $x1) / 2.0}]] }
+    if {$y1 >= $die_y} { return [list north [expr {($x0 + $x1) / 2.0}]] }
+    return [list none 0]
+}
+
+set start_edges [dict create]
+set start_count 0
+foreach entry [split [string range $start_text $pins_from $pins_to] ";"] {
+    if {![regexp {^\s*-\s} $entry] || [regexp {\+\s+USE\s+(POWER|GROUND)} $entry]} continue
+    if {![regexp $pin_pattern $entry -> name layer x0 y0 x1 y1 x y]} { error "unread pin in $pin_start: [string trim $entry]" }
+    lassign [edge_place [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $start_die_x $start_die_y] side along
+    dict lappend start_edges $side [list $along $name]
+    incr start_count
+}
+
+set placed_edges [dict create]
+set off_track {}
+set tracks_of [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    lassign [edge_place [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$die xMax] [$die yMax]] side along
+    dict lappend placed_edges $side [list $along [$bterm getName] [$layer getName]]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+    if {[lsearch -exact -integer -sorted $tracks [expr {int($along)}]] < 0 || $along != int($along)} {
+        lappend off_track [$bterm getName]
+    }
+    dict set tracks_of [$layer getName] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+}
+set order_faults {}
+set crowded {}
+foreach side {west east south north} {
+    set want [lmap pin [lsort -real -index 0 [expr {[dict exists $start_edges $side] ? [dict get $start_edges $side] : {}}]] { lindex $pin 1 }]
+    set pins [lsort -real -index 0 [expr {[dict exists $placed_edges $side] ? [dict get $placed_edges $side] : {}}]]
+    set have [lmap pin $pins { lindex $pin 1 }]
+    if {$want ne $have} {
+        set at 0
+        while {[lindex $want $at] eq [lindex $have $at]} { incr at }
+        lappend order_faults "$side at [lindex $have $at] (start [lindex $want $at])"
+    }
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        lassign [lindex $pins [expr {$index - 1}]] before - layer_before
+        lassign [lindex $pins $index] along name layer
+        if {$layer eq $layer_before && $along - $before < $pin_spacing_tracks * [dict get $tracks_of $layer] - 0.5} {
+            lappend crowded $name
+        }
+    }
+}
+foreach side [dict keys $placed_edges] {
+    if {$side ni {west east south north}} { lappend order_faults "[llength [dict get $placed_edges $side]] pins on no edge" }
+}
+check pin_order [expr {[llength $order_faults] == 0}] \
+    "$start_count pins of the start, [llength $order_faults] edges out of order [lrange $order_faults 0 3]"
+if {$pin_placement eq "share"} {
+    check pin_tracks [expr {[llength $off_track] == 0 && [llength $crowded] == 0}] \
+        "[llength $off_track] pins off their layer's tracks [lrange $off_track 0 3], [llength $crowded] closer than $pin_spacing_tracks tracks [lrange $crowded 0 3]"
+}
 
 # ============================================================================
 # Routing layers

@@ -148,30 +148,46 @@ clock_tree_synthesis {*}$::tree_options \
 # ============================================================================
 
 # The builder treats the hand-placed trunk's nets as roots of their own and
-# may put a root buffer in series on them: one at the port ahead of the
-# trunk root, and at times one behind the centre ahead of the tap buffers.
-# Such a buffer is the only load of its net, so it delays every sink alike
-# and balances nothing, and each adds 20 to 30 ps of insertion delay, of
-# which the port paths lose a tenth to the derates. Each is taken out.
+# may put buffers in series on them: one at the port ahead of the trunk
+# root, and behind the centre either one ahead of all four taps or one ahead
+# of each of some taps. A buffer that is its net's only load delays the
+# whole tree and balances nothing, and adds 20 to 30 ps of insertion delay,
+# of which the port paths lose a tenth to the derates, so it is taken out.
+# A buffer ahead of one tap balances that quadrant against the others. Where
+# the outline's settings take those out too, the quadrants part by up to
+# 25 ps and the late branches step below evens out what it can.
+proc series_buffer {iterm} {
+    global clock_tap_buffers_out
+    set inst [$iterm getInst]
+    if {!$clock_tap_buffers_out && [llength [net_loads [$iterm getNet]]] != 1} { return {} }
+    if {[string match clock_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} { return {} }
+    if {[llength [net_loads [[$inst findITerm Y] getNet]]] != 1} { return {} }
+    return $inst
+}
+
 set trunk_nets [list [[$block findBTerm clk_core] getNet] [[[$block findInst clock_trunk_center] findITerm Y] getNet]]
 foreach net $trunk_nets {
-    while {1} {
-        set loads [net_loads $net]
-        if {[llength $loads] != 1} break
-        set inst [[lindex $loads 0] getInst]
-        if {[string match clock_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} break
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [net_loads $output] {
-            set load [$iterm getInst]
-            set kept [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $load setDoNotTouch $kept
+    set found 1
+    while {$found} {
+        set found 0
+        foreach load [net_loads $net] {
+            set inst [series_buffer $load]
+            if {$inst eq ""} continue
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [net_loads $output] {
+                set sink [$iterm getInst]
+                set kept [$sink isDoNotTouch]
+                $sink setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $net
+                $sink setDoNotTouch $kept
+            }
+            puts "series trunk buffer taken out: [$inst getName] [[$inst getMaster] getName]"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set found 1
+            break
         }
-        puts "series trunk buffer taken out: [$inst getName] [[$inst getMaster] getName]"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
     }
 }
 
@@ -302,9 +318,16 @@ foreach port {clk_core clk_ring} {
         set clock_pin [$inst findITerm CLK]
         set old_net [$clock_pin getNet]
         if {[clock_port $old_net] ne $port} continue
-        set old_driver [$old_net getFirstOutput]
-        if {$old_driver ne "NULL" && [$old_driver getInst] in $leaves} continue
+        # A flip-flop that the builder put on a register leaf keeps it when
+        # that leaf is within reach. On the compact outline the builder
+        # clustered spare_loop1_ff0 with registers 22.6 um from its leaf
+        # (run C3), past the spare check's 20 um.
         lassign [$inst getLocation] x y
+        set old_driver [$old_net getFirstOutput]
+        if {$old_driver ne "NULL" && [$old_driver getInst] in $leaves} {
+            lassign [[$old_driver getInst] getLocation] leaf_x leaf_y
+            if {[distance $x $y $leaf_x $leaf_y] <= $spare_leaf_reach * $dbu} continue
+        }
         set best ""
         set best_distance 1e18
         set best_arrival 1e18
@@ -332,6 +355,14 @@ estimate_parasitics -placement
 set register_times [dict values [dict get [::clock_arrival::sinks clk_core] slow]]
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 set macro_target [expr {$register_mean - $macro_clock_lead}]
+
+# Where the outline sets a bound, a macro is clocked no more than that
+# ahead of its aim while any feed and chain allows it, since the earliest
+# macro sets the low end of the clock spread.
+set macro_floor -1e12
+if {$macro_clock_early ne ""} {
+    set macro_floor [expr {$macro_target - $macro_clock_early}]
+}
 set leaves [leaf_buffers]
 
 # Hangs a macro's buffer, and its delay buffer for a chain of two, on a feed
@@ -397,6 +428,7 @@ dict for {name iterms} $groups {
         foreach chain $macro_clock_chains {
             lassign [macro_arrival $index [lindex $iterms 0] $feed $chain] arrival slew
             set error [expr {abs($arrival - $macro_target)}]
+            if {$arrival < $macro_floor} { set error [expr {$error + 1e6}] }
             if {$slew <= $macro_clock_slew && $error < $choice_error} {
                 set choice [list $feed $chain $arrival]
                 set choice_error $error
@@ -412,8 +444,8 @@ dict for {name iterms} $groups {
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $delay_net
     }
-    puts [format "macro %s on %s by %s at %.1f ps, aim %.1f ps" $name [$feed getName] [join $chain " and "] \
-        $arrival $macro_target]
+    puts [format "macro %s on %s by %s at %.1f ps, aim %.1f ps, floor %.1f ps" $name [$feed getName] [join $chain " and "] \
+        $arrival $macro_target $macro_floor]
     incr index
 }
 
@@ -494,6 +526,84 @@ foreach {pattern shift} $port_clock_shifts {
         $pattern [llength $pins] [$feed getName] $master $arrival $present $target]
     incr index
 }
+
+# ============================================================================
+# Late branches
+# ============================================================================
+
+# The builder sizes each branch buffer to the smallest that meets the slew
+# aim, so a branch buffer with a long load can come out a BUFx4 with 48 ps
+# of delay, and the leaves below it end 30 ps or more after the registers'
+# mean, where they set the late end of the clock spread (run 49: 13 align
+# read registers at +33 ps, on a spread of 53.4 ps). Each leaf whose
+# registers arrive later than the mean by more than the limit has the
+# builder's buffer of highest output slew on its way up to a gate or tap
+# upsized one step, until it is within the limit or no buffer on its way
+# can grow.
+proc register_leaves {} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set registers {}
+        foreach iterm [net_loads $net] {
+            set load [$iterm getInst]
+            if {[string match SDFH* [[$load getMaster] getName]] && ![string match spare_* [$load getName]]} { lappend registers $iterm }
+        }
+        if {[llength $registers] && [clock_port $net] ne "clk_ring"} { lappend leaves [list $inst [lindex $registers 0]] }
+    }
+    return $leaves
+}
+
+proc branch_buffers {leaf} {
+    set way {}
+    set driver $leaf
+    while {[regexp {^BUF} [[$driver getMaster] getName]] && ![string match clock_* [$driver getName]]} {
+        lappend way $driver
+        set output [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$output eq "NULL"} break
+        set driver [$output getInst]
+    }
+    return $way
+}
+
+estimate_parasitics -placement
+set register_times [dict values [dict get [::clock_arrival::sinks clk_core] slow]]
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set late_limit [expr {$register_mean + $clock_late_limit}]
+set upsized 0
+set late_leaves 0
+foreach entry [register_leaves] {
+    lassign $entry leaf register_pin
+    set sta_pin [sta::db_to_sta_pin $register_pin]
+    # A register behind a gate of the ring clock has no clk_core arrival.
+    if {[catch {slow_arrival $sta_pin} arrival] || $arrival <= $late_limit} continue
+    incr late_leaves
+    for {set step 0} {$step < $clock_late_steps} {incr step} {
+        set best ""
+        set best_slew -1
+        foreach buffer [branch_buffers $leaf] {
+            set master [[$buffer getMaster] getName]
+            set size [lsearch $clock_buffers $master]
+            if {$size <= 0} continue
+            set slew [get_property [sta::db_to_sta_pin [$buffer findITerm Y]] slew_max_rise]
+            if {$slew > $best_slew} { set best $buffer; set best_slew $slew }
+        }
+        if {$best eq ""} break
+        set master [[$best getMaster] getName]
+        set larger [lindex $clock_buffers [expr {[lsearch $clock_buffers $master] - 1}]]
+        $best swapMaster [$db findMaster $larger]
+        incr upsized
+        estimate_parasitics -placement
+        set arrival [slow_arrival $sta_pin]
+        puts [format "late leaf %s: %s %s to %s, %.1f ps against %.1f ps" [$leaf getName] [$best getName] $master $larger \
+            $arrival $late_limit]
+        if {$arrival <= $late_limit} break
+    }
+}
+puts [format "late leaves: %d past %.1f ps, branch buffers upsized: %d" $late_leaves $late_limit $upsized]
 
 detailed_placement
 global_connect

@@ -102,6 +102,7 @@ proc buffer_class {name} {
     if {![get_property $end is_port] && [string match fake* [get_property [get_cells -of_objects $end] ref_name]]} {
         return "macro pins"
     }
+    if {[get_property $start is_port] && [string match adc_* [get_full_name $start]]} { return "adc ports" }
     if {[get_property $start is_port] || [get_property $end is_port]} { return ports }
     if {[get_property $end lib_pin_name] eq "SI"} { return "scan shift" }
     return registers
@@ -110,9 +111,13 @@ proc buffer_class {name} {
 # Hold margin of a buffer's class: port paths keep the smaller one, since
 # their hold delay is setup slack that their budgets lack.
 proc class_margin {name} {
-    global eco_hold_margin eco_port_hold_margin classes
+    global eco_hold_margin eco_port_hold_margin eco_adc_hold_margin classes
     if {![dict exists $classes $name]} { dict set classes $name [buffer_class $name] }
-    return [expr {[dict get $classes $name] eq "ports" ? $eco_port_hold_margin : $eco_hold_margin}]
+    switch -- [dict get $classes $name] {
+        "adc ports" { return $eco_adc_hold_margin }
+        ports       { return $eco_port_hold_margin }
+        default     { return $eco_hold_margin }
+    }
 }
 
 # Takes out each buffer of the list that hold no longer needs, in order of
@@ -274,9 +279,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "macro clock buffers brought down to $eco_macro_clock_cap: $capped"
 
 # The port register groups of the clock tree stage stand on leaves of their
-# own. Where a group's setup at SS is short of the port aim and its hold at
-# FF has room, its leaf is stepped to the next slower buffer, which clocks
-# the group later, as long as hold keeps the port margin.
+# own. Where a group's setup at SS is short of the port aim, its leaf takes
+# the slower buffer that gives the best setup while hold at FF keeps the
+# margin of the ADC inputs. Every slower buffer is tried, since the leaf's output slew
+# moves the registers' setup and hold times as much as its delay does, so
+# setup is not monotonic in the size (run 57, eight accepted-word
+# registers: +13.7 ps on a BUFx4, +8.3 ps on a BUFx3, +14.8 ps on a BUFx2).
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_port_buffer_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
@@ -288,16 +296,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     set start [lsearch $eco_port_clock_cells $master]
     if {$start < 0} continue
-    foreach slower [lrange $eco_port_clock_cells [expr {$start + 1}] end] {
-        set setup [slack_at $pins max]
-        if {$setup >= $eco_port_setup_aim} break
-        set before [[$inst getMaster] getName]
-        $inst swapMaster [[ord::get_db] findMaster $slower]
-        if {[slack_at $pins min] < $eco_port_hold_margin || [slack_at $pins max] <= $setup} {
-            $inst swapMaster [[ord::get_db] findMaster $before]
-            break
+    set best $master
+    set best_setup [slack_at $pins max]
+    if {$best_setup < $eco_port_setup_aim} {
+        foreach slower [lrange $eco_port_clock_cells [expr {$start + 1}] end] {
+            $inst swapMaster [[ord::get_db] findMaster $slower]
+            if {[slack_at $pins min] >= $eco_adc_hold_margin && [slack_at $pins max] > $best_setup} {
+                set best $slower
+                set best_setup [slack_at $pins max]
+            }
         }
     }
+    $inst swapMaster [[ord::get_db] findMaster $best]
     puts [format "port clock leaf %s: %s to %s, setup %.1f ps, hold %.1f ps" [$inst getName] $master \
         [[$inst getMaster] getName] [slack_at $pins max] [slack_at $pins min]]
 }

@@ -156,9 +156,11 @@ if {$design_rule_violations > 0} { lappend failures "design rules" }
 set cells 0
 set slvt 0
 set area 0.0
+set macro_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}] }
     if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} continue
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -168,6 +170,9 @@ puts $summary ""
 puts $summary [format "cells %d, area %.1f um2, SLVT %d (%.1f%%), cap %.0f%%" $cells $area $slvt \
     [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_max}]]
 if {double($slvt) / $cells > $slvt_share_max} { lappend failures "SLVT share" }
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts $summary [format "utilization %.1f%% of the core in cells and macros" [expr {100 * ($area + $macro_area) / $core_area}]]
 puts $summary ""
 puts $summary "final checks: [llength $failures] failed $failures"
 close $summary

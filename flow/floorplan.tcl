@@ -68,15 +68,50 @@ foreach unit [lsort [dict keys $unit_cells]] {
 }
 close $units
 
-set derived_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set derived_height [snap [expr {sqrt($derived_area / $core_aspect)}] [expr {2 * $row_height}]]
-set derived_width  [snap [expr {$derived_height * $core_aspect}] [expr {4 * $site_width}]]
+# The standard's outline follows from a starting utilization, the compact's
+# from the die area limit: the largest core of the aspect on the grid of
+# row pairs and four sites whose die stays within it.
+set pair_height [expr {2 * $row_height}]
+set width_step  [expr {4 * $site_width}]
+if {$core_utilization ne ""} {
+    set derived_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+    set derived_height [snap [expr {sqrt($derived_area / $core_aspect)}] $pair_height]
+    set derived_width  [snap [expr {$derived_height * $core_aspect}] $width_step]
+    set rule [format "%.0f%% starting utilization" [expr {100 * $core_utilization}]]
+} else {
+    set pairs [expr {int(ceil(sqrt($die_area_max / $core_aspect) / $pair_height))}]
+    while {$pairs > 0} {
+        set derived_height [expr {$pairs * $pair_height}]
+        set derived_width  [snap [expr {$derived_height * $core_aspect}] $width_step]
+        set die_area [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]
+        if {$die_area <= $die_area_max} break
+        incr pairs -1
+    }
+    set rule [format "die area at most %.0f um2, %d row pairs" $die_area_max $pairs]
+}
 if {$core_width eq ""}  { set core_width  $derived_width }
 if {$core_height eq ""} { set core_height $derived_height }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set die_area    [expr {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin)}]
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, derived core %.3f x %.3f um, used core %.3f x %.3f um, utilization %.1f%%" \
     $cell_area $macro_area $derived_width $derived_height $core_width $core_height [expr {100 * $utilization}]]
+if {abs($core_width - $derived_width) > 0.001 || abs($core_height - $derived_height) > 0.001} {
+    puts "note: the frozen core differs from the one derived by $rule"
+}
+
+set outline_report [open $report_dir/outline.rpt w]
+puts $outline_report [format "%-28s %s" outline $outline]
+puts $outline_report [format "%-28s %s" rule $rule]
+puts $outline_report [format "%-28s %.1f" "cells, scan flops (um2)" $cell_area]
+puts $outline_report [format "%-28s %.1f" "macros (um2)" $macro_area]
+puts $outline_report [format "%-28s %.3f x %.3f" "derived core (um)" $derived_width $derived_height]
+puts $outline_report [format "%-28s %.3f x %.3f" "core (um)" $core_width $core_height]
+puts $outline_report [format "%-28s %.3f x %.3f" "die (um)" [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+puts $outline_report [format "%-28s %.1f" "die area (um2)" $die_area]
+puts $outline_report [format "%-28s %.4f" "starting utilization" $utilization]
+close $outline_report
+if {$die_area > $die_area_max + 0.05} { error [format "die of %.1f um2 exceeds %.0f um2" $die_area $die_area_max] }
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -213,31 +248,94 @@ foreach box $channels {
 # Pins
 # ============================================================================
 
-# The pins stand where release 1.2 placed them, since the top takes this
-# layout pin for pin. The start holds each signal pin as one rectangle on
-# one layer about its placed point, north.
+# The pins come from release 1.2's layout, which the top takes pin for pin
+# on the standard outline. The start holds each signal pin as one rectangle
+# on one layer about its placed point, north.
 set start_file [open $pin_start]
 set start_text [read $start_file]
 close $start_file
 if {![regexp {UNITS DISTANCE MICRONS (\d+)} $start_text -> start_dbu]} { error "$pin_start gives no units" }
+if {![regexp {DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)} $start_text -> start_die_x start_die_y]} {
+    error "$pin_start gives no die area"
+}
 set pins_from [string first "\nPINS " $start_text]
 set pins_to   [string first "\nEND PINS" $start_text]
 if {$pins_from < 0 || $pins_to < 0} { error "$pin_start has no PINS section" }
 
 set pin_pattern {^\s*-\s+(\S+)\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$}
-set start_pins 0
+set scale [expr {1.0 / $start_dbu}]
+set start_pins {}
 foreach entry [split [string range $start_text $pins_from $pins_to] ";"] {
     if {![regexp {^\s*-\s} $entry] || [regexp {\+\s+USE\s+(POWER|GROUND)} $entry]} continue
     if {![regexp $pin_pattern $entry -> name layer x0 y0 x1 y1 x y]} { error "unread pin in $pin_start: [string trim $entry]" }
-    set scale [expr {1.0 / $start_dbu}]
-    place_pin -pin_name $name -layer $layer \
-        -location [list [expr {($x + ($x0 + $x1) / 2.0) * $scale}] [expr {($y + ($y0 + $y1) / 2.0) * $scale}]] \
-        -pin_size [list [expr {($x1 - $x0) * $scale}] [expr {($y1 - $y0) * $scale}]]
-    incr start_pins
+    lappend start_pins [list $name $layer \
+        [expr {($x + $x0) * $scale}] [expr {($y + $y0) * $scale}] [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}]]
 }
 set signal_ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] eq "SIGNAL" ? $bterm : [continue]} }]]
-if {$start_pins != $signal_ports} { error "$pin_start places $start_pins pins, the design has $signal_ports signal ports" }
-puts "pins: $start_pins placed as in $pin_start"
+if {[llength $start_pins] != $signal_ports} { error "$pin_start places [llength $start_pins] pins, the design has $signal_ports signal ports" }
+
+if {$pin_placement eq "absolute"} {
+    foreach pin $start_pins {
+        lassign $pin name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    puts "pins: [llength $start_pins] placed as in $pin_start"
+} elseif {$pin_placement eq "share"} {
+    # Each pin keeps its side and its place as a share of the core's span
+    # along that side, so clk_core stays at mid-height and each scan pair
+    # under its chain's column. It is then set on its layer's nearest track,
+    # and pins of an edge are pushed apart in order to the start's spacing
+    # of two tracks.
+    set start_core_x0 $core_margin
+    set start_core_y0 $core_margin
+    set start_core_w  [expr {$start_die_x * $scale - 2 * $core_margin}]
+    set start_core_h  [expr {$start_die_y * $scale - 2 * $core_margin}]
+    set edges [dict create]
+    foreach pin $start_pins {
+        lassign $pin name layer x0 y0 x1 y1
+        if {$x0 <= 0}                                 { set side west
+        } elseif {$x1 >= $start_die_x * $scale - 0.0005} { set side east
+        } elseif {$y0 <= 0}                           { set side south
+        } elseif {$y1 >= $start_die_y * $scale - 0.0005} { set side north
+        } else { error "pin $name of $pin_start lies on no edge" }
+        if {$side in {west east}} {
+            set share [expr {(($y0 + $y1) / 2 - $start_core_y0) / $start_core_h}]
+            set along [expr {$core_y0 + $share * $core_height}]
+        } else {
+            set share [expr {(($x0 + $x1) / 2 - $start_core_x0) / $start_core_w}]
+            set along [expr {$core_x0 + $share * $core_width}]
+        }
+        dict lappend edges "$side $layer" [list $along $name [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    set moved_apart 0
+    dict for {edge pins} $edges {
+        lassign $edge side layer
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set grid [$block findTrackGrid $tech_layer]
+        set tracks [lmap track [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}] { microns $track }]
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set previous -1e9
+        foreach pin [lsort -real -index 0 $pins] {
+            lassign $pin along name width height
+            set index [expr {round(($along - [lindex $tracks 0]) / $pitch)}]
+            set least [expr {$previous + $pin_spacing_tracks}]
+            if {$index < $least} { set index $least; incr moved_apart }
+            set previous $index
+            set along [expr {[lindex $tracks 0] + $index * $pitch}]
+            switch $side {
+                west  { set location [list [expr {$width / 2}] $along] }
+                east  { set location [list [expr {$die_x1 - $width / 2}] $along] }
+                south { set location [list $along [expr {$height / 2}]] }
+                north { set location [list $along [expr {$die_y1 - $height / 2}]] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+        }
+    }
+    puts "pins: [llength $start_pins] placed by their share of each edge in $pin_start, $moved_apart moved apart"
+} else {
+    error "unknown pin placement $pin_placement"
+}
 
 write_db  $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

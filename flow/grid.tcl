@@ -20,7 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ============================================================================
 
-# M8 and M9 carry the block pins, at the pitch of the straps above it.
+# M8 and M9 carry the block pins, at the pitch of the straps above it. The
+# offsets and the net of the first strap are the outline's, which fix how
+# many straps of each net fit.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
@@ -28,8 +30,8 @@ add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -pitch $grid_m5_pitch -offset [expr {$grid_m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch -offset [expr {$grid_m6_pitch / 4}]
 add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset [expr {$grid_m7_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset [expr {$grid_m8_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch -offset [expr {$grid_m9_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset $grid_m8_offset -starts_with $grid_m8_first
+add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch -offset $grid_m9_offset -starts_with $grid_m9_first
 
 # The default via arrays break V6 spacing and the M8 to M9 cut rules, so
 # those two connections get wider cut pitches.

@@ -104,9 +104,11 @@ views: handoff
 # ============================================================================
 
 # The sign-off compares views/ with the build, so both carry the same header.
+VIEWS_DIR = views$(subst _,/,$(OUTLINE_SUFFIX))
+
 update-views: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(VIEW_LIBS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # ============================================================================
 # Views check

@@ -94,8 +94,8 @@ puts "cells by group: [llength [dict keys $group_of]] placed in a group, [llengt
 set die [$block getDieArea]
 set die_width  [expr {double([$die xMax] - [$die xMin])}]
 set die_height [expr {double([$die yMax] - [$die yMin])}]
-set width  $picture_width
-set scale  [expr {$width / $die_width}]
+set scale  [expr {1.0 / ($picture_pixel * [$block getDbUnitsPerMicron])}]
+set width  [expr {int(round($die_width * $scale))}]
 set height [expr {int(ceil($die_height * $scale))}]
 
 proc cover {x0 y0 x1 y1 group weight} {

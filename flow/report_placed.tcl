@@ -32,6 +32,19 @@ puts $summary [format "hold WNS   %10.1f ps" [sta::worst_slack -min]]
 puts $summary [format "design rule violations: slew %d, capacitance %d, fanout %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
+# Cells and macros over the core, taps and end caps aside
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set used  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts $summary [format "utilization %.1f%% of the core in cells and macros" [expr {100 * $used / $core_area}]]
+
 # ============================================================================
 # Stall and broadcast paths
 # ============================================================================

@@ -99,6 +99,13 @@ set port_clock_shifts {
 set port_slvt_registers {^(run_(control|lane0|lane1|output)|commit_(control|lane0|lane1)|expect_q)\$}
 set port_slvt_flop      SDFHx1_ASAP7_75t_SL
 
+# A leaf later than the registers' mean by more than this many ps at SS
+# gets the slowest branch buffer on its way upsized, up to this many steps.
+# The limit leaves the macro lead and 10 ps of routing within the 50 ps
+# spread.
+set clock_late_limit    20
+set clock_late_steps    3
+
 # Reach in um within which a spare flip-flop takes a register leaf
 set spare_leaf_reach    10
 

@@ -19,13 +19,19 @@
 # one that the router's copy of it takes (139.0 against 144.5 ps at the
 # early edge); the second from extraction, since the router's timer gave
 # +2.7 ps too on the sign-off's FF parasitics. So registers take 6.5 ps
-# and port paths 10 ps.
+# and port paths 10 ps. The ADC inputs' offset is not fixed in sign: on run
+# 52 the sign-off read their worst hold at FF 2.3 ps above the router (+5.2
+# against +2.9 ps) and setup at SS 3.3 ps below (+1.9 against +5.2 ps), and
+# on run 57 it read the accepted-word registers' hold at FF at +12.0 ps or
+# more where the router read +6.9 ps. Paths from the ADC inputs take the
+# outline's own margin (flow/settings/outline_*.tcl). Scan inputs keep
+# 10 ps: with 5 ps the compact's scan_in[11] ended at +1.4 ps at FF.
 set eco_hold_margin      6.5
 set eco_port_hold_margin 10
 set eco_setup_margin     30
 
 # Leaves of the port register groups, fastest first, and the setup slack at
-# SS that a group's leaf is slowed for, while hold keeps the port margin:
+# SS below which a group's leaf is slowed, while hold keeps the port margin:
 # 10 ps, the aim at 666 ps, and 3 ps for the sign-off's reading against the
 # ECO's
 set eco_port_clock_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}

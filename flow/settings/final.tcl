@@ -19,4 +19,6 @@ set clock_slew_limit    60
 # Picture
 # ============================================================================
 
-set picture_width       640
+# One scale for every outline, so that their pictures compare: the
+# standard's die is 640 pixels wide.
+set picture_pixel       0.32265

@@ -2,14 +2,10 @@
 # floorplan.tcl    Outline, macro and pin settings
 # ----------------------------------------------------------------------------
 
-# Outline: 1.6 to 1, long side west to east, 63% of the core taken by cells
-# (with scan flops) and macros at the first placement. core_width and
-# core_height freeze the outline once set; empty means derive it. The core
-# is release 1.2's (die 206.496 x 130.680 um), which the top takes.
-set core_utilization 0.63
+# Outline: 1.6 to 1, long side west to east. The outline's own settings
+# give the rule that sizes it and freeze the result: core_width and
+# core_height, once set, are used, and empty means derive them.
 set core_aspect      1.6
-set core_width       202.176
-set core_height      126.360
 set core_margin      2.16
 
 # Macro band, as shares of the core width from the west edge
@@ -22,3 +18,7 @@ set macro_halo       {1.08 1.08}
 # Pins as release 1.2 placed them: outline, pins and macros written from
 # its routed database by flow/pins_start.py
 set pin_start        signoff/release_1_2_pins.def
+
+# Least distance between two pins of an edge placed by share, in tracks of
+# their layer, as release 1.2 spaced its densest pins
+set pin_spacing_tracks 2

@@ -15,7 +15,13 @@ proc run_hook {stage} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
-set timing_sdc   constraints/koel_rec_func_1500.sdc
+# Outline of the layout, chosen by the make variable OUTLINE. Its settings
+# file also names the constraints that the flow closes at.
+set outline      standard
+if {[info exists ::env(OUTLINE)]} { set outline $::env(OUTLINE) }
+set outline_file flow/settings/outline_$outline.tcl
+if {![file exists $outline_file]} { error "no settings for outline $outline ($outline_file)" }
+source $outline_file
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# outline_standard.tcl    Standard outline, release 1.2's die and pins
+# ----------------------------------------------------------------------------
+
+# The layout closes at 1.50 GHz and is signed off at both grades.
+set timing_sdc       constraints/koel_rec_func_1500.sdc
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# 63% of the core taken by cells (scan flops counted) and macros at the
+# first placement. The core is release 1.2's, which the top takes.
+set core_utilization 0.63
+set die_area_max     26985
+set core_width       202.176
+set core_height      126.360
+
+# Every pin where release 1.2 placed it
+set pin_placement    absolute
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Offset of the first strap from the core edge, and its net. Six M8 straps
+# of each net and ten M9 straps of VSS against nine of VDD, as release 1.2.
+set grid_m8_offset   5.4
+set grid_m8_first    GROUND
+set grid_m9_offset   5.4
+set grid_m9_first    GROUND
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.70
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# No bound on how early a macro's clock may come against its aim
+# (flow/clock_tree.tcl)
+set macro_clock_early  {}
+
+# The builder's buffers ahead of single taps are taken out. They delayed
+# three quadrants by 23 to 35 ps, the port registers' among them, and with
+# them the accepted-word registers' setup at SS was +4.4 ps at 666 ps,
+# against +13.3 ps without (runs 49 and 50). The clock spread that this
+# costs is a target left open (Release 1.5 Build Record).
+set clock_tap_buffers_out 1
+
+# Hold margin of the paths from the ADC inputs in the ECO. The port
+# margin of 10 ps kept hold buffers on the ADC inputs that cost the
+# accepted-word registers their setup at 666 ps, so they take 5 ps, and
+# the sign-off's own hold figure at FF is judged against the 3 ps aim.
+set eco_adc_hold_margin 5
