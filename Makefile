@@ -220,9 +220,11 @@ CONFIGS_standard = koel_rec koel_rec_1500
 CONFIGS_compact  = koel_rec_compact
 SIGNOFF_FLAGS   ?= --release
 
-# Threads of each outline's flow, fixed, since the router's results follow
-# them: both flows run side by side on 15 cores.
-THREADS_standard = FLOW_THREADS=8 BACKEND_THREADS=6
+# Threads of each outline's flow, fixed for every stage, since the
+# router's results follow them: both flows run side by side on 15 cores.
+# A thread count given on the command line holds for the back-end stages
+# too, so each outline names one count.
+THREADS_standard = FLOW_THREADS=8 BACKEND_THREADS=8
 THREADS_compact  = FLOW_THREADS=6 BACKEND_THREADS=6
 
 OUTLINE_MAKE = $(MAKE) --no-print-directory OUTLINE=$(1) $(THREADS_$(1))

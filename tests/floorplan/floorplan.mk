@@ -6,10 +6,13 @@
 
 FLOORPLAN_BAD_DIR = $(BUILD)/checks/floorplan_bad_input
 
-# Damage and the item that must fail on it. The outline report's damage
+# Damage and the item that must fail on it. Pins off their tracks are
+# judged only where the outline places pins by their share of an edge.
+# The outline report's damage
 # changes no database: the check reads a copy of the report whose starting
 # utilization is 60%, or a report that is missing.
-FLOORPLAN_BAD_RUNS = pin-order:pin_order pin-off-track:pin_tracks die-over-limit:outline_area
+FLOORPLAN_BAD_RUNS = pin-order:pin_order die-over-limit:outline_area \
+                     $(if $(shell grep -E '^set +pin_placement +share' flow/settings/outline_$(OUTLINE).tcl),pin-off-track:pin_tracks)
 
 check-floorplan-bad-input: $(FLOW_DIR)/7_placed.odb flow/check_floorplan.tcl tests/floorplan/damage_floorplan.tcl
 	rm -rf $(FLOORPLAN_BAD_DIR)
