@@ -26,7 +26,8 @@
 # more where the router read +6.9 ps. Paths from the ADC inputs take the
 # outline's own margin (flow/settings/outline_*.tcl). Scan inputs keep
 # 10 ps: with 5 ps the compact's scan_in[11] ended at +1.4 ps at FF.
-set eco_hold_margin      6.5
+# Registers take the outline's margin too.
+set eco_hold_margin      $eco_register_hold_margin
 set eco_port_hold_margin 10
 set eco_setup_margin     30
 

@@ -60,3 +60,10 @@ set clock_tap_buffers_out 0
 # margin, since at 714 ps their setup has room. With 5 ps an ADC input's
 # hold at FF ended at +1.9 ps in the final stage.
 set eco_adc_hold_margin 10
+
+# Hold margin of register paths in the ECO. The sign-off read the compact's
+# worst register path at FF (u_regs' staged ki to active ki, between two
+# gates on different taps) at +2.7 ps where the final stage read +5.8 ps
+# (run C7), below the 3 ps aim, so the compact's margin is 1.5 ps above
+# the standard's 6.5 ps.
+set eco_register_hold_margin 8

@@ -56,3 +56,6 @@ set clock_tap_buffers_out 1
 # accepted-word registers their setup at 666 ps, so they take 5 ps, and
 # the sign-off's own hold figure at FF is judged against the 3 ps aim.
 set eco_adc_hold_margin 5
+
+# Hold margin of register paths in the ECO (flow/settings/eco.tcl)
+set eco_register_hold_margin 6.5
