@@ -227,7 +227,13 @@ SIGNOFF_FLAGS   ?= --release
 THREADS_standard = FLOW_THREADS=8 BACKEND_THREADS=8
 THREADS_compact  = FLOW_THREADS=6 BACKEND_THREADS=6
 
-OUTLINE_MAKE = $(MAKE) --no-print-directory OUTLINE=$(1) $(THREADS_$(1))
+# Each outline's folders are given on the command line, since this make
+# exports FLOW_DIR, which a sub-make would otherwise take from its
+# environment for the other outline.
+FOLDER_standard = build
+FOLDER_compact  = build/compact
+
+OUTLINE_MAKE = $(MAKE) --no-print-directory OUTLINE=$(1) BUILD=$(FOLDER_$(1)) FLOW_DIR=$(FOLDER_$(1))/flow $(THREADS_$(1))
 
 # One outline: its layout, GDS, views and picture
 outline-layout: gds views picture
@@ -274,14 +280,16 @@ signoff:
 	$(call OUTLINE_MAKE,compact) outline-signoff
 	@passed=0; failed=0; \
 	for outline in standard compact; do \
-	    folder=$$([ $$outline = standard ] && echo build || echo build/$$outline); \
+	    folder=$$([ $$outline = standard ] && echo $(FOLDER_standard) || echo $(FOLDER_compact)); \
 	    for config in $$([ $$outline = standard ] && echo "$(CONFIGS_standard)" || echo "$(CONFIGS_compact)"); do \
 	        if [ "$$(cat $$folder/signoff/$$config.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "PASS signoff $$config"; \
 	        else failed=$$((failed + 1)); echo "FAIL signoff $$config"; fi; \
 	    done; \
 	done; \
 	for outline in standard compact; do \
-	    if $(MAKE) --no-print-directory OUTLINE=$$outline outline-checks > $(BUILD)/logs/checks_$$outline.log 2>&1; then :; fi; \
+	    folder=$$([ $$outline = standard ] && echo $(FOLDER_standard) || echo $(FOLDER_compact)); \
+	    if $(MAKE) --no-print-directory OUTLINE=$$outline BUILD=$$folder FLOW_DIR=$$folder/flow outline-checks \
+	        > $(BUILD)/logs/checks_$$outline.log 2>&1; then :; fi; \
 	    grep -E "^(PASS|FAIL) $$outline " $(BUILD)/logs/checks_$$outline.log; \
 	    passed=$$((passed + $$(grep -c "^PASS $$outline " $(BUILD)/logs/checks_$$outline.log))); \
 	    failed=$$((failed + $$(grep -c "^FAIL $$outline " $(BUILD)/logs/checks_$$outline.log))); \
