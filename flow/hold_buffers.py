@@ -7,6 +7,7 @@ import csv
 import json
 import re
 import statistics
+import os
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -20,8 +21,10 @@ def setting(path, name):
     return float(match.group(1))
 
 
-# Hold margins of the ECO stage, which takes the spare buffers out
-HOLD_MARGIN = setting("flow/settings/eco.tcl", "eco_hold_margin")
+# Hold margins of the ECO stage, which takes the spare buffers out. The
+# register paths' margin is the outline's.
+OUTLINE = os.environ.get("OUTLINE", "standard")
+HOLD_MARGIN = setting(f"flow/settings/outline_{OUTLINE}.tcl", "eco_register_hold_margin")
 PORT_HOLD_MARGIN = setting("flow/settings/eco.tcl", "eco_port_hold_margin")
 MACRO_HOLD_MARGIN = setting("flow/settings/cts.tcl", "macro_hold_margin")
 

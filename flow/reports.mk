@@ -15,7 +15,7 @@ $(PATH_REPORT_DIR)/timing.done: $(PATH_INPUTS) flow/report_paths.tcl $(CONSTRAIN
 	    || (tail -20 $(PATH_REPORT_DIR)/report_paths.log; exit 1)
 	touch $@
 
-$(PATH_REPORT_DIR)/paths.rst: $(PATH_REPORT_DIR)/timing.done flow/hold_buffers.py flow/settings/eco.tcl flow/settings/cts.tcl
+$(PATH_REPORT_DIR)/paths.rst: $(PATH_REPORT_DIR)/timing.done flow/hold_buffers.py flow/settings/eco.tcl flow/settings/cts.tcl flow/settings/outline_$(OUTLINE).tcl
 	$(PYTHON) flow/hold_buffers.py $(PATH_REPORT_DIR) > $@.new
 	mv $@.new $@
 
