@@ -148,3 +148,45 @@ below.
    T5    The plan said no buffer can be added, though    Minor     Each group's buffer stays free for the longest net;   release record, spare check
          each group holds a spare buffer.                          none was needed.
    ====  ==============================================  ========  ====================================================  ===============================
+
+5. Release 1.5 plan review
+==========================
+
+The plan of release 1.5, release 1.4's function folded into the RTL, the
+standard outline laid out again at both grades and a compact derivative of
+at most 24,000 um2 at 1.40 GHz, was read for faults in operation, at limits
+and mode changes, and against the budgets before it was built. The findings
+and the check or run that covers each are given below.
+
+.. table:: Release 1.5 review findings
+
+   ====  ==============================================  ========  ====================================================  ===============================
+   Id    Failing case                                    Severity  Fix                                                   Covered by
+   ====  ==============================================  ========  ====================================================  ===============================
+   U1    The compact outline cannot meet the 63%         Serious   The 63% outline stays the standard's, the block's     ``make check-floorplan`` on both
+         starting utilization: cells and macros need               reference design. The compact's outline is set by     outlines (the standard at 63%
+         a die near 27,480 um2, over the 24,000 um2                its own locked limit, and its starting utilization    within its tolerance, the
+         limit.                                                    is reported against its own derivation.               compact against its own
+                                                                                                                         derivation); README and
+                                                                                                                         specification section 11
+   U2    Folding only the RTL, model and case            Serious   Every file of the patch is folded, the broken         ``make ci``: ``unit-rec_regs``,
+         generator leaves the unit test expecting                  copies are made again against the folded RTL, and     ``reset-xcheck``,
+         ``ID`` 0x4B520001 and two broken copies that              the saturation record runs' must-fail copy is made    ``review-cases``, ``clipped-*``
+         no longer apply.                                          by a patch.                                           and every broken copy failing
+   U3    The new lock fails every landing before the     Serious   The fold is the first commit of the release, and      ``signoff-sources`` (lock check)
+         fold, and old releases rebuilt beside it.                 an earlier release is rebuilt beside a lock of its    on the folded RTL; Koel-REC
+                                                                   own commit's locked copies or with none.              Release History, section 2
+   U4    Release 1.4's targets measured against          Serious   The standard takes release 1.3's base-layout          ``make check-targets`` and both
+         release 1.3's DEF fail on a new layout by                 targets with release 1.4's power aims, pins frozen    standard configurations' goals
+         construction.                                             to release 1.2's start.                               on the new layout
+   U5    The plan's compact figures were off the grid    Serious   The largest legal outline: core 190.08 x 118.80 um    the compact limits'
+         and over the limit.                                       in a die of 194.40 x 123.12 um.                       ``die_area_um2`` goal and the
+                                                                                                                         compact's floorplan check
+   U6    The compact's cell region carries about 15%     Minor     M8 and M9 offsets derived again per outline; the      the compact's ``ir`` check and
+         more current density and loses grid straps.               drop is judged on the routed compact.                 drop goal
+   U7    The channel rule's buffer area did not give     Minor     The rule takes the BUFx2 master's 0.0729 um2.         specification section 11.2
+         the stated channel widths.
+   U8    Pins placed by absolute position fall           Minor     The compact's pins are placed by their share of       the compact's floorplan check
+         outside the compact die.                                  each edge.                                            and frozen pin order
+   U9    A second flow raises CI's time and disk.        Minor     Both are measured and stated.                         Release 1.5 Build Record
+   ====  ==============================================  ========  ====================================================  ===============================

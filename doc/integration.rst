@@ -14,13 +14,25 @@ on ASAP7 with ten SRAM macros. Each channel instantiates the same block. The
 block is addressed on the register ring by its position (hop count), so the
 four copies need no strap or identifier port.
 
-The die is 206.496 x 130.680 um, and from release 1.3 one layout serves two
-speed grades, ``clk_core`` at 1.40 GHz (714 ps) and at 1.50 GHz (666 ps),
-with the same views, pins and cycle behaviour (Koel-REC Recombiner
-Specification, section 12). Every figure below comes from the build of
-release 1.3 (``runs/release_1_3.rst``) and names the make target or report
-that gave it, and the grade where the two differ. Figures that rest on the
-SRAM macros use their typical-only views and are estimates.
+From release 1.5 one RTL is laid out in two outlines. The standard outline,
+a die of 206.496 x 130.680 um, serves two speed grades, ``clk_core`` at
+1.40 GHz (714 ps) and at 1.50 GHz (666 ps), with the same views, pins and
+cycle behaviour (Koel-REC Recombiner Specification, section 12). The
+compact outline, a die of 194.40 x 123.12 um, serves 1.40 GHz alone.
+Sections 2 to 8 describe the standard outline, and section 9 describes the
+compact outline and what differs from the standard.
+
+Every figure below comes from the release 1.5 build of both outlines
+(Release 1.5 Build Record, runs 60 and C8) and from the sign-off runs of
+the same two layouts in the working tree. The final DEF of the standard
+layout has the md5 sum ``63681aa7f7ba1ad11e6889ae39f5c3fc`` and that of the
+compact layout ``4e78dbab5687dbb3eda3f9905350a979``. The compact's clock
+and path report figures were read on run C7, whose layout differs from
+C8's only in the ECO's hold buffers, and its sign-off figures on C8. Each figure names the
+make target, report or sign-off run that gave it, and the grade where the
+two differ. A figure that was not measured for release 1.5 is marked as
+such. Figures that rest on the SRAM macros use their typical-only views and
+are estimates.
 
 2. Views
 ========
@@ -50,9 +62,10 @@ below.
    ============================  ============  ===============================================
 
 The LEF and the three timing models are also committed under ``views/``
-(``make update-views`` copies them), and the sign-off compares them with the
-build. ASAP7 has one set of extraction rules, so the three SPEF files are
-the same parasitics under each corner's name.
+(``make update-views`` copies them). The sign-off compares them with the
+build, and both sign-off runs of release 1.5 found them equal. ASAP7 has
+one set of extraction rules, so the three SPEF files are the same
+parasitics under each corner's name.
 
 The mode constraints resolve the port delays of ``constraints/`` to their
 reference pins, so they read in a plain timing session without the
@@ -64,10 +77,10 @@ clock-to-output of each corner is its own.
 ``make check-views`` holds the views to the routed block. It compares the
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
-that corner. On the release 1.3 build all 14 items passed, and the largest
-difference of the 668 arcs of each model was 0.36 ps at SS, 0.25 ps at TT
-and 0.29 ps at FF. The timing models hold no clock period, so both grades
-use the same three models; they were written from the 1.50 GHz
+that corner. On the release 1.5 layout all 14 items passed, and the largest
+difference of the 668 arcs of each model was 0.44 ps at SS, 0.33 ps at TT
+and 0.32 ps at FF. The timing models hold no clock period, so both grades
+use the same three models. They were written from the 1.50 GHz
 constraints.
 
 3. Clocks
@@ -77,59 +90,72 @@ constraints.
 east half of the north edge. ``clk_core`` runs from a BUFx24 root at the
 pin to a BUFx24 at the core's centre and four BUFx16f taps, one in each
 quadrant, and from each tap through the clock gates to clusters of at most
-32 registers within 25 um, most of them driven by a BUFx6f. ``clk_ring`` has its own
-tree. The tree cells are LVT buffers (``BUFx24`` to ``BUFx2``) on M4 to
-M7. The accepted-word port registers and the clip flag registers at the
-west edge have leaves of their own, clocked 8 to 10 ps after and 10 ps
-before the mean, within the sign-off's window for port registers. The
-insertion delay and spread at each corner are given in the following
-table. They do not depend on the grade.
+32 registers within 25 um. Most clusters are driven by a BUFx6f (494 of the
+755 leaf buffers of the routed netlist). ``clk_ring`` has its own tree.
+The tree cells are LVT buffers (``BUFx24`` to ``BUFx2``) on M4 to M7. The
+accepted-word port registers and the two ``adc_clip`` registers at the west
+edge have leaves of their own. The insertion delay and spread at each
+corner are given in the following table. They do not depend on the grade.
 
 .. table:: Clock insertion delay and spread
 
    =========  ======  ================  ================  ==============  ==============
-   Clock      Corner  Mean arrival      Model tree path   Register        Port register
-                      (ps)              (ps)              spread (ps)     off mean (ps)
+   Clock      Corner  Mean arrival      Model tree path   Spread,         Port register
+                      (ps)              (ps)              macros          off mean (ps)
+                                                          included (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      236.0             197.6 to 252.6    43.1            10.1
-   clk_core   TT      179.2             151.7 to 190.9    30.6            7.7
-   clk_core   FF      147.5             125.6 to 156.0    23.4            7.0
-   clk_ring   SS      85.0              72.0 to 78.3      1.8             0.9
-   clk_ring   TT      62.8              54.2 to 58.7      1.4             0.7
-   clk_ring   FF      50.4              44.3 to 47.7      1.2             0.6
+   clk_core   SS      245.5             194.3 to 266.9    63.6            21.5
+   clk_core   TT      186.8             150.0 to 203.5    47.0            16.0
+   clk_core   FF      153.9             125.0 to 167.7    37.6            12.8
+   clk_ring   SS      82.3              68.8 to 75.7      1.6             0.8
+   clk_ring   TT      60.5              51.4 to 56.8      1.8             0.8
+   clk_ring   FF      48.4              41.7 to 46.2      2.2             0.9
    =========  ======  ================  ================  ==============  ==============
 
-The mean arrival, the register spread, macros' clock pins included, and the
-port register offset are the final stage's (``reports/final_summary.rpt``,
-``make final``), with a ``BUFx4_ASAP7_75t_R`` driving the clock pin as the
+The mean arrival, the spread of every clock pin and the worst port register
+offset are the final stage's (``reports/final_summary.rpt``, ``make
+final``), with a ``BUFx4_ASAP7_75t_R`` driving the clock pin as the
 constraints model it. The model tree path is the model's minimum and
 maximum clock tree path at zero slew on the pin (``make check-views``). The
 sign-off bounds the port register offset at 35.7 ps at 1.40 GHz and
 33.3 ps at 1.50 GHz for ``clk_core``, and 500 ps for ``clk_ring``.
 
-The changes from release 1.2 are given below. The channel's tree must
-follow the new mean arrival of ``clk_core``, which is 25.3 ps earlier at
-SS.
+The spread of ``clk_core`` is set by the macros' clock pins. At SS the ten
+macros arrive 14.8 to 37.5 ps ahead of the mean, the earliest being lane
+1's first history memory, while the registers alone span 45.0 ps
+(``build/paths/clock_sinks.tsv``). The accepted-word registers (``run_*``,
+``commit_*`` and ``expect_q``) arrive 7.1 to 7.2 ps after the mean at SS
+and 1.8 to 1.9 ps after it at FF. The ``adc_clip`` registers arrive 0.9 ps
+after the mean at SS and 2.3 ps before it at FF. The worst port register
+offset belongs to the first register of a scan chain in the register block
+(``u_regs/g_staged[1].pilot1_freq_value[31]``), which the clocks check of
+both sign-off runs reads 21.3 ps after the mean at SS. With the 5% OCV
+derates applied, the latency report gives ``clk_core`` 193.1 to 291.5 ps at
+SS on the rising edge (``reports/final_latency_ss.rpt``).
 
-.. table:: Changes of the insertion delay from release 1.2
+The changes from release 1.3 are given below. The channel's tree must
+follow the new mean arrival of ``clk_core``, which is 9.5 ps later at SS.
+
+.. table:: Changes of the insertion delay from release 1.3
 
    =========  ======  ================  ================  ===========
-   Clock      Corner  Release 1.2 (ps)  Release 1.3 (ps)  Change (ps)
+   Clock      Corner  Release 1.3 (ps)  Release 1.5 (ps)  Change (ps)
    =========  ======  ================  ================  ===========
-   clk_core   SS      261.3             236.0             -25.3
-   clk_core   TT      198.6             179.2             -19.4
-   clk_core   FF      163.4             147.5             -15.9
-   clk_ring   SS      84.3              85.0              +0.7
-   clk_ring   TT      62.6              62.8              +0.2
-   clk_ring   FF      50.5              50.4              -0.1
+   clk_core   SS      236.0             245.5             +9.5
+   clk_core   TT      179.2             186.8             +7.6
+   clk_core   FF      147.5             153.9             +6.4
+   clk_ring   SS      85.0              82.3              -2.7
+   clk_ring   TT      62.8              60.5              -2.3
+   clk_ring   FF      50.4              48.4              -2.0
    =========  ======  ================  ================  ===========
 
-Release 1.2's figures are the sign-off's mean arrivals and release 1.3's
-the final stage's. The sign-off reads release 1.3's mean arrival at SS as
-239.6 ps (release 1.3's first build, run 35: 270.2 ps, since the tree's
-leaves were larger and it had more levels). The port budgets count from the block's mean register arrival. The
-channel's tree must therefore clock the ADC retiming flops and the range
-processor's input flops one mean arrival later than the block's
+Both releases' figures are the final stage's. The sign-off reads release
+1.5's mean arrivals of ``clk_core`` as 248.7, 189.7 and 156.6 ps at SS, TT
+and FF, 2.7 to 3.2 ps later than the final stage, and those of
+``clk_ring`` as 81.9, 60.2 and 48.3 ps (clocks check, the same in both
+sign-off runs). The port budgets count from the block's mean register
+arrival. The channel's tree must therefore clock the ADC retiming flops and
+the range processor's input flops one mean arrival later than the block's
 ``clk_core`` pin, and the ring neighbours one ``clk_ring`` mean arrival
 later. The block's tree is built of LVT buffers, so a channel tree of the
 same cells tracks it across the corners. Any difference at a corner comes
@@ -156,7 +182,10 @@ gives it, and on the layer of its edge. The layers are given below.
 
 Signals are routed on M2 to M7 inside the block. The abstract blocks M1 to
 M7 over the whole die and holds nothing on M8 and M9 but the supply pins, so
-the channel can run its own straps and wires there between them.
+the channel can run its own straps and wires there between them. The
+standard outline keeps release 1.2's die and every pin, and the frozen
+check of both sign-off runs found no change of ports, pins, pin order or
+outline against release 1.2's layout.
 
 4.2 Budgets
 -----------
@@ -196,13 +225,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -103.5            -83.3             -70.1
-   ``adc_*`` in      Hold, largest     203.7             152.3             125.4
-   ``ring_*`` in     Setup, largest    24.8              13.5              8.9
-   ``ring_*`` in     Hold, largest     25.4              25.3              23.5
-   ``adc_clip``      Clock to output   336.4 to 360.3    251.4 to 268.0    203.2 to 216.5
-   ``rp_*``          Clock to output   339.4 to 425.6    253.9 to 312.5    204.7 to 248.9
-   ``ring_*`` out    Clock to output   181.8 to 217.2    132.1 to 154.3    103.3 to 118.6
+   ``adc_*`` in      Setup, largest    -94.1             -76.7             -65.1
+   ``adc_*`` in      Hold, largest     193.0             150.4             126.7
+   ``ring_*`` in     Setup, largest    26.0              14.8              10.2
+   ``ring_*`` in     Hold, largest     24.0              23.9              22.1
+   ``adc_clip``      Clock to output   325.5 to 352.1    246.1 to 265.4    200.3 to 216.3
+   ``rp_*``          Clock to output   346.8 to 426.7    259.1 to 317.0    209.2 to 254.4
+   ``ring_*`` out    Clock to output   178.6 to 208.0    129.3 to 147.9    100.6 to 113.5
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -212,14 +241,17 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 666 - 20.0 + 103.5 - 236.0 = 513.5 ps
-outside the block for setup at 1.50 GHz, and 560.1 ps at 1.40 GHz, against
-the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 125.4 ps, taken
-from the mean arrival of 147.5 ps together with the 8 ps hold uncertainty,
-leaves 14.1 ps of hold margin at an input delay of 0. These margins are
+the model leaves the ``adc_*`` inputs 666 - 20.0 + 94.1 - 245.5 = 494.6 ps
+outside the block for setup at 1.50 GHz, and 541.2 ps at 1.40 GHz, against
+the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 126.7 ps, taken
+from the mean arrival of 153.9 ps together with the 8 ps hold uncertainty,
+leaves 19.2 ps of hold margin at an input delay of 0. These margins are
 taken from the tables above, so they mix a mean with a worst arc and are
-approximate. The flat timing of every ``adc_*`` path meets its budget
-(Release 1.3 Build Record, section 5).
+approximate. The flat timing of every ``adc_*`` path meets its budget. The
+worst setup path at SS in the sign-off runs is ``adc_iq`` into the
+accepted-word registers, with +10.2 ps at 1.50 GHz and +56.8 ps at
+1.40 GHz, and the worst ``adc_*`` hold path at FF keeps +4.9 ps
+(``build/paths/paths.rst``).
 
 5. Power
 ========
@@ -228,7 +260,8 @@ approximate. The flat timing of every ``adc_*`` path meets its budget
 ---------------
 
 The supply pins are the block's M8 and M9 straps, on the channel's pitch.
-They are given below, from the abstract.
+They are given below, from the abstract of release 1.5, whose supply pins
+are those of release 1.2.
 
 .. table:: Supply pins
 
@@ -254,19 +287,20 @@ within the rest.
 
 .. table:: Drop and power
 
-   ========================  ===============  ===============  ======================
-   Figure                    1.40 GHz         1.50 GHz         Source
-   ========================  ===============  ===============  ======================
-   Static drop, VDD          2.17% (15.2 mV)  2.32% (16.2 mV)  sign-off
-   Static drop, VSS          1.29% (9.1 mV)   1.39% (9.7 mV)   sign-off
-   Left to the channel       0.83%            0.68%            3% less the worse rail
-   Power at TT, workload     132.9 mW         141.3 mW         sign-off
-   Of it, clock network      8.11 mW          8.55 mW          sign-off
-   Of it, SRAM macros        82.1 mW          88.0 mW          sign-off
-   Of it, leakage            1.48 mW          1.48 mW          sign-off
-   Release 1.2, VDD and VSS  2.56% and 2.02%  n/a              sign-off, run 19
-   Release 1.2, power        132.3 mW         n/a              sign-off, run 19
-   ========================  ===============  ===============  ======================
+   ==========================  ===============  ===============  ===================================
+   Figure                      1.40 GHz         1.50 GHz         Source
+   ==========================  ===============  ===============  ===================================
+   Static drop, VDD            2.21% (15.5 mV)  2.36% (16.5 mV)  sign-off
+   Static drop, VSS            1.37% (9.6 mV)   1.47% (10.3 mV)  sign-off
+   Left to the channel         0.79%            0.64%            3% less the worse rail
+   Power at TT, workload       133.63 mW        142.06 mW        sign-off
+   Of it, clock network        8.88 mW          9.37 mW          sign-off
+   Of it, SRAM macros          82.1 mW          88.0 mW          sign-off
+   Of it, leakage              1.48 mW          1.48 mW          sign-off
+   Release 1.3, VDD and VSS    2.17% and 1.29%  2.32% and 1.39%  Release 1.3 Build Record, section 3
+   Release 1.3, power          132.91 mW        141.30 mW        Release 1.3 Build Record, section 3
+   Release 1.3, clock network  8.11 mW          8.55 mW          Release 1.3 Build Record, section 3
+   ==========================  ===============  ===============  ===================================
 
 The power is that of the bench's sustained workload at each grade's
 period, and the drop is analysed at that workload, with the macros' power
@@ -274,6 +308,15 @@ for the drop from each grade's limits (4 and 2 mW a macro at 1.40 GHz,
 4.29 and 2.15 mW at 1.50 GHz) added to the macros' Liberty power. Both rest
 on the macros' typical-only power and are estimates. The channel's share
 of the 3% is the smaller of the two grades' where the channel runs both.
+The worst drop of both rails lies at a macro clock buffer near the north
+edge at x = 85.0 um (ir check of both sign-off runs).
+
+Release 1.5's clock network draws 0.77 mW more than release 1.3's at
+1.40 GHz and 0.82 mW more at 1.50 GHz, and the totals rose by 0.72 and
+0.76 mW. Both totals and both clock powers lie above release 1.5's goals
+(133.6 and 8.16 mW at 1.40 GHz, 142.0 and 8.60 mW at 1.50 GHz), and both
+sign-off runs end in ``FAIL`` on their goals check alone. Every other check
+of both runs passed or did not apply.
 
 6. Resets and bring-up
 ======================
@@ -304,28 +347,33 @@ and the test enable of every clock gate, and in the ``shift`` mode both
 clocks run at 100 MHz at both grades. The ``shift`` mode times ``scan_en``
 as an input launched from ``clk_core`` with the scan budget of 30%, so the
 tester must change it within 3 ns of the core's scan clock edge. Each chain
-runs through one clock gate's flops at a time. The chains were traced in
-the routed netlist by the scan shift check (``make scan-shift``) and are
-given below.
+runs through one clock gate's flops at a time. The chains of the release 1.5
+layout are given below, as the scan stitch reported them
+(``build/flow/logs/scan_stitch.log``). The scan shift check
+(``make scan-shift``), which traces the chains in the routed netlist, was
+not run on the release 1.5 layouts for these figures.
 
 .. table:: Scan chains
 
    ======================================  ==========  ==========  =============
    Chains                                  Clock       Flip-flops  Data inverted
    ======================================  ==========  ==========  =============
-   0 to 15                                 clk_core    938         no
+   0 to 6, 8 to 14                         clk_core    938         no
+   7 and 15                                clk_core    939         yes
    16                                      clk_ring    201         yes
    ======================================  ==========  ==========  =============
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains hold the
-18 spare flip-flops of section 8, one of them (the handshake group's second)
-on chain 16. Each scan flop's output is inverted, so a chain with an odd
-number of flops inverts its data. All 17 chains shift together, so a
-pattern takes the 938 shift cycles of the longest chain and one capture
-cycle, 9.39 us at 100 MHz. Loading the next pattern overlaps unloading the
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains hold
+the 18 spare flip-flops of section 8, one of them (the handshake group's
+second) on chain 16. Each scan flop's output is inverted, so a chain with
+an odd number of flops inverts its data. The ``clk_core`` chains hold
+15,010 flops, two more than in release 1.3 for the lanes' ``CLIPPED``
+flags, and chains 7 and 15 take one each. All 17 chains shift together, so
+a pattern takes the 939 shift cycles of the longest chain and one capture
+cycle, 9.40 us at 100 MHz. Loading the next pattern overlaps unloading the
 last one. The chains are stitched by place afresh in every build, so their
-order differs from release 1.2's, and patterns must be generated again from
-the release 1.3 netlist.
+order differs from release 1.3's, and patterns must be generated again from
+the release 1.5 netlist of the outline in use.
 
 8. Lock flags and spare cells
 =============================
@@ -339,7 +387,8 @@ discard the range gates of the burst if bit 1 is set, note bit 2, and then
 write 2, 4 or 6 to clear ``LOST``, ``CLIPPED`` or both. Firmware that
 compares the whole word with 1 must mask bits 1 and 2. ``ID`` reads
 0x4B520002, and firmware tells a block with ``CLIPPED`` from earlier ones
-by bits 7:0 of ``ID``.
+by bits 7:0 of ``ID``. Release 1.5 holds both flags in its RTL, with the
+same register behaviour as release 1.4.
 
 The layout carries nine groups of spare cells for a later change in metal
 alone, at the register block, the ring handshake, each lane's loop control,
@@ -347,14 +396,239 @@ NCO and mixer output, and the band sum. Each holds two scan flip-flops with
 D tied low, in the scan chains, and 13 gates (AND2, NAND2, NOR2, OR2, AO21,
 OA21, AOI21, OAI21, two inverters, a buffer, an XOR2 and an AO22 that makes
 a multiplexer with an inverter) with inputs tied low through a tie cell and
-outputs open. They take 144 cells, about 0.16% of the placed cells, and draw
-only leakage and the spare flip-flops' clock power. ``make check-spares``
-lists each group's place.
+outputs open. They take 144 cells (``build/flow/logs/spare_cells.log``),
+0.16% of the 89,630 placed cells of the final layout, and draw only
+leakage and the spare flip-flops' clock power. ``make check-spares`` lists
+each group's place.
 
-9. Known limits
-===============
+9. Compact outline
+==================
 
-The following limits of the views and figures are known.
+9.1 Outline and pins
+--------------------
+
+The compact outline is a second layout of the same RTL in a die of
+194.400 x 123.120 um (23,934.5 um2) around a core of 190.080 x 118.800 um,
+derived from a die area limit of 24,000 um2 (Koel-REC Recombiner
+Specification, section 11.9). ``make OUTLINE=compact`` selects it, and it
+is built in ``build/compact/``. The ports, their edges and layers, and
+their order along each edge are those of the standard outline (section
+4.1).
+
+Each signal pin stands at the share of the core's span along its edge that
+it has on the standard outline, on the nearest track of its layer, and the
+pins of an edge are pushed at least two tracks apart in order. ``clk_core``
+therefore stays at mid-height of the west edge (y = 61.548 um),
+``clk_ring`` is the easternmost pin of the north edge
+(x = 145.740 um), each scan pair lies under its chain's column, and the
+ring chain's pair stands at 97% of the width (x = 185.628 and
+187.452 um). The ring pins stand 0.096 um apart on the standard outline, so
+85 of them are pushed apart, by at most 0.31 um from their share. The pins
+of each edge are given below, from the compact abstract
+(``views/compact/koel_rec.lef``), with the span of the pins' centres along
+the edge.
+
+.. table:: Compact pins by edge
+
+   =====  ====  =====  ===================  ===================
+   Edge   Pins  Layer  Standard span (um)   Compact span (um)
+   =====  ====  =====  ===================  ===================
+   West   30    M4     46.96 to 93.04       44.27 to 87.61
+   East   33    M4     56.65 to 86.51       53.39 to 81.52
+   North  108   M5     132.59 to 154.86     124.76 to 145.74
+   South  35    M5     7.12 to 199.26       6.83 to 187.45
+   =====  ====  =====  ===================  ===================
+
+The frozen check of the compact's sign-off found no change of the ports or
+of the pin order against release 1.2's layout.
+
+9.2 Views and grade
+-------------------
+
+``make OUTLINE=compact handoff`` builds the compact's views into
+``build/compact/handoff/``, with the files and ``MANIFEST.txt`` of
+section 2, and its LEF and timing models are committed under
+``views/compact/``. The compact's sign-off found the committed views equal
+to the build.
+
+The compact outline is closed and signed off at 1.40 GHz alone (714 ps,
+``koel_rec_func.sdc`` and ``koel_rec_compact.toml``), and its timing
+models are written from the 1.40 GHz constraints. It must not be used at
+1.50 GHz. The hand-off folder also holds ``koel_rec_func_1500.sdc``,
+because the hand-off writes the constraints of every mode, but no 1.50 GHz
+timing of the compact layout has been signed off, so that file must not be
+used.
+
+``make OUTLINE=compact check-views`` passed all 14 items on the release 1.5
+layout, and the largest difference of the 668 arcs of each model was
+0.37 ps at SS, 0.25 ps at TT and 0.31 ps at FF.
+
+9.3 Clocks and budgets
+----------------------
+
+The compact's trees have the structure of section 3, with the taps at the
+quadrant centres of its smaller core. The insertion delay and spread at
+each corner are given in the following table, from the same reports of
+``build/compact/`` and ``make OUTLINE=compact check-views``.
+
+.. table:: Compact clock insertion delay and spread
+
+   =========  ======  ================  ================  ==============  ==============
+   Clock      Corner  Mean arrival      Model tree path   Spread,         Port register
+                      (ps)              (ps)              macros          off mean (ps)
+                                                          included (ps)
+   =========  ======  ================  ================  ==============  ==============
+   clk_core   SS      239.6             201.0 to 252.7    40.9            10.7
+   clk_core   TT      181.1             153.6 to 193.7    31.5            10.2
+   clk_core   FF      148.9             127.3 to 162.6    27.5            12.6
+   clk_ring   SS      81.6              67.5 to 75.2      2.5             1.2
+   clk_ring   TT      59.9              50.3 to 56.1      2.4             1.1
+   clk_ring   FF      47.9              40.6 to 45.4      2.5             1.0
+   =========  ======  ================  ================  ==============  ==============
+
+The compact's ``clk_core`` arrives 5.9 ps earlier than the standard's at
+SS, 5.7 ps at TT and 5.0 ps at FF, and its ``clk_ring`` 0.5 to 0.7 ps
+earlier. A channel that takes the compact must set its tree to these
+figures. At SS the macros arrive 10.8 to 25.0 ps ahead of the mean and the
+registers alone span 29.1 ps. The accepted-word registers arrive 7.7 to
+8.8 ps after the mean and the ``adc_clip`` registers 0.2 to 0.3 ps before
+it (``build/compact/paths/clock_sinks.tsv``). The sign-off bounds the port
+register offset of ``clk_core`` at 35.7 ps. It reads the compact's mean
+arrivals of ``clk_core`` as 241.3, 182.9 and 150.5 ps at SS, TT and FF,
+1.6 to 1.8 ps later than the final stage, and those of ``clk_ring`` as
+81.0, 59.6 and 47.7 ps (clocks check).
+
+The port budgets are those of the standard at 1.40 GHz (section 4.2): the
+``adc_*`` ports have 465 ps outside and 249 ps left inside, the ``rp_*``
+ports 320 ps outside and 394 ps inside, and the ``ring_*`` ports 5 ns
+outside. The worst arcs of the compact's timing models are given below, on
+the conditions of section 4.3.
+
+.. table:: Compact worst model arcs
+
+   ================  ================  ================  ================  ================
+   Ports             Arc               SS (ps)           TT (ps)           FF (ps)
+   ================  ================  ================  ================  ================
+   ``adc_*`` in      Setup, largest    -68.3             -55.6             -46.8
+   ``adc_*`` in      Hold, largest     188.9             144.3             119.4
+   ``ring_*`` in     Setup, largest    29.8              17.1              11.9
+   ``ring_*`` in     Hold, largest     21.8              21.9              20.6
+   ``adc_clip``      Clock to output   344.8 to 365.0    259.0 to 271.6    209.2 to 219.7
+   ``rp_*``          Clock to output   366.9 to 441.1    270.7 to 322.3    216.9 to 255.9
+   ``ring_*`` out    Clock to output   177.3 to 213.1    128.5 to 150.9    100.2 to 115.4
+   ================  ================  ================  ================  ================
+
+At SS the model leaves the ``adc_*`` inputs 714 - 21.4 + 68.3 - 239.6 =
+521.3 ps outside the block for setup, against the budget of 465 ps. The
+largest ``adc_*`` hold arc at FF, 119.4 ps, taken from the mean arrival of
+148.9 ps with the 8 ps hold uncertainty, leaves 21.5 ps of hold margin at
+an input delay of 0. As in section 4.3, these margins are approximate.
+The flat timing of every ``adc_*`` path meets its budget. The worst
+``adc_*`` setup path at SS in the path report, ``adc_iq`` into
+``run_lane0``, keeps +33.4 ps, and no ``adc_*`` path is among the ten worst
+hold paths at FF (``build/compact/paths/paths.rst``). The compact's
+sign-off reads +37.0 ps of setup at SS, from lane 1's NCO to its mixer, and
++3.7 ps of hold at FF, from ``run_lane0`` into the scan input of a spare
+flip-flop, against the goal of +3 ps.
+
+9.4 Power
+---------
+
+The compact's grid keeps the standard's layers, widths and pitches, but the
+smaller core takes one strap fewer on each layer. VDD keeps its six M8 and
+nine M9 straps, and VSS has five M8 and nine M9 straps, against six and ten
+on the standard. The supply pins are given below, from the compact
+abstract.
+
+.. table:: Compact supply pins
+
+   =====  ==========  ==========  ====================  ========================  ========
+   Layer  Direction   Width (um)  Pitch, one net (um)   First strap, VDD and VSS  Straps
+   =====  ==========  ==========  ====================  ========================  ========
+   M9     Vertical    1.6         21.6                  x = 17.56 and 6.76 um     9 and 9
+   M8     Horizontal  1.6         21.6                  y = 6.76 and 17.56 um     6 and 5
+   =====  ==========  ==========  ====================  ========================  ========
+
+M8 starts with VDD on the compact outline and with VSS on the standard, so
+at the same height above the die's lower edge the compact's M8 straps
+carry the other net. A channel grid drawn for the standard must not be
+placed over the compact without moving its M8 connections. The M9 straps
+keep the standard's places and nets from the die's west edge. They span
+y = 2.151 to 120.969 um, and the M8 straps x = 2.16 to 192.24 um.
+
+The drop and power of the compact layout at 714 ps are given below, on the
+workload and macro power of section 5.2.
+
+.. table:: Compact drop and power at 714 ps
+
+   ========================  ===============  ===============  ======================
+   Figure                    Compact          Standard         Source
+   ========================  ===============  ===============  ======================
+   Static drop, VDD          1.83% (12.8 mV)  2.21% (15.5 mV)  sign-off
+   Static drop, VSS          1.91% (13.3 mV)  1.37% (9.6 mV)   sign-off
+   Left to the channel       1.09%            0.79%            3% less the worse rail
+   Power at TT, workload     132.41 mW        133.63 mW        sign-off
+   Of it, clock network      7.85 mW          8.88 mW          sign-off
+   Of it, SRAM macros        82.1 mW          82.1 mW          sign-off
+   Of it, leakage            1.48 mW          1.48 mW          sign-off
+   ========================  ===============  ===============  ======================
+
+VSS, which has one strap fewer on each layer, has the larger drop on the
+compact. The worst drop of both rails lies at the macros' clock buffers at
+the top of lane 0's alignment channel (x = 80.4 to 80.6 um, y = 119.1 to
+119.3 um).
+
+9.5 Scan and spare cells
+------------------------
+
+The compact has the same 17 chains on the same ``scan_*`` pins, with 938
+flip-flops on chains 0 to 6 and 8 to 14, 939 on chains 7 and 15 and 201 on
+chain 16 (``build/compact/flow/logs/scan_stitch.log``). The chains are
+stitched by place, so their order differs between the outlines, and
+patterns must be generated from the netlist of the outline in use
+(``build/compact/handoff/koel_rec_logic.v`` for the compact).
+
+The compact carries the same nine spare groups of 16 cells, 144 cells or
+0.16% of its 87,467 placed cells, each placed at its own unit's mean place
+in the compact layout (``build/compact/flow/logs/spare_cells.log``).
+``make OUTLINE=compact check-spares`` lists each group's place.
+
+9.6 Differences from the standard
+---------------------------------
+
+The figures in which the two outlines differ are given below, at 714 ps
+where the grade matters.
+
+.. table:: Standard and compact outlines
+
+   ===========================  ======================  ======================  ===============
+   Figure                       Standard                Compact                 Source
+   ===========================  ======================  ======================  ===============
+   Die (um)                     206.496 x 130.680       194.400 x 123.120       abstract
+   Grades                       1.40 and 1.50 GHz       1.40 GHz                sign-off
+   Timing models written at     666 ps                  714 ps                  ``make handoff``
+   ``clk_core`` mean at SS      245.5 ps                239.6 ps                final stage
+   ``clk_core`` spread at SS    63.6 ps                 40.9 ps                 final stage
+   M8 straps, VDD and VSS       6 and 6, VSS lowest     6 and 5, VDD lowest     abstract
+   M9 straps, VDD and VSS       9 and 10                9 and 9                 abstract
+   Setup at SS                  +56.8 ps                +37.0 ps                sign-off
+   Hold at FF                   +5.0 ps                 +3.7 ps                 sign-off
+   Power at TT, workload        133.63 mW               132.41 mW               sign-off
+   Clock power at TT            8.88 mW                 7.85 mW                 sign-off
+   Worse rail's drop            2.21% (VDD)             1.91% (VSS)             sign-off
+   Placed cells                 89,630                  87,467                  final stage
+   Utilization                  65.9%                   73.7%                   final stage
+   Signal wire length           384,039 um              367,183 um              sign-off
+   ===========================  ======================  ======================  ===============
+
+The scan chain order and the spare groups' places are each outline's own,
+as section 9.5 describes.
+
+10. Known limits
+================
+
+The following limits of the views and figures are known. They apply to
+both outlines.
 
 * Every figure that rests on the SRAM macros uses their typical-only timing
   with a 10% derate or their typical power, and is an estimate.
@@ -371,3 +645,12 @@ The following limits of the views and figures are known.
 * The views check compares the models with flat timing at zero input slew
   and a 10 fF load only. Other table points are taken on trust from the
   model writer.
+* The views, insertion delays, supply pins and scan patterns of one outline
+  do not serve the other. The compact outline is judged at 1.40 GHz
+  only.
+* The standard's sign-off runs of release 1.5 end in ``FAIL`` on the
+  release's goals alone: the standard misses its power and clock power
+  goals at both grades (section 5.2).
+* The chain lengths given here are the scan stitch's. The scan shift
+  check passed through all 17 chains of both outlines' routed netlists in
+  CI, whose final DEFs equal the release layouts'.

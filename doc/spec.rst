@@ -942,34 +942,21 @@ trunk root 20 sites east of the core's west edge at the height of the
 ``clk_core`` pin, the trunk's end at the core's centre (97.20, 61.56 um),
 the four taps at the quadrant centres (x = 49.68 or 144.72 um, y = 31.86
 or 91.26 um), each clock gate at its registers' centroid and each macro's
-chain chosen by arrival. The tree's own settings hold no outline figure. The outline settings say
-whether the buffers ahead of single taps are taken out (section 11.6).
+chain chosen by arrival. The tree's own settings hold no outline figure.
+The outline settings say whether the buffers ahead of single taps are
+taken out (section 11.6).
 On the compact outline a macro may come at most 5 ps ahead of its aim
 (the registers' mean less the 20 ps lead) while a later feed allows it,
 since one macro with no feed nearer than 11 ps early otherwise set the low
 end of a 52.2 ps spread at SS. A spare flip-flop that the builder puts on
 a register leaf farther than 10 um away is moved to a register leaf within
 10 um, as one that it puts on a leaf of its own is. The spare groups of
-section 11.8 are placed by query in the same way.
+section 11.7 are placed by query in the same way.
 
-The compact layout is signed off at 714 ps with the figures below, from
-the sign-off of its routed layout and the final stage's report.
-
-.. table:: Compact layout at 714 ps
-
-   ==================================  ===============  ==============
-   Figure                              Value            Target
-   ==================================  ===============  ==============
-   Setup slack at SS (sign-off)        +35.5 ps         +30 ps or more
-   Hold slack at FF (sign-off)         +4.3 ps          +3 ps or more
-   Power at TT on the workload         132.29 mW        133.6 mW
-   Clock power at TT                   7.83 mW          8.16 mW
-   Static drop, VDD and VSS            1.83% and 1.91%  2.56%
-   ``clk_core`` spread at SS           44.0 ps          50 ps
-   SLVT share of cells                 12.9%            25%
-   Utilization, placed and final       72.4% and 73.6%  none
-   Signal wire length                  366,371 um       none
-   ==================================  ===============  ==============
+The outline settings also give the ECO's hold margins on register paths
+and on paths from the ADC inputs, 6.5 and 5 ps on the standard and 8 and
+10 ps on the compact (Release 1.5 Build Record, section 4). The compact's
+figures at 714 ps are given in that record.
 
 12. Speed grades
 ================

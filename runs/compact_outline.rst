@@ -265,3 +265,13 @@ either outline, nor the hand-off SDC and views of the 1.50 GHz grade for
 the compact, which is not signed off at that grade. No seed or density
 other than 0.80 was tried, so the margin left by the placer's density is
 not known.
+
+9. Later runs
+=============
+
+C1 to C4 were built in a scratch tree. When the compact's scripts were
+merged with the standard's closure changes (the late branch step, the ECO's
+port leaf step and the outline's hold margins), the compact was built again
+as C5 to C8, and C8 is release 1.5's compact layout. Their figures and the
+changes between them are in the Release 1.5 Build Record, sections 4, 7
+and 8, which supersede the C4 figures above.

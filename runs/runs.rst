@@ -67,6 +67,26 @@ taps and macros.
    46   ECO final           +4.5       0.0       +6.4       n/a        89,141    0    13,555         ``release_1_4.rst``
    47   Sign-off            +18.7      0.0       +4.2       n/a        89,141    0    13,555         ``release_1_4.rst``
    48   Sign-off            +18.7      0.0       +4.2       n/a        89,141    0    13,555         ``release_1_4.rst``
+   49   Final               +4.4       0.0       +5.3       0          89,656    0    13,600         ``release_1_5.rst``
+   50   Final               +13.3      0.0       +6.1       0          89,699    0    13,615         ``release_1_5.rst``
+   51   Final               +4.4       0.0       +5.3       0          89,656    0    13,600         ``release_1_5.rst``
+   52   Final               +5.2       0.0       +2.9       0          89,342    0    13,590         ``release_1_5.rst``
+   53   Final               +6.8       0.0       +3.0       0          89,335    0    13,589         ``release_1_5.rst``
+   54   Final               +2.5       0.0       +3.0       0          89,337    0    13,590         ``release_1_5.rst``
+   55   Final               +13.7      0.0       +5.9       0          89,633    0    13,616         ``release_1_5.rst``
+   56   Final               +7.2       0.0       +4.5       0          89,326    0    13,576         ``release_1_5.rst``
+   57   Final               +13.7      0.0       +5.9       0          89,633    0    13,616         ``release_1_5.rst``
+   58   Final               +14.9      0.0       +4.8       0          89,627    0    13,615         ``release_1_5.rst``
+   59   Final               +2.3       0.0       +2.9       0          n/k       0    n/k            ``release_1_5.rst``
+   60   Final               +14.9      0.0       +4.9       0          89,630    0    13,616         ``release_1_5.rst``
+   C1   Final               +30.0      0.0       +5.8       0          n/k       0    n/k            ``compact_outline.rst``
+   C2   Final               +30.0      0.0       +6.1       0          n/k       0    n/k            ``compact_outline.rst``
+   C3   Final               +30.0      0.0       +6.1       0          n/k       0    n/k            ``compact_outline.rst``
+   C4   Sign-off            +35.5      0.0       +4.3       0          n/k       0    n/k            ``compact_outline.rst``
+   C5   Final               +30.0      0.0       +4.7       0          86,907    0    13,358         ``release_1_5.rst``
+   C6   Final               +30.4      0.0       +1.4       0          n/k       0    n/k            ``release_1_5.rst``
+   C7   Final               +30.4      0.0       +4.8       0          87,467    0    13,404         ``release_1_5.rst``
+   C8   Final               +30.5      0.0       +4.9       0          87,575    0    13,412         ``release_1_5.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -146,3 +166,21 @@ stopped at the router's check of the spliced layout, whose nine
 violations counted there are given in its DRC column. The record of each
 run's change is ``release_1_4.rst``, section 6. The ECO's steps used 8
 threads and its route and final stage 6.
+
+Runs 49 to 60 are release 1.5's standard outline, laid out again from the
+folded RTL at 666 ps, and runs C1 to C8 its compact outline at 714 ps.
+Their figures are the final stage's, but that of C4, which is its
+sign-off's. Run 51 repeats run 49 and run 57 repeats run 55, each to the
+same final DEF. Run 54 tried hold buffers on the early branch of the
+port registers and was not taken, run 59 returned to run 58 with the
+builder's buffers ahead of single taps kept, and run 60 is run 58 on the
+merged scripts of both outlines. Run 60 and C8 are the release
+layouts. C1 to C4 were built in a scratch tree,
+C5 to C8 on the merged scripts. n/k marks a figure whose report was not
+kept. Global routing stops its stage while overflow is left, so every run
+that reached the final stage had none. Runs 49 to 59 used 8 threads for
+placement and 6 from the clock tree on, run 60 used 8 in every stage, and
+the compact runs 6 in every stage. The
+record of each run's change and cause is ``release_1_5.rst``, section 4,
+and ``compact_outline.rst``.
+
