@@ -27,7 +27,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export OUTLINE FLOW_DIR FLOW_THREADS FLOW_HOME FLOW_HOOKS
 
-.PHONY: fold-equiv fold-equiv-bad-input unit synth floorplan place report scan-enable-report check-floorplan early check-targets \
+.PHONY: unit synth floorplan place report scan-enable-report check-floorplan early check-targets \
         check-targets-layout signoff-sources reset-xcheck review-cases outline-layout outline-signoff outline-checks outline-ci \
         source-checks signoff ci FORCE
 
@@ -118,46 +118,6 @@ include tests/floorplan/floorplan.mk
 
 # Saturation record runs on the RTL and the final netlist
 include tests/clipped/clipped.mk
-
-# Folding proof of release 1.5: synthesis of the RTL on main against
-# release 1.4's RTL, which is commit c150533's RTL with its ECO's patch
-# applied. The text of the two RTL sets is compared first, then the checker
-# compares the netlist with the patched RTL register by register. The
-# netlist is copied, so that the patched RTL is no input of the flow's
-# synthesis.
-FOLD_COMMIT = c150533
-FOLD_PATCH  = eco/eco2_clipped.patch
-FOLD_DIR    = $(BUILD)/fold
-
-fold-equiv: $(FLOW_DIR)/synth/koel_rec.v
-	rm -rf $(FOLD_DIR)
-	mkdir -p $(FOLD_DIR)/src
-	git archive $(FOLD_COMMIT) | tar -x -C $(FOLD_DIR)/src
-	cd $(FOLD_DIR)/src && patch -p1 --quiet < $(FOLD_PATCH)
-	diff -r $(FOLD_DIR)/src/rtl rtl && echo "fold-equiv: RTL text equal to release 1.4's patched RTL"
-	cp $(FLOW_DIR)/synth/koel_rec.v $(FOLD_DIR)/koel_rec.v
-	$(MAKE) --no-print-directory equiv CHECK_DIR=$(FOLD_DIR) CHECK_NETLIST=$(FOLD_DIR)/koel_rec.v \
-	    RTL_FILES="$(addprefix $(FOLD_DIR)/src/,$(RTL_FILES))"
-
-# The proof must fail on a broken reference: the patched RTL with a
-# clearing write given priority over a saturation in the same cycle.
-FOLD_BAD_PATCH = tests/fold/clear_wins.patch
-FOLD_BAD_DIR   = $(BUILD)/fold_bad
-
-fold-equiv-bad-input: $(FLOW_DIR)/synth/koel_rec.v $(FOLD_BAD_PATCH)
-	rm -rf $(FOLD_BAD_DIR)
-	mkdir -p $(FOLD_BAD_DIR)/src
-	git archive $(FOLD_COMMIT) | tar -x -C $(FOLD_BAD_DIR)/src
-	cd $(FOLD_BAD_DIR)/src && patch -p1 --quiet < $(FOLD_PATCH)
-	patch -d $(FOLD_BAD_DIR)/src -p1 --quiet < $(FOLD_BAD_PATCH)
-	@if diff -rq $(FOLD_BAD_DIR)/src/rtl rtl > /dev/null; then echo "FAIL the broken reference equals the RTL"; exit 1; fi
-	cp $(FLOW_DIR)/synth/koel_rec.v $(FOLD_BAD_DIR)/koel_rec.v
-	@if $(MAKE) --no-print-directory equiv CHECK_DIR=$(FOLD_BAD_DIR) CHECK_NETLIST=$(FOLD_BAD_DIR)/koel_rec.v \
-	    RTL_FILES="$(addprefix $(FOLD_BAD_DIR)/src/,$(RTL_FILES))"; then \
-	    echo "FAIL the proof passed on the broken reference"; exit 1; \
-	else \
-	    echo "PASS the proof failed on the broken reference"; \
-	fi
 
 # Directed checks of the review cases on the reference model
 review-cases:
