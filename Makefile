@@ -112,6 +112,7 @@ include tests/checks.mk
 
 include tests/hold_checker/hold_checker.mk
 include tests/unit/rec_regs_bad_input.mk
+include tests/unit/rec_loop_bad_input.mk
 include tests/crossing_1500/crossing_1500.mk
 include tests/spares/spares.mk
 include tests/floorplan/floorplan.mk
@@ -166,8 +167,8 @@ signoff-sources:
 # ============================================================================
 
 # Checks of the RTL and its benches, run once
-SOURCE_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input unit-rec_regs-bad-input crossing-1500 \
-                crossing-1500-bad-input clipped-rtl clipped-bad-input
+SOURCE_CHECKS = signoff-sources reset-xcheck review-cases hold-checker-bad-input unit-rec_regs-bad-input \
+                unit-rec_loop-bad-input crossing-1500 crossing-1500-bad-input clipped-rtl clipped-bad-input
 
 # Checks of one outline's layout
 LAYOUT_CHECKS = check-floorplan check-floorplan-bad-input check-views equiv scan-shift check-spares \

@@ -10,7 +10,8 @@ STATUS_NOT_READY = 2
 STATUS_FAILED = 3
 
 BLOCK_ID = 0x4B520002
-COMMIT_SPACING = 1088
+# Run cycles from a commit's Q word to the last run cycle before the next one
+COMMIT_SPACING = 1090
 
 # clk_core cycles from an accepted switch until it may commit: the profile
 # load of TAPS / 2 words and its read pipeline, which outlast the offset
@@ -91,8 +92,9 @@ class RegisterBlock:
     """Register map, profile switch and commit of rec_regs.
 
     Memories keep their contents through a reset. step() follows the RTL's
-    commit_ready register, with the coefficient loads and the offset
-    multiplier as a fixed settling time after the switch.
+    switch_ready register, with the coefficient loads and the offset
+    multiplier as a fixed settling time after the switch, and ready() adds
+    the commit spacing, which counts run cycles alone.
     """
 
     def __init__(self):
@@ -108,7 +110,7 @@ class RegisterBlock:
         self.refused = False
         self.commit_count = 0
         self.run_count = COMMIT_SPACING
-        self.commit_ready = False
+        self.switch_ready = False
         self.settle = 0
         self.lock_previous = [0, 0]
         self.lost = [0, 0]
@@ -243,7 +245,7 @@ class RegisterBlock:
         self.pending = False
         self.commit_count = (self.commit_count + 1) & 0xFFFF
         self.run_count = 0
-        self.commit_ready = False
+        self.switch_ready = False
 
     def step(self, inputs):
         """One clk_core edge with the inputs run, port_commit and laneN_fir_clip.
@@ -255,17 +257,22 @@ class RegisterBlock:
         for lane in range(2):
             if run and inputs.get("lane%d_fir_clip" % lane, 0):
                 self.clipped[lane] = 1
-        commit = bool(inputs.get("port_commit", 0)) and run and self.commit_ready
-        ready = self.pending and not commit and self.run_count >= COMMIT_SPACING and self.settle == 0
+        commit = bool(inputs.get("port_commit", 0)) and run and self.ready(run)
+        switch_ready = self.pending and not commit and self.settle == 0
         self.settle = max(0, self.settle - 1)
         if commit:
             self.commit()
         elif run:
             self.run_count = min(self.run_count + 1, COMMIT_SPACING)
-        self.commit_ready = ready
+        self.switch_ready = switch_ready
+
+    def ready(self, run):
+        """commit_ready in a clk_core cycle whose run flag is run."""
+        spaced = self.run_count >= COMMIT_SPACING or (run and self.run_count == COMMIT_SPACING - 1)
+        return self.switch_ready and spaced
 
     def outputs(self):
-        values = {"commit_ready": int(self.commit_ready)}
+        values = {}
         for lane in range(2):
             for name, value in self.active[lane].items():
                 values["lane%d_%s" % (lane, name)] = value

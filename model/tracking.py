@@ -137,6 +137,7 @@ class RecLoop:
         # Loop state
         self.integrator = 0
         self.lock_run = 0
+        self.locked = 0
 
         # Newest first, (tag, correction)
         self.queue = []
@@ -180,8 +181,10 @@ class RecLoop:
             self.lock_run = min(self.lock_run + 1, 255)
         else:
             self.lock_run = 0
+        # A set lock holds while the dumps stay inside
         inside = self.lock_run > 0
-        locked = int(inside and self.lock_run >= settings["lock_count"])
+        locked = int(inside and (self.locked or self.lock_run >= settings["lock_count"]))
+        self.locked = locked
 
         status = {"stat_lock": locked, "stat_correction": correction}
         self.events.append((self.cycle + PHASE0_VISIBLE, "phase0", phase0))

@@ -322,6 +322,7 @@ module rec_loop (
     end
   end
 
+  // A set lock holds while the dumps stay inside, whatever LOCK_COUNT becomes
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       integrator      <= '0;
@@ -337,7 +338,7 @@ module rec_loop (
         integrator      <= integrator_next;
         stat_correction <= integrator_next + proportional_step;
         lock_run        <= lock_run_next;
-        stat_lock       <= error_inside & (lock_run_next >= dump_lock_count);
+        stat_lock       <= error_inside & (stat_lock | (lock_run_next >= dump_lock_count));
         stat_dump_count <= stat_dump_count + 16'd1;
         hist_addr       <= stat_dump_count[7:0];
       end

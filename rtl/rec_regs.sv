@@ -122,9 +122,10 @@ module rec_regs (
   localparam logic [15:0] RESET_LOCK_THRESH = 16'h0400;
   localparam logic [7:0]  RESET_LOCK_COUNT  = 8'd8;
 
-  // Run cycles from a commit to the next; the marker reaches the mixer NCO
-  // within 2 x 500 + 28 run cycles, and the active set must hold until then
-  localparam logic [10:0] COMMIT_SPACING = 11'd1088;
+  // Run cycles from a commit's Q word to the last run cycle before the next
+  // one; the marker reaches the mixer NCO within 2 x 500 + 28 run cycles, and
+  // the active set must hold until then
+  localparam logic [10:0] COMMIT_SPACING = 11'd1090;
 
   // ==========================================================================
   // Lane signals as arrays
@@ -627,6 +628,8 @@ module rec_regs (
   logic [30:0] offset_product [2];
   logic [15:0] delay_bits     [2];
   logic [10:0] run_count;
+  logic        spacing_done;
+  logic        switch_ready;
   logic        load_start;
 
   assign commit = port_commit & run & commit_ready;
@@ -692,18 +695,25 @@ module rec_regs (
     end
   end
 
+  // The spacing counts run cycles alone: the run cycle whose end brings the
+  // count to the spacing already counts. A registered term would lag it by
+  // one clock cycle, and a gap before the Q word would hide that lag.
+  assign spacing_done = (run_count >= COMMIT_SPACING)
+                      | (run & (run_count == COMMIT_SPACING - 11'd1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_ready <= 1'b0;
+      switch_ready <= 1'b0;
     end else begin
-      commit_ready <= pending
+      switch_ready <= pending
                     & ~commit
                     & (multiply_count == 4'd0)
                     & coef_load_done[0]
-                    & coef_load_done[1]
-                    & (run_count >= COMMIT_SPACING);
+                    & coef_load_done[1];
     end
   end
+
+  assign commit_ready = switch_ready & spacing_done;
 
   // Active set. It has no reset of its own: its gate opens during reset and
   // it copies the staged set, which holds the reset values from the second

@@ -91,8 +91,9 @@ class ToneSource:
         return word_i, word_q
 
 
-def run_case(rng, name, cycles, source, commits):
-    """commits: list of (commit sample, config dict applied there)."""
+def run_case(rng, name, cycles, source, commits, dumps=None):
+    """commits: list of (commit sample, config dict applied there). Each
+    dump's cycle, signed error and lock go to dumps when it is given."""
     model = RecLoop()
     config = dict(RESET_CONFIG)
     schedule = sorted(commits)
@@ -100,7 +101,7 @@ def run_case(rng, name, cycles, source, commits):
     words = []
     vectors = []
     locked_from = None
-    dumps = 0
+    dumps_seen = 0
 
     for cycle in range(cycles):
         sample = (cycle - 4) >> 1
@@ -139,9 +140,12 @@ def run_case(rng, name, cycles, source, commits):
 
         state = model.outputs()
         if state["hist_we"]:
-            dumps += 1
+            dumps_seen += 1
+            if dumps is not None:
+                error = state["hist_data0"] & MASK16
+                dumps.append((cycle, error - (1 << 16) if error >> 15 else error, state["stat_lock"]))
         if state["stat_lock"] and locked_from is None:
-            locked_from = dumps
+            locked_from = dumps_seen
         if not state["stat_lock"]:
             locked_from = None
 
@@ -149,6 +153,29 @@ def run_case(rng, name, cycles, source, commits):
     print("%-12s %6d run cycles, %4d dumps, lock %d since dump %s, correction 0x%08x"
           % (name, cycles, final["stat_dump_count"], final["stat_lock"], locked_from, final["stat_correction"]))
     return vectors, final
+
+
+def check_count_raise(dumps, thresh, raise_cycle, step_cycle):
+    """Lock rule around a commit that raises LOCK_COUNT above the run."""
+    run = 0
+    locked = False
+    held = 0
+    for cycle, error, lock in dumps:
+        inside = abs(error) <= thresh
+        run = min(run + 1, 255) if inside else 0
+        if not inside:
+            assert cycle > step_cycle, "dump outside LOCK_THRESH at cycle %d, before the reference step" % cycle
+            assert not lock, "lock kept by the dump outside at cycle %d" % cycle
+            return held
+        if locked:
+            assert lock, "lock cleared at cycle %d by a dump inside LOCK_THRESH" % cycle
+        locked = bool(lock)
+        if locked and cycle > raise_cycle:
+            # The run must stay below the raised count, or the case cannot
+            # tell a held lock from one taken again
+            assert run < 255, "run of %d dumps reaches the raised LOCK_COUNT" % run
+            held += 1
+    raise AssertionError("no dump outside LOCK_THRESH after the reference step")
 
 
 def pack(fields, values):
@@ -175,18 +202,21 @@ def main():
         "cfg_lock_count": 4,
     }
     vectors = []
+    starts = []
 
     # Tracking with a drifting LO, then gains and INT_COUNT change mid-stream
     source = ToneSource(rng, [700.0, 650.0], [20.0, -35.0], 50.0, 0.01, 40.0)
     first = dict(tracking, cfg_pilot0_ref=degrees(20.0), cfg_pilot1_ref=degrees(-35.0), cfg_int_count=48)
     second = dict(first, cfg_kp=3, cfg_ki=3, cfg_int_count=37, cfg_lock_count=0, cfg_lock_thresh=0x0800)
     case, final = run_case(rng, "drift", 4200, source, [(60, first), (1003, second)])
+    starts.append(("drift", len(vectors)))
     vectors += case
 
     # Acquisition from an LO error near 180 degrees
     source = ToneSource(rng, [800.0, 800.0], [0.0, 0.0], 178.0, 0.0, 30.0)
     case, final = run_case(rng, "lo_180", 3000, source, [(40, tracking)])
     assert final["stat_lock"], "no lock after an LO error of 178 degrees"
+    starts.append(("lo_180", len(vectors)))
     vectors += case
 
     # Pilots 180 degrees apart at the FIR output, references calibrated
@@ -194,6 +224,21 @@ def main():
     apart = dict(tracking, cfg_pilot0_ref=degrees(10.0), cfg_pilot1_ref=degrees(190.0))
     case, final = run_case(rng, "pilots_180", 3000, source, [(40, apart)])
     assert final["stat_lock"], "no lock with pilots 180 degrees apart"
+    starts.append(("pilots_180", len(vectors)))
+    vectors += case
+
+    # Lock taken at LOCK_COUNT 1 and held through a commit that raises
+    # LOCK_COUNT to 255, then cleared by the first dump outside LOCK_THRESH
+    # after a reference step
+    source = ToneSource(rng, [800.0, 800.0], [0.0, 0.0], 5.0, 0.0, 30.0)
+    quick = dict(tracking, cfg_lock_thresh=0x0C00, cfg_lock_count=1)
+    raised = dict(quick, cfg_lock_count=255)
+    stepped = dict(raised, cfg_pilot0_ref=degrees(60.0))
+    dumps = []
+    case, final = run_case(rng, "count_raise", 4600, source, [(40, quick), (700, raised), (1800, stepped)], dumps)
+    held = check_count_raise(dumps, quick["cfg_lock_thresh"], 2 * 700 + 3, 2 * 1800 + 3)
+    assert held >= 10, "only %d dumps after the LOCK_COUNT raise" % held
+    starts.append(("count_raise", len(vectors)))
     vectors += case
 
     with open(os.path.join(folder, "vectors.hex"), "w") as handle:
@@ -201,6 +246,9 @@ def main():
             handle.write(pack(INPUT_FIELDS, inputs) + pack(OUTPUT_FIELDS, expected) + "\n")
     with open(os.path.join(folder, "count.hex"), "w") as handle:
         handle.write("%08x\n" % len(vectors))
+    with open(os.path.join(folder, "cases.txt"), "w") as handle:
+        for name, start in starts:
+            handle.write("%s %d\n" % (name, start))
 
 
 if __name__ == "__main__":

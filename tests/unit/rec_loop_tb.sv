@@ -8,6 +8,7 @@ module rec_loop_tb;
   localparam int MAX_VECTORS  = 65536;
   localparam int MAX_CYCLES   = 400000;
   localparam int REPORT_LIMIT = 10;
+  localparam int MAX_CASES    = 16;
 
   logic clk;
   logic rst;
@@ -75,6 +76,45 @@ module rec_loop_tb;
   logic [LINE_BITS-1:0] vectors [MAX_VECTORS];
   logic [31:0]          count [1];
   string                folder;
+
+  // Case names and their first vectors
+  string case_name   [MAX_CASES];
+  int    case_start  [MAX_CASES];
+  int    case_errors [MAX_CASES];
+  int    case_count;
+
+  task automatic read_cases();
+    int    handle;
+    int    start;
+    string name;
+    handle = $fopen({folder, "/cases.txt"}, "r");
+    if (handle == 0) begin
+      $fatal(1, "BENCH FAIL: cannot open %s/cases.txt", folder);
+    end
+    case_count = 0;
+    while ($fscanf(handle, "%s %d", name, start) == 2) begin
+      if (case_count == MAX_CASES) begin
+        $fatal(1, "BENCH FAIL: more than %0d cases", MAX_CASES);
+      end
+      case_name[case_count]   = name;
+      case_start[case_count]  = start;
+      case_errors[case_count] = 0;
+      case_count++;
+    end
+    $fclose(handle);
+    if (case_count == 0 || case_start[0] != 0) begin
+      $fatal(1, "BENCH FAIL: %s/cases.txt is incomplete", folder);
+    end
+  endtask
+
+  function automatic int case_of(input int vector);
+    int index;
+    index = 0;
+    while (index + 1 < case_count && vector >= case_start[index + 1]) begin
+      index++;
+    end
+    return index;
+  endfunction
 
   // Field positions, first field in the top bits
   function automatic logic [31:0] field(input logic [LINE_BITS-1:0] line, input int first_digit, input int digits);
@@ -156,6 +196,7 @@ module rec_loop_tb;
     if (hist_data1 !== expected_data1) mismatch = 1'b1;
     if (mismatch) begin
       errors++;
+      case_errors[case_of(vector)]++;
       if (errors <= REPORT_LIMIT) begin
         $display("MISMATCH vector %0d run %0b: corr %h/%h lock %b/%b count %h/%h correction %h/%h we %b/%b addr %h/%h data0 %h/%h data1 %h/%h",
                  vector, run, lookup_corr, expected_corr, stat_lock, expected_lock, stat_dump_count, expected_count,
@@ -181,8 +222,7 @@ module rec_loop_tb;
 
   initial begin : watchdog
     repeat (MAX_CYCLES) @(posedge clk);
-    $display("BENCH FAIL watchdog after %0d cycles", MAX_CYCLES);
-    $finish;
+    $fatal(1, "BENCH FAIL: watchdog after %0d cycles", MAX_CYCLES);
   end
 
   initial begin : stimulus
@@ -198,15 +238,14 @@ module rec_loop_tb;
     apply_garbage();
 
     if (!$value$plusargs("cases=%s", folder)) begin
-      $display("BENCH FAIL no +cases folder");
-      $finish;
+      $fatal(1, "BENCH FAIL: no +cases folder");
     end
+    read_cases();
     count[0] = '0;
     $readmemh({folder, "/count.hex"}, count);
     total = count[0];
-    if (total == 0 || total > MAX_VECTORS) begin
-      $display("BENCH FAIL cannot read %0d vectors from %s", total, folder);
-      $finish;
+    if (total == 0 || total > MAX_VECTORS || case_start[case_count - 1] >= total) begin
+      $fatal(1, "BENCH FAIL: cannot read %0d vectors from %s", total, folder);
     end
     $readmemh({folder, "/vectors.hex"}, vectors, 0, total - 1);
 
@@ -249,11 +288,15 @@ module rec_loop_tb;
     run = 1'b0;
 
     $display("rec_loop: %0d run cycles in %0d cycles, %0d mismatches", run_cycles, cycles, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
+    for (int index = 0; index < case_count; index++) begin
+      if (case_errors[index] > 0) begin
+        $display("rec_loop: case %s failed with %0d mismatches", case_name[index], case_errors[index]);
+      end
     end
+    if (errors != 0) begin
+      $fatal(1, "BENCH FAIL: %0d mismatches", errors);
+    end
+    $display("BENCH PASS %0d cases, %0d run cycles", case_count, run_cycles);
     $finish;
   end
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# rec_regs_gen.py    LOCK flag cases of the register block
+# rec_regs_gen.py    LOCK flag and commit cases of the register block
 # ----------------------------------------------------------------------------
 
 import os
@@ -31,10 +31,13 @@ STATUS_FAILED = 3
 RESET_INT_COUNT = 64
 RESET_DELAY = 128
 
-# Run patterns read by the testbench
+# Run patterns read by the testbench. In a stream the words are accepted
+# outside the gap lines, and the testbench raises the commit marker itself
+# at each Q word whose pins cycle sees commit_ready, as the top level does.
 RUN_IDLE = 0
 RUN_EVERY = 1
 RUN_GAPS = 2
+RUN_STREAM = 3
 
 # A core reset pin held for its minimum of 5 Tr + 8 Tc (55.7 ns) keeps the
 # block's reset copy high for 78 clk_core cycles at 1.40 GHz.
@@ -44,8 +47,14 @@ RING_RESET_EDGES = 90
 # Every access is done within nine cycles, and the next waits for it.
 ACCESS_SPACING = 12
 
-# The switch may commit from E + 18 on, and the bench's profile load is longer.
+# The switch may commit from the Q word taken at edge E + 17 on, whose run
+# cycle ends at E + 18, and the bench's profile load is longer.
+SWITCH_EARLIEST = 18
 SWITCH_TO_COMMIT = 30
+
+# Run cycles from the previous commit's Q word to the earliest Q word of a
+# switch that the commit spacing holds back
+COMMIT_SPACING_WORDS = 1092
 
 BODY = RESET_EDGES + 4
 
@@ -70,6 +79,8 @@ class Case:
         self.clips = []
         self.accesses = []
         self.commits = []
+        self.commit_last = {}
+        self.gaps = []
         self.expected = []
         self.end = 0
 
@@ -86,8 +97,13 @@ class Case:
     def write(self, edge, address, data):
         self.accesses.append((edge, 1, address, data))
 
-    def commit(self, edge):
+    def commit(self, edge, last=None):
+        # A commit expected at one Q word from edge to last
         self.commits.append(edge)
+        self.commit_last[edge] = edge if last is None else last
+
+    def follow(self, stream):
+        self.gaps = [(0, stream.start)] + stream.gaps()
 
     def reset(self, edge, length=RESET_EDGES):
         self.resets.append((edge, length))
@@ -106,6 +122,37 @@ class Case:
         self.write(edge, LANE_BASE[0] + OFFSET_DELAY, delay)
         self.write(edge + ACCESS_SPACING, CONTROL, 1)
         return edge + ACCESS_SPACING
+
+
+class Stream:
+    """Words accepted from edge start on, with idle cycles before some words."""
+
+    def __init__(self, start, idle=None):
+        self.start = start
+        self.idle = dict(idle or {})
+
+    def edge(self, word):
+        # The edge that ends the run cycle of the word
+        return self.start + word + sum(length for before, length in self.idle.items() if before <= word)
+
+    def gaps(self):
+        return [(self.edge(word) - length, length) for word, length in sorted(self.idle.items())]
+
+
+def commit_words(stream, switch, previous=None):
+    """First and last word at which a switch accepted at edge switch commits.
+
+    It commits at a Q word, not before run cycle previous + 1092 when an
+    earlier commit took the Q word of run cycle previous, and not before its
+    loads are done.
+    """
+    words = []
+    for bound in (SWITCH_EARLIEST, SWITCH_TO_COMMIT):
+        word = 1 if previous is None else previous + COMMIT_SPACING_WORDS
+        while word % 2 == 0 or stream.edge(word) < switch + bound:
+            word += 1
+        words.append(word)
+    return words
 
 
 # ============================================================================
@@ -134,6 +181,8 @@ def fail(case, message):
 def run_at(case, edge):
     if case.mode == RUN_EVERY:
         return True
+    if case.mode == RUN_STREAM:
+        return not any(start <= edge < start + length for start, length in case.gaps)
     if case.mode == RUN_GAPS:
         return edge in case.commits or edge % 3 != 0
     return edge in case.commits
@@ -143,7 +192,7 @@ def evaluate(case):
     accesses = {edge: (write, address, data) for edge, write, address, data in case.accesses}
     if len(accesses) != len(case.accesses):
         fail(case, "two accesses at one edge")
-    last = max([edge for edge, _, _, _ in case.accesses] + case.commits + [BODY]
+    last = max([edge for edge, _, _, _ in case.accesses] + list(case.commit_last.values()) + [BODY]
                + [start + length for start, length in case.resets + case.quiet]
                + [edge + length for edge, _, length in case.clips])
     case.end = max(case.end, last + ACCESS_SPACING)
@@ -194,6 +243,14 @@ def evaluate(case):
     for start, _ in case.resets:
         if any(start - ACCESS_SPACING <= edge < start for edge in edges):
             fail(case, "access answered in the reset at %d" % start)
+    for first, last in case.commit_last.items():
+        if last > first and any(first <= edge <= last for edge in edges):
+            fail(case, "access inside the commit window %d to %d" % (first, last))
+        if case.mode != RUN_STREAM and last != first:
+            fail(case, "commit window outside a stream")
+
+    # A commit in a window changes the state at its last edge
+    commit_at = {last: first for first, last in case.commit_last.items()}
 
     lost = [0, 0]
     clipped = [0, 0]
@@ -276,10 +333,10 @@ def evaluate(case):
                 clipped[lane] = 1
             elif clip_clear[lane]:
                 clipped[lane] = 0
-        if edge in case.commits:
+        if edge in commit_at:
             if not pending or edge - switch_edge < SWITCH_TO_COMMIT:
                 fail(case, "commit at %d with no switch ready" % edge)
-            case.commit_delays.append((edge, active["delay"][0], staged["delay"][0]))
+            case.commit_delays.append((commit_at[edge], edge, active["delay"][0], staged["delay"][0]))
             for name in staged:
                 active[name] = list(staged[name])
             pending = 0
@@ -788,6 +845,58 @@ def clipped_cases():
     return cases
 
 
+def spacing_cases():
+    cases = []
+
+    # The stream starts once the first switch's loads are done, so it
+    # commits at word 1, and the next is written just after that commit
+    start = BODY + ACCESS_SPACING + SWITCH_TO_COMMIT + 2
+
+    def first_commit(case, stream):
+        case.follow(stream)
+        switch = case.switch(BODY)
+        words = commit_words(stream, switch)
+        if words != [1, 1]:
+            fail(case, "first commit at words %s" % words)
+        case.commit(stream.edge(1))
+        return 1
+
+    # Held back by the spacing, on a continuous stream and with idle cycles
+    # before the words around q + 1090
+    held = [("spacing_every", 0, 0)]
+    held += [("spacing_gap%d_before_q1090" % length, 1090, length) for length in (1, 2, 3, 5, 8, 40)]
+    held += [("spacing_gap5_before_q1089", 1089, 5), ("spacing_gap5_before_q1092", 1092, 5)]
+    for name, before, length in held:
+        case = Case(name, "spacing", RUN_STREAM)
+        stream = Stream(start, {1 + before: length} if length else {})
+        previous = first_commit(case, stream)
+        switch = case.switch(stream.edge(previous) + 1, delay=200)
+        words = commit_words(stream, switch, previous)
+        if words != [previous + COMMIT_SPACING_WORDS] * 2:
+            fail(case, "the spacing does not hold the switch back")
+        commit = stream.edge(words[0])
+        case.commit(commit)
+        case.read(commit - 1, STATUS)
+        case.read(commit + ACCESS_SPACING, COMMIT_COUNT)
+        cases.append(case)
+
+    # Written long after the spacing is over: the continuous stream commits
+    # at the first Q word after the loads, and the gapped one at the first
+    # word after the idle stretch that holds the switch
+    for name, idle, written in (("spacing_late_every", {}, 1500), ("spacing_late_gaps", {1091: 5, 1601: 60}, 1600)):
+        case = Case(name, "spacing", RUN_STREAM)
+        stream = Stream(start, idle)
+        previous = first_commit(case, stream)
+        switch = case.switch(stream.edge(written) + 1, delay=200)
+        words = commit_words(stream, switch, previous)
+        if words[0] <= previous + COMMIT_SPACING_WORDS:
+            fail(case, "the switch is not written late")
+        case.commit(stream.edge(words[0]), stream.edge(words[1]))
+        case.read(stream.edge(words[1]) + ACCESS_SPACING, COMMIT_COUNT)
+        cases.append(case)
+    return cases
+
+
 # ============================================================================
 # Case file
 # ============================================================================
@@ -801,12 +910,14 @@ def write_cases(path, cases):
             lines.append("reset %d %d" % (start, length))
         for start, length in case.quiet:
             lines.append("quiet %d %d" % (start, length))
+        for start, length in case.gaps:
+            lines.append("gap %d %d" % (start, length))
         for edge, lane, value in sorted(case.status):
             lines.append("lock %d %d %d" % (edge, lane, value))
         for edge, lane, length in sorted(case.clips):
             lines.append("clip %d %d %d" % (edge, lane, length))
-        for edge, before, after in case.commit_delays:
-            lines.append("commit %d %x %x" % (edge, before, after))
+        for edge, last, before, after in case.commit_delays:
+            lines.append("commit %d %d %x %x" % (edge, last, before, after))
         for edge, write, address, data, status, mask, value in case.expected:
             lines.append("access %d %d %03x %08x %d %08x %08x" % (edge, write, address, data, status, mask, value))
     lines.append("total %d" % len(cases))
@@ -821,7 +932,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
     check_rules()
     cases = reset_cases() + commit_cases() + anchor_cases() + ring_reset_cases() + two_lane_cases() \
-        + pending_cases() + exact_cases() + clipped_cases()
+        + pending_cases() + exact_cases() + clipped_cases() + spacing_cases()
     names = [case.name for case in cases]
     if len(set(names)) != len(names):
         sys.exit("rec_regs_gen: case names repeat")

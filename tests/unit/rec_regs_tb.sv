@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rec_regs_tb.sv    LOCK flag testbench of the register block
+// rec_regs_tb.sv    LOCK flag and commit testbench of the register block
 // ----------------------------------------------------------------------------
 
 `timescale 1ps / 1ps
@@ -11,7 +11,7 @@ module rec_regs_tb;
   localparam int MAX_LINES  = 2048;
   localparam int DONE_LIMIT = 9;
   localparam int LOAD_EDGES = 14;
-  localparam longint WATCHDOG = 64'd20_000_000;
+  localparam longint WATCHDOG = 64'd50_000_000;
 
   localparam int LINE_RESET  = 1;
   localparam int LINE_QUIET  = 2;
@@ -19,10 +19,12 @@ module rec_regs_tb;
   localparam int LINE_COMMIT = 4;
   localparam int LINE_ACCESS = 5;
   localparam int LINE_CLIP   = 6;
+  localparam int LINE_GAP    = 7;
 
-  localparam int RUN_IDLE  = 0;
-  localparam int RUN_EVERY = 1;
-  localparam int RUN_GAPS  = 2;
+  localparam int RUN_IDLE   = 0;
+  localparam int RUN_EVERY  = 1;
+  localparam int RUN_GAPS   = 2;
+  localparam int RUN_STREAM = 3;
 
   // ==========================================================================
   // Clock
@@ -98,11 +100,11 @@ module rec_regs_tb;
         case_first[case_count] = line_count;
         case_lines[case_count] = 0;
         case_count++;
-      end else if (word == "reset" || word == "quiet") begin
+      end else if (word == "reset" || word == "quiet" || word == "gap") begin
         if ($sscanf(text, "%s %d %d", word, cycle, values[0]) != 3) begin
           unparsed(text);
         end
-        add_line((word == "reset") ? LINE_RESET : LINE_QUIET, cycle, values, text);
+        add_line((word == "reset") ? LINE_RESET : (word == "quiet") ? LINE_QUIET : LINE_GAP, cycle, values, text);
       end else if (word == "lock") begin
         if ($sscanf(text, "%s %d %d %d", word, cycle, values[0], values[1]) != 4 || values[0] > 1) begin
           unparsed(text);
@@ -114,7 +116,7 @@ module rec_regs_tb;
         end
         add_line(LINE_CLIP, cycle, values, text);
       end else if (word == "commit") begin
-        if ($sscanf(text, "%s %d %h %h", word, cycle, values[0], values[1]) != 4) begin
+        if ($sscanf(text, "%s %d %d %h %h", word, cycle, values[2], values[0], values[1]) != 5 || values[2] < cycle) begin
           unparsed(text);
         end
         add_line(LINE_COMMIT, cycle, values, text);
@@ -291,14 +293,50 @@ module rec_regs_tb;
     end
   endtask
 
+  // The active DELAY holds its old value before the commit window and its
+  // new value from the window's last edge
   task automatic check_commit(input int cycle);
+    int first;
+    int last;
+    first = case_first[current];
+    for (int line = first; line < first + case_lines[current]; line++) begin
+      last = line_field[line][2];
+      if (line_kind[line] == LINE_COMMIT && (cycle == line_edge[line] - 1 || cycle == last)) begin
+        checks++;
+        assert (cfg[0][9][8:0] === line_field[line][(cycle == last) ? 1 : 0][8:0])
+        else miss(cycle, $sformatf("active DELAY %0d around the commit at %0d", cfg[0][9][8:0], line_edge[line]));
+      end
+    end
+  endtask
+
+  // Commits that a stream took in each commit window
+  int commit_hits [MAX_LINES] = '{default: 0};
+
+  task automatic take_commit(input int cycle);
+    int   first;
+    logic expected;
+    first    = case_first[current];
+    expected = 1'b0;
+    for (int line = first; line < first + case_lines[current]; line++) begin
+      if (line_kind[line] == LINE_COMMIT && cycle >= line_edge[line] && cycle <= line_field[line][2]) begin
+        commit_hits[line]++;
+        expected = 1'b1;
+      end
+    end
+    if (!expected) begin
+      miss(cycle, "commit marker where no commit is expected");
+    end
+  endtask
+
+  task automatic check_commit_hits();
     int first;
     first = case_first[current];
     for (int line = first; line < first + case_lines[current]; line++) begin
-      if (line_kind[line] == LINE_COMMIT && (cycle == line_edge[line] - 1 || cycle == line_edge[line])) begin
+      if (line_kind[line] == LINE_COMMIT) begin
         checks++;
-        assert (cfg[0][9][8:0] === line_field[line][(cycle == line_edge[line]) ? 1 : 0][8:0])
-        else miss(cycle, $sformatf("active DELAY %0d around the commit at %0d", cfg[0][9][8:0], line_edge[line]));
+        assert (commit_hits[line] == 1)
+        else miss(line_edge[line], $sformatf("%0d commit markers in edges %0d to %0d, expected one", commit_hits[line],
+                                             line_edge[line], line_field[line][2]));
       end
     end
   endtask
@@ -359,6 +397,7 @@ module rec_regs_tb;
   // ==========================================================================
 
   logic ready_last = 1'b0;
+  int   word_count = 0;
 
   function automatic logic covered(input int kind, input int cycle);
     int first;
@@ -408,11 +447,20 @@ module rec_regs_tb;
         wait_line      = line;
         wait_edge      = cycle;
       end
-      if (line_kind[line] == LINE_COMMIT && line_edge[line] == cycle) begin
+      if (line_kind[line] == LINE_COMMIT && line_edge[line] == cycle && case_mode[current] != RUN_STREAM) begin
         marker = 1'b1;
-        assert (commit_ready === 1'b1 && ready_last === 1'b1)
-        else miss(cycle, "commit marker without commit_ready");
       end
+    end
+
+    // A stream takes the marker with a Q word whose pins cycle saw commit_ready
+    case (case_mode[current])
+      RUN_EVERY:  run = 1'b1;
+      RUN_GAPS:   run = marker || (cycle % 3 != 0);
+      RUN_STREAM: run = !rst && !covered(LINE_GAP, cycle);
+      default:    run = marker;
+    endcase
+    if (case_mode[current] == RUN_STREAM) begin
+      marker = run && word_count[0] && ready_last === 1'b1;
     end
 
     // The crossing keeps the access fields until the next access
@@ -420,12 +468,23 @@ module rec_regs_tb;
     port_commit = marker;
     fir_clip[0] = clipping(0, cycle);
     fir_clip[1] = clipping(1, cycle);
-    case (case_mode[current])
-      RUN_EVERY: run = 1'b1;
-      RUN_GAPS:  run = marker || (cycle % 3 != 0);
-      default:   run = marker;
-    endcase
+
+    // commit_ready takes this cycle's run through the spacing term, so it is
+    // sampled once run has settled
+    #1;
+    if (marker) begin
+      assert (commit_ready === 1'b1 && ready_last === 1'b1)
+      else miss(cycle, "commit marker without commit_ready");
+      if (case_mode[current] == RUN_STREAM) begin
+        take_commit(cycle);
+      end
+    end
     ready_last = commit_ready;
+    if (rst) begin
+      word_count = 0;
+    end else if (run) begin
+      word_count++;
+    end
   endtask
 
   // ==========================================================================
@@ -459,6 +518,9 @@ module rec_regs_tb;
       if (waiting) begin
         miss(case_end[current], "access still outstanding at the end of the case");
         waiting = 1'b0;
+      end
+      if (case_mode[current] == RUN_STREAM) begin
+        check_commit_hits();
       end
       if (case_errors > 0) begin
         failed_cases++;
