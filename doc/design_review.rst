@@ -80,10 +80,10 @@ model.
          commits. Acknowledged at once it lets                     ``SWITCH_PENDING``. Until the commit, staging
          firmware restage DELAY before the commit.                 writes, profile writes and further switches are
                                                                    answered busy, and reads go on.
-   S5    DELAY 500. The commit marker reaches the        Serious   Commits are at least 1,088 run cycles apart, longer   ``registers``
-         mixer NCO 1,028 run cycles after the port,                than the marker's path at the largest DELAY.
-         but a second commit 64 run cycles later
-         hands the NCO the newer frequency.
+   S5    DELAY 500. The commit marker reaches the        Serious   A commit's Q word comes no earlier than run cycle     ``registers``
+         mixer NCO 1,028 run cycles after the port,                ``q + 1092``, where run cycle ``q`` holds the
+         but a second commit 64 run cycles later                   previous commit's Q word. The active set then
+         hands the NCO the newer frequency.                        outlasts the marker's path at the largest DELAY.
    ====  ==============================================  ========  ====================================================  ===============================
 
 3. Speed grade review

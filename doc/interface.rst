@@ -80,10 +80,11 @@ history memory is answered failed. ``LOCK`` is the exception: its bits 1 and
    0x08    ``DELAY``          Staged  128         Bits 8:0, alignment delay in samples
    0x09    ``LOCK_THRESH``    Staged  0x0400      Bits 15:0, largest ``|e|`` counted as locked
    0x0A    ``LOCK_COUNT``     Staged  8           Bits 7:0, consecutive dumps needed for lock
-   0x10    ``LOCK``           Status  0           Bit 0, lock status. Bit 1 ``LOST``, set when
-                                                  bit 0 falls, cleared by a write with bit 1 set.
-                                                  Bit 2 ``CLIPPED``, set when the lane's FIR
-                                                  saturates, cleared by a write with bit 2 set
+   0x10    ``LOCK``           Status  0           Bit 0, lock status (Section 2.1). Bit 1
+                                                  ``LOST``, set when bit 0 falls, cleared by a
+                                                  write with bit 1 set. Bit 2 ``CLIPPED``, set
+                                                  when the lane's FIR saturates, cleared by a
+                                                  write with bit 2 set
    0x11    ``DUMP_COUNT``     RO      0           Bits 15:0, dumps since reset; bits 7:0 are the
                                                   next history address
    0x12    ``CORRECTION``     RO      0           Newest loop correction ``c``
@@ -101,7 +102,9 @@ by the revision in bits 7:0 of ``ID``.
    Offset           Mode    Contents
    ===============  ======  ===============================================
    0x000 to 0x0FF   RW      Coefficient profiles, profile ``p`` at
-                            ``16p``, ``h[k]`` in bits 15:0 of word ``16p + k``
+                            ``16p``, ``h[k]`` in word ``16p + k``. All 32
+                            bits are kept and read back, and the FIR uses
+                            bits 15:0
    0x100 to 0x1FF   RO      Pilot 0 history
    0x200 to 0x2FF   RO      Pilot 1 history
    ===============  ======  ===============================================
@@ -111,11 +114,14 @@ by the revision in bits 7:0 of ``ID``.
 
 Firmware reads ``LOCK`` far less often than a lane dumps, so a lane can
 lose lock and regain it between two reads. ``LOST`` holds such a loss until
-firmware clears it. It is set when the lane's lock status falls from 1 to 0,
-which happens at the first dump outside ``LOCK_THRESH`` after lock. Lock
-being acquired does not set it, and neither does a core reset that clears
-the lock status. The two lanes have a ``LOST`` bit each and never affect
-each other. The rules are given in the following table.
+firmware clears it. It is set when the lane's lock status falls from 1 to 0.
+The lock status is set after ``LOCK_COUNT`` consecutive dumps inside
+``LOCK_THRESH``. A set lock stays set while the dumps stay inside, whatever
+``LOCK_COUNT`` becomes at a commit, and falls at the first dump outside
+``LOCK_THRESH``. Lock being acquired does not set ``LOST``, and neither does
+a core reset that clears the lock status. The two lanes have a ``LOST`` bit
+each and never affect each other. The rules are given in the following
+table.
 
 .. table:: ``LOST`` of one lane
 
@@ -381,10 +387,10 @@ changes. Otherwise the write is answered done, ``SWITCH_PENDING`` is set and
 While the switch is pending each lane loads the profile given by its staged
 ``PROFILE``, and ``B = 2 * DELAY * F`` (mod ``2**32``) is formed from the
 staged ``DELAY`` and ``NCO_FREQ`` in nine ``clk_core`` cycles. The switch
-commits once both loads and ``B`` are done and at least 1,088 run cycles
-have passed since the previous commit. The first commit after a core reset
-may come at once.
-The commit copies every staged setting and ``B`` into the active set, clears
+commits once both loads and ``B`` are done, and no earlier than the Q word of
+run cycle ``q + 1092``, where run cycle ``q`` holds the previous commit's Q
+word. The first commit after a core reset may come at once. The commit
+copies every staged setting and ``B`` into the active set, clears
 ``SWITCH_PENDING`` and adds one to ``COMMIT_COUNT``. ``PROFILE`` has no
 active copy. A request that meets the commit in the same ``clk_core`` cycle
 sees the switch still pending.
@@ -396,8 +402,10 @@ Ring accesses go on while the ADC words arrive, and each one takes effect at
 a known ``clk_core`` edge. The node takes a request at the ``clk_ring``
 edge after it arrives and raises it to the core at the next ``clk_ring``
 edge (edge ``R``). Counting the first rising ``clk_core`` edge after ``R``
-as edge 1, the core performs the access at edge 4 (edge ``E``). The outcomes
-relative to ``E`` are given in the following table.
+as edge 1, the core performs the access at edge 4 (edge ``E``). ``TAPS`` is
+the crossover FIR length, which is 24 in this block and can be 8 to 32
+(Koel-REC Specification, section 1). The outcomes relative to ``E`` are
+given in the following table.
 
 .. table:: Accesses relative to the edge E
 
@@ -409,33 +417,37 @@ relative to ``E`` are given in the following table.
    Staged register or ``CONTROL`` write  Takes effect at ``E``
    ``LOCK`` write                        Clears ``LOST`` or ``CLIPPED`` at ``E``, unless a fall or a
                                          saturation meets it (Sections 2.1 and 2.2)
-   Switch accepted                       May commit from the Q word taken at edge ``E`` + 17 on
+   Switch accepted                       May commit from the Q word taken at edge
+                                         ``E`` + max(``TAPS``/2 + 5, 11) on (``E`` + 17 at 24 taps)
    Coefficient word access               Memory cycle at ``E`` + 2
    History read                          Memory cycle at ``E`` + 2, or ``E`` + 3 when a dump of the
                                          same lane writes at ``E`` + 2
    ====================================  ==============================================================
 
 A read at the edge where a status register changes therefore returns the
-old value. This holds for ``LOCK``, ``DUMP_COUNT`` and ``CORRECTION``, which
-change together at a dump, and for ``STATUS`` and ``COMMIT_COUNT`` at a
-commit (Section 4.3).
+old value. This holds for ``STATUS`` and ``COMMIT_COUNT`` at a commit
+(Section 4.3), and for ``LOCK``, ``DUMP_COUNT`` and ``CORRECTION``, which
+change together at a dump. A dump's status registers change at the edge
+``D`` that ends run cycle ``2s + 44``, where ``s`` is the last sample of its
+window (its Q word is in the port register in run cycle ``2s + 1``).
 
 A dump writes both history memories of its lane in the first run cycle after
-its status registers change. A history read returns the word that the memory
-holds at its memory cycle. A read of the address that a dump is writing
-therefore returns the new word when the dump writes at ``E`` + 2 or earlier,
-and the old word when it writes at ``E`` + 3 or later.
+``D``. A history read returns the word that the memory holds at its memory
+cycle. A read of the address that a dump is writing therefore returns the
+new word when the dump writes at ``E`` + 2 or earlier, and the old word when
+it writes at ``E`` + 3 or later.
 
-A switch waits 16 cycles after ``E`` for the profile load, which reads one
-coefficient word in each of the 12 cycles from ``E`` + 1, and for its read
-pipeline. ``B`` is ready after nine cycles. The commit then comes at the
-first Q word that follows these cycles and the commit spacing, so a switch
-that the spacing holds back commits at a run cycle that does not depend on
-when it was written. At 100 MHz no ring access meets a profile load, because
-the next request reaches the core several ``clk_ring`` cycles after the
-switch. A coefficient read that met one would wait for the load to end.
-Coefficient writes are answered busy while the switch is pending, so a load
-always reads the words that stood at the switch.
+A switch waits ``TAPS``/2 + 4 cycles after ``E`` (16 at 24 taps) for the
+profile load, which reads one coefficient word in each of the ``TAPS``/2
+cycles from ``E`` + 1, and for its read pipeline. ``B`` is ready after nine
+cycles, which sets the wait at ten cycles for 8 and 10 taps. The commit then
+comes at the first Q word that follows these cycles and the commit spacing,
+so a switch that the spacing holds back commits at a run cycle that does not
+depend on when it was written. At 100 MHz no ring access meets a profile
+load, because the next request reaches the core several ``clk_ring`` cycles
+after the switch. A coefficient read that met one would wait for the load to
+end. Coefficient writes are answered busy while the switch is pending, so a
+load always reads the words that stood at the switch.
 
 These counts hold when no edge ``R`` falls inside the setup and hold window
 of a ``clk_core`` synchronizer flip-flop, as in a simulation without delays.

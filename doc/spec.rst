@@ -158,7 +158,8 @@ so the FIR outputs 0 until the first commit.
 
 ``adc_clip[lane]`` is the registered ``clip`` of the FIR output word at the
 west edge, and loads in run cycles like the datapath, so it shows
-``clip[m - 4]`` after run cycle ``m``. At 8 taps the FIR cannot saturate.
+``clip[m - 4]`` after run cycle ``m``. ``adc_clip`` is 0 after reset. At 8
+taps the FIR cannot saturate.
 
 3.4 Alignment delay
 -------------------
@@ -239,10 +240,11 @@ commit marker, and ``acc`` goes on from its old value. The mixer is::
 loads in run cycles, and after reset holds 0. ``rp_valid`` is high in the
 cycle after run cycle ``n`` (counted from 0 after reset) once
 ``n + 1 >= LATENCY_FILL + 2 * max(DELAY0, DELAY1)`` has held in some run
-cycle since reset, and low in every other cycle. ``LATENCY_FILL`` is 19, the
-run cycles from the port register to the first output register value that
-port word 0 reaches through the halfband's newest odd tap. A stalled sample
-stays inside the block until valid returns.
+cycle since reset, with ``DELAY0`` and ``DELAY1`` the active values, which
+change at a commit. It is low in every other cycle. ``LATENCY_FILL`` is 19,
+the run cycles from the port register to the first output register value
+that port word 0 reaches through the halfband's newest odd tap. A stalled
+sample stays inside the block until valid returns.
 
 Counted from the cycle in which the port register holds a word, the first
 output that the word reaches shows 19 valid cycles plus ``2 * DELAY`` later
@@ -319,9 +321,11 @@ and the references remove the pilots' own phase difference at the FIR output.
 The integrator starts at 0 after reset. Each dump is processed with the gains,
 references and lock settings in force when its window ended.
 
-Lock is set after ``LOCK_COUNT`` consecutive dumps with ``|e| <= LOCK_THRESH``
-and cleared by the first dump outside it. The run of dumps saturates at 255,
-a LOCK_COUNT of 0 acts as 1, and a commit changes neither lock nor the run.
+Lock is set after ``LOCK_COUNT`` consecutive dumps with ``|e| <= LOCK_THRESH``.
+A set lock stays set while the dumps stay inside ``LOCK_THRESH``, whatever
+``LOCK_COUNT`` becomes at a commit, and is cleared by the first dump outside
+it. The run of dumps saturates at 255, a LOCK_COUNT of 0 acts as 1, and a
+commit changes neither lock nor the run.
 The register block holds each lane's lock status of the previous
 ``clk_core`` cycle, and a fall of lock sets the lane's ``LOST`` bit until a
 ring write clears it (section 13).
@@ -410,13 +414,14 @@ memory writes and further switches are answered busy, and reads go on.
 
 While the switch is pending, each lane loads its selected profile into its
 shadow coefficients and computes ``B`` for its staged DELAY and frequency.
-Once both are done and at least 1,088 run cycles have passed since the
-previous commit, the switch commits in the first run cycle whose word is a Q word. The
-next accepted word, an I word, is the *commit word*, and the complex sample
-that it starts is the *commit sample* ``s_c``. Coefficients, pilot
-frequencies, loop gains, references, lock settings, INT_COUNT, DELAY, ``F``
-and ``B`` all change at the commit sample, as the unit sections say. The
-commit clears ``SWITCH_PENDING``.
+Once both are done, the switch commits in the first run cycle whose word is a
+Q word, and no earlier than the Q word of run cycle ``q + 1092``, where run
+cycle ``q`` holds the previous commit's Q word. The next accepted word, an I
+word, is the *commit word*, and the complex sample that it starts is the
+*commit sample* ``s_c``. Coefficients, pilot frequencies, loop gains,
+references, lock settings, INT_COUNT, DELAY, ``F`` and ``B`` all change at
+the commit sample, as the unit sections say. The commit clears
+``SWITCH_PENDING``.
 
 7. Registers
 ============
@@ -510,9 +515,10 @@ the commit word. A unit applies new settings from the word after the marked
 one, and passes the marker on with that word. Units read new settings from
 the active configuration of ``rec_regs`` when their marker arrives, because
 ``rec_regs`` copies the staged set into the active set at the end of the
-port's marked run cycle and holds it for at least 1,088 run cycles. That is
-longer than the marker takes to reach the mixer NCO at the largest DELAY
-(2 x 500 + 28 run cycles).
+port's marked run cycle ``q`` and changes it next at the end of run cycle
+``q + 1092`` or later (Section 6.3). The active set therefore holds for at
+least 1,092 run cycles, longer than the 1,028 run cycles (2 x 500 + 28) that
+the marker takes to reach the mixer NCO at the largest DELAY.
 
 10.2 Lane signals
 -----------------
