@@ -456,26 +456,33 @@ dict for {name iterms} $groups {
 # Each group of port registers in port_clock_shifts gets a leaf of its own,
 # on the net of its way from the tap, or behind its old leaf, with the
 # chain of buffers whose arrival comes closest to its present arrival plus
-# the shift. A port path has no common clock path to give back, so the
-# shift moves its setup and hold slack one for one at SS.
+# the shift, within the leaves' slew aim. A group that no buffer drives
+# within the aim is split at its widest gap into groups of their own: the
+# accepted-word registers of compact run C9 spread over 76 um, where a
+# BUFx8 gave 63 ps of slew and the ECO's BUFx2 116 ps at SS. A port path
+# has no common clock path to give back, so the shift moves its setup and
+# hold slack one for one at SS.
 proc group_arrival {pins} {
     estimate_parasitics -placement
     set times [lmap pin $pins { slow_arrival [sta::db_to_sta_pin $pin] }]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set index 0
-foreach {pattern shift} $port_clock_shifts {
-    set pins {}
-    foreach inst [$block getInsts] {
-        # The database keeps the brackets of a bus escaped.
-        if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
-            lappend pins [$inst findITerm CLK]
-        }
+proc group_slew {pins} {
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $pin] slew_max_rise])}]
     }
-    if {![llength $pins]} { error "no port register matches $pattern" }
+    return $slew
+}
+
+# Hangs one group on a leaf of its own. A group that no buffer drives within
+# the slew aim is left on its old nets, and 0 is returned.
+proc hang_port_leaf {name pins shift} {
+    global block db port_clock_buffers clock_max_slew
     set leaf_net [[lindex $pins 0] getNet]
-    set old_nets [lsort -unique [lmap pin $pins { $pin getNet }]]
+    set old_nets [dict create]
+    foreach pin $pins { dict set old_nets $pin [$pin getNet] }
     set present [group_arrival $pins]
     set target [expr {$present + $shift}]
 
@@ -498,9 +505,9 @@ foreach {pattern shift} $port_clock_shifts {
     }
     set x [expr {$sum_x / [llength $pins]}]
     set y [expr {$sum_y / [llength $pins]}]
-    set output [clock_buffer clock_port_buffer_$index [lindex $port_clock_buffers 0] $x $y $leaf_net]
+    set output [clock_buffer $name [lindex $port_clock_buffers 0] $x $y $leaf_net]
     foreach pin $pins { $pin disconnect; $pin connect $output }
-    set buffer [$block findInst clock_port_buffer_$index]
+    set buffer [$block findInst $name]
 
     set choice ""
     set choice_error 1e12
@@ -510,21 +517,70 @@ foreach {pattern shift} $port_clock_shifts {
             [$buffer findITerm A] connect $feed
             $buffer swapMaster [$db findMaster $master]
             set arrival [group_arrival $pins]
+            set slew [group_slew $pins]
             set error [expr {abs($arrival - $target)}]
-            if {$error < $choice_error} {
+            puts [format "  %s by %s: %.1f ps, slew %.1f ps" [$feed getName] $master $arrival $slew]
+            if {$slew <= $clock_max_slew && $error < $choice_error} {
                 set choice [list $feed $master $arrival]
                 set choice_error $error
             }
         }
     }
+    if {$choice eq ""} {
+        dict for {pin net} $old_nets { $pin disconnect; $pin connect $net }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        return 0
+    }
     lassign $choice feed master arrival
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     $buffer swapMaster [$db findMaster $master]
-    foreach net $old_nets { remove_empty_branch $net }
-    puts [format "port registers %s: %d on %s by %s at %.1f ps, were at %.1f ps, aim %.1f ps" \
-        $pattern [llength $pins] [$feed getName] $master $arrival $present $target]
-    incr index
+    foreach net [lsort -unique [dict values $old_nets]] { remove_empty_branch $net }
+    puts [format "port leaf %s: %d registers on %s by %s at %.1f ps, were at %.1f ps, aim %.1f ps" \
+        $name [llength $pins] [$feed getName] $master $arrival $present $target]
+    return 1
+}
+
+# Splits a group at the widest gap between its registers, along the axis
+# of its larger extent
+proc split_at_widest_gap {pins} {
+    set best {}
+    foreach axis {0 1} {
+        set sorted [lsort -integer -index 1 [lmap pin $pins { list $pin [lindex [[$pin getInst] getLocation] $axis] }]]
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set gap [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
+            if {$best eq "" || $gap > [lindex $best 0]} { set best [list $gap $sorted $i] }
+        }
+    }
+    lassign $best gap sorted i
+    return [list [lmap entry [lrange $sorted 0 [expr {$i - 1}]] { lindex $entry 0 }] \
+                 [lmap entry [lrange $sorted $i end] { lindex $entry 0 }]]
+}
+
+set index 0
+foreach {pattern shift} $port_clock_shifts {
+    set pins {}
+    foreach inst [$block getInsts] {
+        # The database keeps the brackets of a bus escaped.
+        if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend pins [$inst findITerm CLK]
+        }
+    }
+    if {![llength $pins]} { error "no port register matches $pattern" }
+    set groups [list $pins]
+    while {[llength $groups]} {
+        set group [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        if {[hang_port_leaf clock_port_buffer_$index $group $shift]} {
+            puts "port registers $pattern: [llength $group] on clock_port_buffer_$index"
+            incr index
+            continue
+        }
+        if {[llength $group] < 2} { error "no buffer drives the port register of $pattern within $clock_max_slew ps of slew" }
+        set groups [concat [split_at_widest_gap $group] $groups]
+        puts "port registers $pattern: [llength $group] split at their widest gap"
+    }
 }
 
 # ============================================================================

@@ -281,10 +281,20 @@ puts "macro clock buffers brought down to $eco_macro_clock_cap: $capped"
 # The port register groups of the clock tree stage stand on leaves of their
 # own. Where a group's setup at SS is short of the port aim, its leaf takes
 # the slower buffer that gives the best setup while hold at FF keeps the
-# margin of the ADC inputs. Every slower buffer is tried, since the leaf's output slew
-# moves the registers' setup and hold times as much as its delay does, so
-# setup is not monotonic in the size (run 57, eight accepted-word
-# registers: +13.7 ps on a BUFx4, +8.3 ps on a BUFx3, +14.8 ps on a BUFx2).
+# margin of the ADC inputs and the slew stays within the leaves' aim. Every
+# slower buffer is tried, since the leaf's output slew moves the registers'
+# setup and hold times as much as its delay does, so setup is not monotonic
+# in the size (run 57, eight accepted-word registers: +13.7 ps on a BUFx4,
+# +8.3 ps on a BUFx3, +14.8 ps on a BUFx2).
+proc leaf_slew {net} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return $slew
+}
+
+set port_delays 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_port_buffer_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
@@ -301,10 +311,53 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$best_setup < $eco_port_setup_aim} {
         foreach slower [lrange $eco_port_clock_cells [expr {$start + 1}] end] {
             $inst swapMaster [[ord::get_db] findMaster $slower]
-            if {[slack_at $pins min] >= $eco_adc_hold_margin && [slack_at $pins max] > $best_setup} {
+            if {[slack_at $pins min] >= $eco_adc_hold_margin && [slack_at $pins max] > $best_setup
+                && [leaf_slew $output] <= $clock_max_slew} {
                 set best $slower
                 set best_setup [slack_at $pins max]
             }
+        }
+    }
+
+    # A group still short of the aim takes a delay buffer ahead of its leaf,
+    # which moves its clock later without the slew of a smaller leaf, and
+    # the leaf is sized again behind it. At SS the buffer adds more setup
+    # than it takes hold at FF.
+    if {$best_setup < $eco_port_setup_aim} {
+        set block [ord::get_db_block]
+        set feed [[$inst findITerm A] getNet]
+        set name clock_port_delay_$port_delays
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $eco_port_delay_cells 0]] $name]
+        set delayed [odb::dbNet_create $block ${name}_net]
+        $delayed setSigType CLOCK
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $delayed
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delayed
+        $delay setLocation {*}[$inst getLocation]
+        $delay setPlacementStatus PLACED
+        set delay_choice ""
+        foreach delay_master $eco_port_delay_cells {
+            $delay swapMaster [[ord::get_db] findMaster $delay_master]
+            foreach leaf_master [lrange $eco_port_clock_cells $start end] {
+                $inst swapMaster [[ord::get_db] findMaster $leaf_master]
+                if {[slack_at $pins min] >= $eco_adc_hold_margin && [slack_at $pins max] > $best_setup
+                    && [leaf_slew $output] <= $clock_max_slew} {
+                    set delay_choice [list $delay_master $leaf_master]
+                    set best_setup [slack_at $pins max]
+                }
+            }
+        }
+        if {$delay_choice eq ""} {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $feed
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delayed
+        } else {
+            lassign $delay_choice delay_master best
+            $delay swapMaster [[ord::get_db] findMaster $delay_master]
+            puts "port clock leaf [$inst getName]: $delay_master ahead of it"
+            incr port_delays
         }
     }
     $inst swapMaster [[ord::get_db] findMaster $best]

@@ -31,12 +31,13 @@ set eco_hold_margin      $eco_register_hold_margin
 set eco_port_hold_margin 10
 set eco_setup_margin     30
 
-# Leaves of the port register groups, fastest first, and the setup slack at
-# SS below which a group's leaf is slowed, while hold keeps the port margin:
-# 10 ps, the aim at 666 ps, and 3 ps for the sign-off's reading against the
-# ECO's
+# Leaves of the port register groups, fastest first. The setup slack at SS
+# below which a group's leaf is slowed is the outline's
+# (flow/settings/outline_*.tcl).
 set eco_port_clock_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set eco_port_setup_aim   13
+
+# Delay buffers that may stand ahead of a port leaf still short of the aim
+set eco_port_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Faster masters for a hold buffer with surplus hold slack on a path short
 # of setup, fastest first at SS

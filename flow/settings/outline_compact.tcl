@@ -67,3 +67,9 @@ set eco_adc_hold_margin 10
 # (run C7), below the 3 ps aim, so the compact's margin is 1.5 ps above
 # the standard's 6.5 ps.
 set eco_register_hold_margin 8
+
+# Setup at SS below which the ECO slows a port register group's leaf: the
+# 30 ps aim at 714 ps and 3 ps for the sign-off's reading against the ECO's.
+# With the standard's 13 ps the accepted-word registers ended at +24.2 ps
+# in the final stage (run C10).
+set eco_port_setup_aim 33

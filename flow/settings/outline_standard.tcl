@@ -59,3 +59,7 @@ set eco_adc_hold_margin 5
 
 # Hold margin of register paths in the ECO (flow/settings/eco.tcl)
 set eco_register_hold_margin 6.5
+
+# Setup at SS below which the ECO slows a port register group's leaf: the
+# 10 ps aim at 666 ps and 3 ps for the sign-off's reading against the ECO's
+set eco_port_setup_aim 13
