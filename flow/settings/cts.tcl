@@ -45,7 +45,7 @@ set clock_cluster_span  25
 # tree, and the largest slew at SS that the choice may give. A register
 # file's two clock pins load 50 fF, which a BUFx4 drove at 80 ps of slew at
 # TT, so the buffer at the pins is never smaller than a BUFx12f. The ECO
-# brings the larger ones down to a BUFx12f again (settings/eco.tcl).
+# brings the larger ones down to the outline's cap (settings/eco.tcl).
 set macro_clock_pins    {clk wclk rclk}
 set macro_clock_chains  {
     {BUFx24_ASAP7_75t_L}

@@ -55,8 +55,8 @@ set eco_rounds          3
 # Macro clock buffers
 # ============================================================================
 
-# The largest buffer at a macro's clock pins, in the channels between the
-# macros, and the sizes above it (Release 1.1 Build Record, section 4)
-set eco_macro_clock_cap       BUFx12f_ASAP7_75t_L
+# The sizes above the largest buffer at a macro's clock pins, in the
+# channels between the macros (Release 1.1 Build Record, section 4). The
+# largest buffer itself is the outline's (flow/settings/outline_*.tcl).
 set eco_macro_clock_over_cap  {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 

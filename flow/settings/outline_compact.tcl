@@ -73,3 +73,6 @@ set eco_register_hold_margin 8
 # With the standard's 13 ps the accepted-word registers ended at +24.2 ps
 # in the final stage (run C10).
 set eco_port_setup_aim 33
+
+# Largest buffer at a macro's clock pins in the ECO (flow/settings/eco.tcl)
+set eco_macro_clock_cap BUFx12f_ASAP7_75t_L

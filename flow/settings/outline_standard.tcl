@@ -63,3 +63,11 @@ set eco_register_hold_margin 6.5
 # Setup at SS below which the ECO slows a port register group's leaf: the
 # 10 ps aim at 666 ps and 3 ps for the sign-off's reading against the ECO's
 set eco_port_setup_aim 13
+
+# Largest buffer at a macro's clock pins in the ECO. At 666 ps the worst
+# static drop on VDD, 2.62% (run 63), stood at the BUFx12f of lane 0's
+# first alignment memory, where the channel between the alignment memories
+# meets the north edge, with two more macro clock buffers and a delay
+# buffer beside it. A BUFx10 draws less there, where a BUFx8 left 67 ps of
+# slew at an alignment memory's two clock pins against the 60 ps limit.
+set eco_macro_clock_cap BUFx10_ASAP7_75t_L
