@@ -762,9 +762,13 @@ macros' flat 50 ps hold time meet an earlier clock, since setup into the
 macros has the most slack of any path class, and it is kept short because
 the earliest macro sets the low end of the register and macro spread. The
 macros' clock pins stand in the channels between the macros, where the
-grid is thinnest, so the ECO stage brings every macro clock buffer above a
-BUFx12f down to a BUFx12f before its repair, which then mends the hold
-that the later macro clock needs. The
+grid is thinnest, so the ECO stage brings every macro clock buffer above
+the outline's cap down to it before its repair, which then mends the hold
+that the later macro clock needs. The cap is a BUFx12f on the compact and
+a BUFx10 on the standard, whose worst static drop at 1.50 GHz stood at the
+alignment memories' clock buffers where their channel meets the north
+edge. A BUFx8 leaves more than 60 ps of slew at an alignment memory's two
+clock pins. The
 trials that set these choices, and the figures of the final tree, are
 recorded in the Clock Structure Trials run record.
 
@@ -786,8 +790,15 @@ to the smallest that meets the slew aim, and a BUFx4 with a long load set
 the late end of a 53.4 ps spread (run 49).
 The eight accepted-word port registers (``run_*``, ``commit_*`` and
 ``expect_q``) take the SLVT scan flop and a leaf of their own, aimed 8 ps
-after their mean arrival, which the ECO stage slows by one buffer size
-while their setup at SS is short of 13 ps and their hold at FF keeps 5 ps.
+after their mean arrival. The leaf is the feed and buffer whose arrival
+comes closest to the aim among those that drive the group within the
+leaves' 52 ps slew aim, and a group that none can drive is split at the
+widest gap between its registers into leaves of their own. While a
+group's setup at SS is short of the outline's aim (13 ps on the standard,
+33 ps on the compact), the ECO stage slows its leaf by a smaller buffer
+and then by a delay buffer ahead of it, as long as the group's hold at FF
+keeps the ADC inputs' margin (5 ps on the standard, 10 ps on the compact)
+and the slew stays within the aim.
 The two ``adc_clip`` registers take a leaf of their own aimed 10 ps before
 their mean arrival. A macro's clock may also hang on its nearest leaf's
 output, where the way from the tap is early. The spare flip-flops
