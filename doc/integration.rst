@@ -22,17 +22,17 @@ compact outline, a die of 194.40 x 123.12 um, serves 1.40 GHz alone.
 Sections 2 to 8 describe the standard outline, and section 9 describes the
 compact outline and what differs from the standard.
 
-Every figure below comes from the release 1.5 build of both outlines
-(Release 1.5 Build Record, runs 60 and C8) and from the sign-off runs of
-the same two layouts in the working tree. The final DEF of the standard
-layout has the md5 sum ``63681aa7f7ba1ad11e6889ae39f5c3fc`` and that of the
-compact layout ``4e78dbab5687dbb3eda3f9905350a979``. The compact's clock
-and path report figures were read on run C7, whose layout differs from
-C8's only in the ECO's hold buffers, and its sign-off figures on C8. Each figure names the
-make target, report or sign-off run that gave it, and the grade where the
-two differ. A figure that was not measured for release 1.5 is marked as
-such. Figures that rest on the SRAM macros use their typical-only views and
-are estimates.
+Every figure below comes from the layouts of the repaired RTL, run 66 of
+the standard outline and run C13 of the compact outline (Lock Hold and
+Commit Spacing Repair), and from the sign-off runs of the same two layouts
+in the working tree. The final DEF of the standard layout has the md5 sum
+``0c607922240fe96ac0bcb50d921ef6d4`` and that of the compact layout
+``7d742e4dbd3bc80b3e9cb798b671d75a``. Every figure of the compact,
+including its clock and path report figures, was read on C13. Each figure
+names the make target, report or sign-off run that gave it, and the grade
+where the two differ. A figure that was not measured for these layouts is
+marked as such. Figures that rest on the SRAM macros use their
+typical-only views and are estimates.
 
 2. Views
 ========
@@ -63,7 +63,7 @@ below.
 
 The LEF and the three timing models are also committed under ``views/``
 (``make update-views`` copies them). The sign-off compares them with the
-build, and both sign-off runs of release 1.5 found them equal. ASAP7 has
+build, and both sign-off runs of run 66 found them equal. ASAP7 has
 one set of extraction rules, so the three SPEF files are the same
 parasitics under each corner's name.
 
@@ -77,9 +77,9 @@ clock-to-output of each corner is its own.
 ``make check-views`` holds the views to the routed block. It compares the
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
-that corner. On the release 1.5 layout all 14 items passed, and the largest
-difference of the 668 arcs of each model was 0.44 ps at SS, 0.33 ps at TT
-and 0.32 ps at FF. The timing models hold no clock period, so both grades
+that corner. On run 66 all 14 items passed, and the largest difference of
+the 668 arcs of each model was 0.36 ps at SS, 0.24 ps at TT and 0.24 ps at
+FF. The timing models hold no clock period, so both grades
 use the same three models. They were written from the 1.50 GHz
 constraints.
 
@@ -90,8 +90,8 @@ constraints.
 east half of the north edge. ``clk_core`` runs from a BUFx24 root at the
 pin to a BUFx24 at the core's centre and four BUFx16f taps, one in each
 quadrant, and from each tap through the clock gates to clusters of at most
-32 registers within 25 um. Most clusters are driven by a BUFx6f (494 of the
-755 leaf buffers of the routed netlist). ``clk_ring`` has its own tree.
+32 registers within 25 um. Most clusters are driven by a BUFx6f (491 of the
+726 leaf buffers of the routed netlist). ``clk_ring`` has its own tree.
 The tree cells are LVT buffers (``BUFx24`` to ``BUFx2``) on M4 to M7. The
 accepted-word port registers and the two ``adc_clip`` registers at the west
 edge have leaves of their own. The insertion delay and spread at each
@@ -104,12 +104,12 @@ corner are given in the following table. They do not depend on the grade.
                       (ps)              (ps)              macros          off mean (ps)
                                                           included (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      245.5             194.3 to 266.9    63.6            21.5
-   clk_core   TT      186.8             150.0 to 203.5    47.0            16.0
-   clk_core   FF      153.9             125.0 to 167.7    37.6            12.8
-   clk_ring   SS      82.3              68.8 to 75.7      1.6             0.8
-   clk_ring   TT      60.5              51.4 to 56.8      1.8             0.8
-   clk_ring   FF      48.4              41.7 to 46.2      2.2             0.9
+   clk_core   SS      243.5             187.2 to 256.8    56.9            10.7
+   clk_core   TT      184.9             145.0 to 195.0    40.9            9.1
+   clk_core   FF      152.1             121.1 to 160.8    32.9            8.9
+   clk_ring   SS      83.2              70.3 to 76.5      1.9             0.8
+   clk_ring   TT      61.5              52.6 to 57.6      1.9             0.9
+   clk_ring   FF      49.4              42.8 to 47.0      2.0             1.0
    =========  ======  ================  ================  ==============  ==============
 
 The mean arrival, the spread of every clock pin and the worst port register
@@ -121,41 +121,40 @@ sign-off bounds the port register offset at 35.7 ps at 1.40 GHz and
 33.3 ps at 1.50 GHz for ``clk_core``, and 500 ps for ``clk_ring``.
 
 The spread of ``clk_core`` is set by the macros' clock pins. At SS the ten
-macros arrive 14.8 to 37.5 ps ahead of the mean, the earliest being lane
-1's first history memory, while the registers alone span 45.0 ps
+macros arrive 5.2 to 42.5 ps ahead of the mean, the earliest being lane
+0's coefficient memory, while the registers alone span 25.1 ps
 (``build/paths/clock_sinks.tsv``). The accepted-word registers (``run_*``,
-``commit_*`` and ``expect_q``) arrive 7.1 to 7.2 ps after the mean at SS
-and 1.8 to 1.9 ps after it at FF. The ``adc_clip`` registers arrive 0.9 ps
-after the mean at SS and 2.3 ps before it at FF. The worst port register
-offset belongs to the first register of a scan chain in the register block
-(``u_regs/g_staged[1].pilot1_freq_value[31]``), which the clocks check of
-both sign-off runs reads 21.3 ps after the mean at SS. With the 5% OCV
-derates applied, the latency report gives ``clk_core`` 193.1 to 291.5 ps at
+``commit_*`` and ``expect_q``) arrive between 0.7 ps before and 0.1 ps
+after the mean at SS, and 0.4 to 1.0 ps before it at FF. The ``adc_clip``
+registers arrive 10.7 ps before the mean at SS and 8.9 ps before it at FF.
+They hold the worst port register offset, which the clocks check of both
+sign-off runs reads as 10.6 ps before the mean at SS. With the 5% OCV
+derates applied, the latency report gives ``clk_core`` 186.3 to 280.8 ps at
 SS on the rising edge (``reports/final_latency_ss.rpt``).
 
 The changes from release 1.3 are given below. The channel's tree must
-follow the new mean arrival of ``clk_core``, which is 9.5 ps later at SS.
+follow the new mean arrival of ``clk_core``, which is 7.5 ps later at SS.
 
 .. table:: Changes of the insertion delay from release 1.3
 
    =========  ======  ================  ================  ===========
-   Clock      Corner  Release 1.3 (ps)  Release 1.5 (ps)  Change (ps)
+   Clock      Corner  Release 1.3 (ps)  Run 66 (ps)       Change (ps)
    =========  ======  ================  ================  ===========
-   clk_core   SS      236.0             245.5             +9.5
-   clk_core   TT      179.2             186.8             +7.6
-   clk_core   FF      147.5             153.9             +6.4
-   clk_ring   SS      85.0              82.3              -2.7
-   clk_ring   TT      62.8              60.5              -2.3
-   clk_ring   FF      50.4              48.4              -2.0
+   clk_core   SS      236.0             243.5             +7.5
+   clk_core   TT      179.2             184.9             +5.7
+   clk_core   FF      147.5             152.1             +4.6
+   clk_ring   SS      85.0              83.2              -1.8
+   clk_ring   TT      62.8              61.5              -1.3
+   clk_ring   FF      50.4              49.4              -1.0
    =========  ======  ================  ================  ===========
 
-Both releases' figures are the final stage's. The sign-off reads release
-1.5's mean arrivals of ``clk_core`` as 248.7, 189.7 and 156.6 ps at SS, TT
-and FF, 2.7 to 3.2 ps later than the final stage, and those of
-``clk_ring`` as 81.9, 60.2 and 48.3 ps (clocks check, the same in both
-sign-off runs). The port budgets count from the block's mean register
-arrival. The channel's tree must therefore clock the ADC retiming flops and
-the range processor's input flops one mean arrival later than the block's
+Both columns' figures are the final stage's. The sign-off reads run 66's
+mean arrivals of ``clk_core`` as 245.7, 187.0 and 154.1 ps at SS, TT and
+FF, 2.0 to 2.2 ps later than the final stage, and those of ``clk_ring`` as
+82.6, 61.1 and 49.1 ps (clocks check, the same in both sign-off runs).
+The port budgets count from the block's mean register arrival. The
+channel's tree must therefore clock the ADC retiming flops and the range
+processor's input flops one mean arrival later than the block's
 ``clk_core`` pin, and the ring neighbours one ``clk_ring`` mean arrival
 later. The block's tree is built of LVT buffers, so a channel tree of the
 same cells tracks it across the corners. Any difference at a corner comes
@@ -225,13 +224,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -94.1             -76.7             -65.1
-   ``adc_*`` in      Hold, largest     193.0             150.4             126.7
-   ``ring_*`` in     Setup, largest    26.0              14.8              10.2
-   ``ring_*`` in     Hold, largest     24.0              23.9              22.1
-   ``adc_clip``      Clock to output   325.5 to 352.1    246.1 to 265.4    200.3 to 216.3
-   ``rp_*``          Clock to output   346.8 to 426.7    259.1 to 317.0    209.2 to 254.4
-   ``ring_*`` out    Clock to output   178.6 to 208.0    129.3 to 147.9    100.6 to 113.5
+   ``adc_*`` in      Setup, largest    -85.9             -70.4             -60.6
+   ``adc_*`` in      Hold, largest     183.4             145.9             122.7
+   ``ring_*`` in     Setup, largest    24.1              12.5              8.0
+   ``ring_*`` in     Hold, largest     24.7              25.0              23.4
+   ``adc_clip``      Clock to output   323.2 to 359.1    243.4 to 267.3    197.0 to 215.4
+   ``rp_*``          Clock to output   333.3 to 406.0    248.6 to 297.3    200.3 to 236.1
+   ``ring_*`` out    Clock to output   178.8 to 208.6    129.7 to 148.9    101.5 to 114.9
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -241,17 +240,16 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 666 - 20.0 + 94.1 - 245.5 = 494.6 ps
-outside the block for setup at 1.50 GHz, and 541.2 ps at 1.40 GHz, against
-the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 126.7 ps, taken
-from the mean arrival of 153.9 ps together with the 8 ps hold uncertainty,
-leaves 19.2 ps of hold margin at an input delay of 0. These margins are
+the model leaves the ``adc_*`` inputs 666 - 20.0 + 85.9 - 243.5 = 488.4 ps
+outside the block for setup at 1.50 GHz, and 535.0 ps at 1.40 GHz, against
+the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 122.7 ps, taken
+from the mean arrival of 152.1 ps together with the 8 ps hold uncertainty,
+leaves 21.4 ps of hold margin at an input delay of 0. These margins are
 taken from the tables above, so they mix a mean with a worst arc and are
 approximate. The flat timing of every ``adc_*`` path meets its budget. The
-worst setup path at SS in the sign-off runs is ``adc_iq`` into the
-accepted-word registers, with +10.2 ps at 1.50 GHz and +56.8 ps at
-1.40 GHz, and the worst ``adc_*`` hold path at FF keeps +4.9 ps
-(``build/paths/paths.rst``).
+worst setup path at SS in the sign-off runs is ``adc_iq`` into
+``expect_q``, with +7.6 ps at 1.50 GHz and +54.1 ps at 1.40 GHz, and the
+worst ``adc_*`` hold path at FF keeps +5.0 ps (``build/paths/paths.rst``).
 
 5. Power
 ========
@@ -260,8 +258,8 @@ accepted-word registers, with +10.2 ps at 1.50 GHz and +56.8 ps at
 ---------------
 
 The supply pins are the block's M8 and M9 straps, on the channel's pitch.
-They are given below, from the abstract of release 1.5, whose supply pins
-are those of release 1.2.
+They are given below, from the abstract of run 66, whose supply pins are
+those of release 1.2.
 
 .. table:: Supply pins
 
@@ -290,13 +288,13 @@ within the rest.
    ==========================  ===============  ===============  ===================================
    Figure                      1.40 GHz         1.50 GHz         Source
    ==========================  ===============  ===============  ===================================
-   Static drop, VDD            2.21% (15.5 mV)  2.36% (16.5 mV)  sign-off
-   Static drop, VSS            1.37% (9.6 mV)   1.47% (10.3 mV)  sign-off
-   Left to the channel         0.79%            0.64%            3% less the worse rail
-   Power at TT, workload       133.63 mW        142.06 mW        sign-off
-   Of it, clock network        8.88 mW          9.37 mW          sign-off
+   Static drop, VDD            2.27% (15.9 mV)  2.43% (17.0 mV)  sign-off
+   Static drop, VSS            1.33% (9.3 mV)   1.42% (10.0 mV)  sign-off
+   Left to the channel         0.73%            0.57%            3% less the worse rail
+   Power at TT, workload       133.12 mW        141.52 mW        sign-off
+   Of it, clock network        8.44 mW          8.90 mW          sign-off
    Of it, SRAM macros          82.1 mW          88.0 mW          sign-off
-   Of it, leakage              1.48 mW          1.48 mW          sign-off
+   Of it, leakage              1.47 mW          1.47 mW          sign-off
    Release 1.3, VDD and VSS    2.17% and 1.29%  2.32% and 1.39%  Release 1.3 Build Record, section 3
    Release 1.3, power          132.91 mW        141.30 mW        Release 1.3 Build Record, section 3
    Release 1.3, clock network  8.11 mW          8.55 mW          Release 1.3 Build Record, section 3
@@ -308,15 +306,20 @@ for the drop from each grade's limits (4 and 2 mW a macro at 1.40 GHz,
 4.29 and 2.15 mW at 1.50 GHz) added to the macros' Liberty power. Both rest
 on the macros' typical-only power and are estimates. The channel's share
 of the 3% is the smaller of the two grades' where the channel runs both.
-The worst drop of both rails lies at a macro clock buffer near the north
-edge at x = 85.0 um (ir check of both sign-off runs).
+The worst drop of both rails lies at the clock buffer of lane 0's first
+alignment memory, near the north edge at x = 84.9 um (ir check of both
+sign-off runs).
 
-Release 1.5's clock network draws 0.77 mW more than release 1.3's at
-1.40 GHz and 0.82 mW more at 1.50 GHz, and the totals rose by 0.72 and
-0.76 mW. Both totals and both clock powers lie above release 1.5's goals
-(133.6 and 8.16 mW at 1.40 GHz, 142.0 and 8.60 mW at 1.50 GHz), and both
-sign-off runs end in ``FAIL`` on their goals check alone. Every other check
-of both runs passed or did not apply.
+Run 66's clock network draws 0.33 mW more than release 1.3's at 1.40 GHz
+and 0.35 mW more at 1.50 GHz, and the totals rose by 0.21 and 0.22 mW.
+Both totals lie within their goals (133.6 mW at 1.40 GHz and 142.0 mW at
+1.50 GHz), but both clock powers lie above theirs (8.16 and 8.60 mW). The
+1.50 GHz run also misses its setup goal, with +7.6 ps at SS against
++10 ps (section 4.3). The 1.50 GHz sign-off therefore ends in ``FAIL`` on
+its goals check alone. At 1.40 GHz the clock power goal stands on the
+pending list, and the sign-off ends in ``OPEN``. Every other check of
+both runs passed or did not apply. The causes are recorded in Lock Hold
+and Commit Spacing Repair.
 
 6. Resets and bring-up
 ======================
@@ -347,11 +350,12 @@ and the test enable of every clock gate, and in the ``shift`` mode both
 clocks run at 100 MHz at both grades. The ``shift`` mode times ``scan_en``
 as an input launched from ``clk_core`` with the scan budget of 30%, so the
 tester must change it within 3 ns of the core's scan clock edge. Each chain
-runs through one clock gate's flops at a time. The chains of the release 1.5
-layout are given below, as the scan stitch reported them
+runs through one clock gate's flops at a time. The chains of run 66 are
+given below, as the scan stitch reported them
 (``build/flow/logs/scan_stitch.log``). The scan shift check
-(``make scan-shift``), which traces the chains in the routed netlist, was
-not run on the release 1.5 layouts for these figures.
+(``make scan-shift``), which traces the chains in the routed netlist and
+shifts a pattern through each, found the same lengths and inversions on
+run 66 and C13 and passed all 17 chains of both.
 
 .. table:: Scan chains
 
@@ -373,7 +377,7 @@ a pattern takes the 939 shift cycles of the longest chain and one capture
 cycle, 9.40 us at 100 MHz. Loading the next pattern overlaps unloading the
 last one. The chains are stitched by place afresh in every build, so their
 order differs from release 1.3's, and patterns must be generated again from
-the release 1.5 netlist of the outline in use.
+the netlist of the layout in use (run 66 or C13).
 
 8. Lock flags and spare cells
 =============================
@@ -397,7 +401,7 @@ D tied low, in the scan chains, and 13 gates (AND2, NAND2, NOR2, OR2, AO21,
 OA21, AOI21, OAI21, two inverters, a buffer, an XOR2 and an AO22 that makes
 a multiplexer with an inverter) with inputs tied low through a tie cell and
 outputs open. They take 144 cells (``build/flow/logs/spare_cells.log``),
-0.16% of the 89,630 placed cells of the final layout, and draw only
+0.16% of the 89,336 placed cells of the final layout, and draw only
 leakage and the spare flip-flops' clock power. ``make check-spares`` lists
 each group's place.
 
@@ -459,9 +463,9 @@ because the hand-off writes the constraints of every mode, but no 1.50 GHz
 timing of the compact layout has been signed off, so that file must not be
 used.
 
-``make OUTLINE=compact check-views`` passed all 14 items on the release 1.5
-layout, and the largest difference of the 668 arcs of each model was
-0.37 ps at SS, 0.25 ps at TT and 0.31 ps at FF.
+``make OUTLINE=compact check-views`` passed all 14 items on C13, and the
+largest difference of the 668 arcs of each model was 0.36 ps at SS,
+0.25 ps at TT and 0.27 ps at FF.
 
 9.3 Clocks and budgets
 ----------------------
@@ -478,25 +482,28 @@ each corner are given in the following table, from the same reports of
                       (ps)              (ps)              macros          off mean (ps)
                                                           included (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      239.6             201.0 to 252.7    40.9            10.7
-   clk_core   TT      181.1             153.6 to 193.7    31.5            10.2
-   clk_core   FF      148.9             127.3 to 162.6    27.5            12.6
-   clk_ring   SS      81.6              67.5 to 75.2      2.5             1.2
-   clk_ring   TT      59.9              50.3 to 56.1      2.4             1.1
-   clk_ring   FF      47.9              40.6 to 45.4      2.5             1.0
+   clk_core   SS      264.7             210.2 to 285.2    65.6            25.0
+   clk_core   TT      198.2             157.8 to 212.8    48.5            17.2
+   clk_core   FF      160.8             128.5 to 171.2    37.9            12.2
+   clk_ring   SS      82.0              67.7 to 75.0      2.1             0.9
+   clk_ring   TT      60.0              50.6 to 55.7      1.8             0.8
+   clk_ring   FF      47.9              41.1 to 45.1      1.7             0.7
    =========  ======  ================  ================  ==============  ==============
 
-The compact's ``clk_core`` arrives 5.9 ps earlier than the standard's at
-SS, 5.7 ps at TT and 5.0 ps at FF, and its ``clk_ring`` 0.5 to 0.7 ps
+The compact's ``clk_core`` arrives 21.2 ps later than the standard's at
+SS, 13.3 ps at TT and 8.7 ps at FF, and its ``clk_ring`` 1.2 to 1.5 ps
 earlier. A channel that takes the compact must set its tree to these
-figures. At SS the macros arrive 10.8 to 25.0 ps ahead of the mean and the
-registers alone span 29.1 ps. The accepted-word registers arrive 7.7 to
-8.8 ps after the mean and the ``adc_clip`` registers 0.2 to 0.3 ps before
-it (``build/compact/paths/clock_sinks.tsv``). The sign-off bounds the port
-register offset of ``clk_core`` at 35.7 ps. It reads the compact's mean
-arrivals of ``clk_core`` as 241.3, 182.9 and 150.5 ps at SS, TT and FF,
-1.6 to 1.8 ps later than the final stage, and those of ``clk_ring`` as
-81.0, 59.6 and 47.7 ps (clocks check).
+figures. At SS the macros arrive 3.8 to 40.6 ps ahead of the mean and the
+registers alone span 30.6 ps. The accepted-word registers, on two leaves
+of their own (``commit_lane0``, ``commit_lane1`` and ``expect_q`` on one,
+the other five on the other), arrive 12.6 to 25.0 ps after the mean, and
+the ``adc_clip`` registers 0.5 ps after it
+(``build/compact/paths/clock_sinks.tsv``). The sign-off bounds the port
+register offset of ``clk_core`` at 35.7 ps and reads 25.2 ps at SS, on
+``commit_control``. It reads the compact's mean arrivals of ``clk_core`` as
+267.2, 200.5 and 163.0 ps at SS, TT and FF, 2.2 to 2.5 ps later than the
+final stage, and those of ``clk_ring`` as 81.0, 59.4 and 47.4 ps (clocks
+check).
 
 The port budgets are those of the standard at 1.40 GHz (section 4.2): the
 ``adc_*`` ports have 465 ps outside and 249 ps left inside, the ``rp_*``
@@ -509,27 +516,30 @@ the conditions of section 4.3.
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -68.3             -55.6             -46.8
-   ``adc_*`` in      Hold, largest     188.9             144.3             119.4
-   ``ring_*`` in     Setup, largest    29.8              17.1              11.9
-   ``ring_*`` in     Hold, largest     21.8              21.9              20.6
-   ``adc_clip``      Clock to output   344.8 to 365.0    259.0 to 271.6    209.2 to 219.7
-   ``rp_*``          Clock to output   366.9 to 441.1    270.7 to 322.3    216.9 to 255.9
-   ``ring_*`` out    Clock to output   177.3 to 213.1    128.5 to 150.9    100.2 to 115.4
+   ``adc_*`` in      Setup, largest    -91.1             -69.8             -55.1
+   ``adc_*`` in      Hold, largest     206.7             158.5             130.3
+   ``ring_*`` in     Setup, largest    28.5              16.2              11.4
+   ``ring_*`` in     Hold, largest     22.1              21.6              20.6
+   ``adc_clip``      Clock to output   372.0 to 393.4    278.2 to 290.9    224.4 to 233.9
+   ``rp_*``          Clock to output   358.6 to 419.1    264.7 to 306.3    210.9 to 241.1
+   ``ring_*`` out    Clock to output   179.0 to 215.5    129.7 to 152.4    101.0 to 117.0
    ================  ================  ================  ================  ================
 
-At SS the model leaves the ``adc_*`` inputs 714 - 21.4 + 68.3 - 239.6 =
-521.3 ps outside the block for setup, against the budget of 465 ps. The
-largest ``adc_*`` hold arc at FF, 119.4 ps, taken from the mean arrival of
-148.9 ps with the 8 ps hold uncertainty, leaves 21.5 ps of hold margin at
+At SS the model leaves the ``adc_*`` inputs 714 - 21.4 + 91.1 - 264.7 =
+519.0 ps outside the block for setup, against the budget of 465 ps. The
+largest ``adc_*`` hold arc at FF, 130.3 ps, taken from the mean arrival of
+160.8 ps with the 8 ps hold uncertainty, leaves 22.5 ps of hold margin at
 an input delay of 0. As in section 4.3, these margins are approximate.
-The flat timing of every ``adc_*`` path meets its budget. The worst
-``adc_*`` setup path at SS in the path report, ``adc_iq`` into
-``run_lane0``, keeps +33.4 ps, and no ``adc_*`` path is among the ten worst
-hold paths at FF (``build/compact/paths/paths.rst``). The compact's
-sign-off reads +37.0 ps of setup at SS, from lane 1's NCO to its mixer, and
-+3.7 ps of hold at FF, from ``run_lane0`` into the scan input of a spare
-flip-flop, against the goal of +3 ps.
+The flat timing of every ``adc_*`` path meets its budget. No ``adc_*`` path
+is among the ten worst setup paths at SS or the ten worst hold paths at FF
+of the path report (``build/compact/paths/paths.rst``). In the sign-off
+the worst ``adc_*`` setup path at SS, ``adc_iq`` into ``commit_control``,
+keeps +36.6 ps, and the worst ``adc_*`` hold path at FF, ``adc_sb0_data[6]``
+into ``port_word0[6]``, keeps +7.7 ps. The compact's sign-off reads
++32.8 ps of setup at SS, from lane 1's NCO to its mixer, against the goal
+of +30 ps, and +6.8 ps of hold at FF, from lane 1's staged ``LOCK_COUNT``
+register into its active copy in the register block, against the goal of
++3 ps.
 
 9.4 Power
 ---------
@@ -564,19 +574,25 @@ workload and macro power of section 5.2.
    ========================  ===============  ===============  ======================
    Figure                    Compact          Standard         Source
    ========================  ===============  ===============  ======================
-   Static drop, VDD          1.83% (12.8 mV)  2.21% (15.5 mV)  sign-off
-   Static drop, VSS          1.91% (13.3 mV)  1.37% (9.6 mV)   sign-off
-   Left to the channel       1.09%            0.79%            3% less the worse rail
-   Power at TT, workload     132.41 mW        133.63 mW        sign-off
-   Of it, clock network      7.85 mW          8.88 mW          sign-off
+   Static drop, VDD          1.82% (12.7 mV)  2.27% (15.9 mV)  sign-off
+   Static drop, VSS          1.87% (13.1 mV)  1.33% (9.3 mV)   sign-off
+   Left to the channel       1.13%            0.73%            3% less the worse rail
+   Power at TT, workload     132.85 mW        133.12 mW        sign-off
+   Of it, clock network      8.62 mW          8.44 mW          sign-off
    Of it, SRAM macros        82.1 mW          82.1 mW          sign-off
-   Of it, leakage            1.48 mW          1.48 mW          sign-off
+   Of it, leakage            1.47 mW          1.47 mW          sign-off
    ========================  ===============  ===============  ======================
 
 VSS, which has one strap fewer on each layer, has the larger drop on the
-compact. The worst drop of both rails lies at the macros' clock buffers at
-the top of lane 0's alignment channel (x = 80.4 to 80.6 um, y = 119.1 to
-119.3 um).
+compact. The worst drop of both rails lies at the clock buffer of lane 0's
+first alignment memory, at the top of lane 0's alignment channel
+(x = 80.6 um, y = 119.1 to 119.3 um).
+
+The compact's clock network draws 8.62 mW against its goal of 8.16 mW, so
+its sign-off ends in ``FAIL`` on its goals check alone. Every other goal
+and every other check passed or did not apply. The repaired RTL's
+placement took the compact's tree to 158 branch buffers, against 85 in
+release 1.5's compact layout.
 
 9.5 Scan and spare cells
 ------------------------
@@ -589,7 +605,7 @@ patterns must be generated from the netlist of the outline in use
 (``build/compact/handoff/koel_rec_logic.v`` for the compact).
 
 The compact carries the same nine spare groups of 16 cells, 144 cells or
-0.16% of its 87,467 placed cells, each placed at its own unit's mean place
+0.17% of its 86,884 placed cells, each placed at its own unit's mean place
 in the compact layout (``build/compact/flow/logs/spare_cells.log``).
 ``make OUTLINE=compact check-spares`` lists each group's place.
 
@@ -607,18 +623,18 @@ where the grade matters.
    Die (um)                     206.496 x 130.680       194.400 x 123.120       abstract
    Grades                       1.40 and 1.50 GHz       1.40 GHz                sign-off
    Timing models written at     666 ps                  714 ps                  ``make handoff``
-   ``clk_core`` mean at SS      245.5 ps                239.6 ps                final stage
-   ``clk_core`` spread at SS    63.6 ps                 40.9 ps                 final stage
+   ``clk_core`` mean at SS      243.5 ps                264.7 ps                final stage
+   ``clk_core`` spread at SS    56.9 ps                 65.6 ps                 final stage
    M8 straps, VDD and VSS       6 and 6, VSS lowest     6 and 5, VDD lowest     abstract
    M9 straps, VDD and VSS       9 and 10                9 and 9                 abstract
-   Setup at SS                  +56.8 ps                +37.0 ps                sign-off
-   Hold at FF                   +5.0 ps                 +3.7 ps                 sign-off
-   Power at TT, workload        133.63 mW               132.41 mW               sign-off
-   Clock power at TT            8.88 mW                 7.85 mW                 sign-off
-   Worse rail's drop            2.21% (VDD)             1.91% (VSS)             sign-off
-   Placed cells                 89,630                  87,467                  final stage
-   Utilization                  65.9%                   73.7%                   final stage
-   Signal wire length           384,039 um              367,183 um              sign-off
+   Setup at SS                  +54.1 ps                +32.8 ps                sign-off
+   Hold at FF                   +4.6 ps                 +6.8 ps                 sign-off
+   Power at TT, workload        133.12 mW               132.85 mW               sign-off
+   Clock power at TT            8.44 mW                 8.62 mW                 sign-off
+   Worse rail's drop            2.27% (VDD)             1.87% (VSS)             sign-off
+   Placed cells                 89,336                  86,884                  final stage
+   Utilization                  65.8%                   73.5%                   final stage
+   Signal wire length           384,067 um              361,675 um              sign-off
    ===========================  ======================  ======================  ===============
 
 The scan chain order and the spare groups' places are each outline's own,
@@ -648,9 +664,8 @@ both outlines.
 * The views, insertion delays, supply pins and scan patterns of one outline
   do not serve the other. The compact outline is judged at 1.40 GHz
   only.
-* The standard's sign-off runs of release 1.5 end in ``FAIL`` on the
-  release's goals alone: the standard misses its power and clock power
-  goals at both grades (section 5.2).
-* The chain lengths given here are the scan stitch's. The scan shift
-  check passed through all 17 chains of both outlines' routed netlists in
-  CI, whose final DEFs equal the release layouts'.
+* The standard's sign-off ends in ``FAIL`` at 1.50 GHz, on its setup and
+  clock power goals, and in ``OPEN`` at 1.40 GHz, where its clock power
+  goal stands on the pending list (section 5.2).
+* The compact's sign-off ends in ``FAIL`` on its clock power goal alone
+  (section 9.4).
