@@ -30,7 +30,8 @@ below.
    1.4      ``c150533``  ``CLIPPED`` and ``ID`` 0x4B520002 in metal alone with  48
                          release 1.3's spare cells
    1.5      main         ``CLIPPED`` in the RTL, standard outline laid out      in progress
-                         again, compact outline added
+                         again, compact outline added, lock hold and commit
+                         spacing repaired
    =======  ===========  =====================================================  ===========
 
 Each release has a build record with its verdicts, figures, tests and what
@@ -41,8 +42,10 @@ was not checked. Every run is listed in the Koel-REC Flow Runs.
 
 An earlier release is rebuilt from its own commit, which alone holds its
 RTL, scripts and settings and, for releases 1.2 and 1.4, its ECO. The
-commands and the time that each release build took are given in its
-section.
+ECOs' scripts, patches and configurations also stand under ``eco/``, each
+file at its path in the release commit, and run only from a checkout of
+that commit (Koel-REC ECOs of Releases). The commands and the time that
+each release build took are given in its section.
 
 The sign-off compares the project with a lock of locked copies (the limits
 ``signoff/*.limits.toml``, ``tb/`` and ``tests/cases/``) kept beside the
@@ -391,7 +394,9 @@ Release 1.5 folds release 1.4's function, the ``CLIPPED`` flag (bit 2 of
 each lane's ``LOCK``) and ``ID`` 0x4B520002, into the RTL, proven equal to
 release 1.4's patched RTL (Saturation Record Folded into the RTL).
 Release 1.4's metal-only ECO stage, patch, configurations and views have
-left main, and release 1.4 rebuilds from its own commit ``c150533``. The
+left the build, and release 1.4 rebuilds from its own commit ``c150533``.
+The folding proof ran at commit ``a9dca42`` (``make fold-equiv`` there),
+before the RTL departed from release 1.4's by the repairs below. The
 standard outline (die 206.496 x 130.680 um, the 63% outline of the
 Koel-REC Recombiner Specification, section 11.1) is laid out again from
 the folded RTL and judged at both grades (``signoff/koel_rec.toml`` at
@@ -400,9 +405,13 @@ outline (die 194.40 x 123.12 um, 23,934.5 um2) is added at 1.40 GHz only
 (``signoff/koel_rec_compact.toml``), chosen by ``make OUTLINE=compact``
 with its own build folder ``build/compact/``.
 
-Release 1.5 is not signed off yet. The compact outline (commit
-``cf58a0e``) passes its sign-off, and the standard outline (commit
-``fb344c3``) fails the clock power and power goals of both of its
-configurations, with every other check passing. The build record is ``runs/release_1_5.rst``. Once signed
-off, the release is built by ``make signoff`` from a clean clone with an
-empty build folder, beside the lock.
+The RTL then took two repairs: a set lock holds while the dumps stay
+inside ``LOCK_THRESH``, whatever ``LOCK_COUNT`` a commit brings, and the
+commit spacing counts run cycles alone, so that gaps do not move a
+held-back commit. Both outlines were laid out again from the repaired RTL
+(runs 66 and C13) and signed off in the working tree. The record is
+``runs/lock_spacing_repair.rst``, and the verdicts stand in the README.
+
+Release 1.5 is not signed off. A release build under the release bars,
+``make signoff`` from a clean clone with an empty build folder beside the
+lock, has not been run, since its configurations do not pass.
