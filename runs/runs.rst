@@ -87,6 +87,17 @@ taps and macros.
    C6   Final               +30.4      0.0       +1.4       0          n/k       0    n/k            ``release_1_5.rst``
    C7   Final               +30.4      0.0       +4.8       0          87,467    0    13,404         ``release_1_5.rst``
    C8   Final               +30.5      0.0       +4.9       0          87,575    0    13,412         ``release_1_5.rst``
+   61   Final               +7.1       0.0       +5.0       0          89,290    0    13,585         ``lock_spacing_repair.rst``
+   62   Final               +2.6       0.0       +4.8       0          89,337    0    13,573         ``lock_spacing_repair.rst``
+   63   Final               +7.1       0.0       +5.0       0          89,290    0    13,585         ``lock_spacing_repair.rst``
+   64   Final check failed  +7.1       0.0       +4.0       0          89,388    0    13,597         ``lock_spacing_repair.rst``
+   65   Final               +7.1       0.0       +4.0       0          89,335    0    13,589         ``lock_spacing_repair.rst``
+   66   Final               +7.1       0.0       +5.0       0          89,336    0    13,589         ``lock_spacing_repair.rst``
+   C9   Final check failed  n/k        n/k       n/k        0          86,887    0    13,377         ``lock_spacing_repair.rst``
+   C10  Final               +24.2      0.0       +7.6       0          86,880    0    13,376         ``lock_spacing_repair.rst``
+   C11  Final               +29.6      0.0       +7.6       0          86,880    0    13,376         ``lock_spacing_repair.rst``
+   C12  Final check failed  +23.8      0.0       +7.3       0          86,928    0    13,392         ``lock_spacing_repair.rst``
+   C13  Final               +29.6      0.0       +7.6       0          86,884    0    13,377         ``lock_spacing_repair.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -183,4 +194,9 @@ placement and 6 from the clock tree on, run 60 used 8 in every stage, and
 the compact runs 6 in every stage. The
 record of each run's change and cause is ``release_1_5.rst``, section 4,
 and ``compact_outline.rst``.
+
+Runs 61 to 66 and C9 to C13 lay out the RTL with the lock hold and commit
+spacing repairs, the standard with 8 threads in every stage and the
+compact with 6. Run 66 and C13 are the layouts signed off. The record of
+each is ``lock_spacing_repair.rst``.
 
