@@ -226,6 +226,27 @@ an empty home folder and passed 46 of 46 checks in 795 s, both outlines
 side by side at 8 and 6 threads, in 5.3 GB. Its final DEFs equal those of
 runs 66 and C13 byte for byte.
 
+The compact's clock tree stage was run again on release 1.5's compact
+placement (commit ``a9dca42``, C8) in a scratch folder to compare the two
+trees. C8's has 655 leaves and 85 branch buffers, C13's 766 and 158. The
+difference lies in a few gated trees and one tap, given below, whose
+registers the repaired RTL's placement spread wider, so that more
+clusters within 25 um and more branches reach them.
+
+.. table:: Compact leaves (L) and branch buffers (B) by root, C8 and C13
+
+   ===================================  =======  =======
+   Root                                 C8       C13
+   ===================================  =======  =======
+   East north tap                       31 L     52 L
+   East south tap                       11 B     21 B
+   West south tap                       26 L     35 L
+   Lane 0 pilot 0 correlator's gate     18 L     37 L
+   Lane 0 mixer's gate                  9 L      23 L
+   Lane 1 mixer's gate                  12 L     23 L
+   Both FIRs' gates                     12 B     29 B
+   ===================================  =======  =======
+
 6. Not checked
 ==============
 
@@ -233,7 +254,7 @@ runs 66 and C13 byte for byte.
   clone beside the lock) was not run, since no configuration passes.
 * The compact's clock power and spread had one scratch trial of the tree
   stage with a 40 ps skew bound, which gave the same tree; no other tree
-  was tried on C13's placement.
+  and no placement change was tried on C13's placement.
 * Run 62 and C12 were judged by the final stage alone, and C11's layout
   was not signed off.
 * ``LOST`` after a ``LOCK_COUNT`` raise is not checked at the top level;
