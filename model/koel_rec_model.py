@@ -147,7 +147,7 @@ class KoelRec:
 
     # One clk_core cycle at the west pins
     def cycle(self, valid, iq, d0, d1):
-        ready = self.regs.ready(self.run)
+        ready = self.regs.ready()
         self._regs_cycle()
         accept = bool(valid) and int(iq) == self.expect_q
         if not accept:

@@ -92,9 +92,9 @@ class RegisterBlock:
     """Register map, profile switch and commit of rec_regs.
 
     Memories keep their contents through a reset. step() follows the RTL's
-    switch_ready register, with the coefficient loads and the offset
-    multiplier as a fixed settling time after the switch, and ready() adds
-    the commit spacing, which counts run cycles alone.
+    commit_ready register, with the coefficient loads and the offset
+    multiplier as a fixed settling time after the switch and the commit
+    spacing counted in run cycles alone.
     """
 
     def __init__(self):
@@ -110,7 +110,7 @@ class RegisterBlock:
         self.refused = False
         self.commit_count = 0
         self.run_count = COMMIT_SPACING
-        self.switch_ready = False
+        self.commit_ready = False
         self.settle = 0
         self.lock_previous = [0, 0]
         self.lost = [0, 0]
@@ -245,7 +245,7 @@ class RegisterBlock:
         self.pending = False
         self.commit_count = (self.commit_count + 1) & 0xFFFF
         self.run_count = 0
-        self.switch_ready = False
+        self.commit_ready = False
 
     def step(self, inputs):
         """One clk_core edge with the inputs run, port_commit and laneN_fir_clip.
@@ -257,19 +257,18 @@ class RegisterBlock:
         for lane in range(2):
             if run and inputs.get("lane%d_fir_clip" % lane, 0):
                 self.clipped[lane] = 1
-        commit = bool(inputs.get("port_commit", 0)) and run and self.ready(run)
+        commit = bool(inputs.get("port_commit", 0)) and run and self.ready()
         switch_ready = self.pending and not commit and self.settle == 0
         self.settle = max(0, self.settle - 1)
         if commit:
             self.commit()
         elif run:
             self.run_count = min(self.run_count + 1, COMMIT_SPACING)
-        self.switch_ready = switch_ready
+        self.commit_ready = switch_ready and self.run_count >= COMMIT_SPACING
 
-    def ready(self, run):
-        """commit_ready in a clk_core cycle whose run flag is run."""
-        spaced = self.run_count >= COMMIT_SPACING or (run and self.run_count == COMMIT_SPACING - 1)
-        return self.switch_ready and spaced
+    def ready(self):
+        """commit_ready in the current clk_core cycle."""
+        return self.commit_ready
 
     def outputs(self):
         values = {}

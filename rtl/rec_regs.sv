@@ -628,8 +628,6 @@ module rec_regs (
   logic [30:0] offset_product [2];
   logic [15:0] delay_bits     [2];
   logic [10:0] run_count;
-  logic        spacing_done;
-  logic        switch_ready;
   logic        load_start;
 
   assign commit = port_commit & run & commit_ready;
@@ -695,25 +693,24 @@ module rec_regs (
     end
   end
 
-  // The spacing counts run cycles alone: the run cycle whose end brings the
-  // count to the spacing already counts. A registered term would lag it by
-  // one clock cycle, and a gap before the Q word would hide that lag.
-  assign spacing_done = (run_count >= COMMIT_SPACING)
-                      | (run & (run_count == COMMIT_SPACING - 11'd1));
-
+  // commit_ready is one register: the switch has settled and run_count,
+  // which counts run cycles alone, stands at the spacing in this cycle. Its
+  // input takes the count one edge ahead, so the run cycle whose edge brings
+  // the count to the spacing already counts, and a gap before the Q word
+  // neither hides nor adds a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      switch_ready <= 1'b0;
+      commit_ready <= 1'b0;
     end else begin
-      switch_ready <= pending
+      commit_ready <= pending
                     & ~commit
                     & (multiply_count == 4'd0)
                     & coef_load_done[0]
-                    & coef_load_done[1];
+                    & coef_load_done[1]
+                    & ((run_count >= COMMIT_SPACING)
+                       | (run & (run_count == COMMIT_SPACING - 11'd1)));
     end
   end
-
-  assign commit_ready = switch_ready & spacing_done;
 
   // Active set. It has no reset of its own: its gate opens during reset and
   // it copies the staged set, which holds the reset values from the second

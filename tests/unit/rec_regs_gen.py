@@ -866,6 +866,8 @@ def spacing_cases():
     held = [("spacing_every", 0, 0)]
     held += [("spacing_gap%d_before_q1090" % length, 1090, length) for length in (1, 2, 3, 5, 8, 40)]
     held += [("spacing_gap5_before_q1089", 1089, 5), ("spacing_gap5_before_q1092", 1092, 5)]
+    held += [("spacing_gap3_before_q%d" % word, word, 3) for word in (1086, 1087, 1088, 1091)]
+    held += [("spacing_gap1_before_q1091", 1091, 1)]
     for name, before, length in held:
         case = Case(name, "spacing", RUN_STREAM)
         stream = Stream(start, {1 + before: length} if length else {})
