@@ -36,10 +36,15 @@ UNITS = $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
 
 unit: $(addprefix unit-,$(UNITS))
 
+# A unit bench passes on a zero exit status with a BENCH PASS line and no
+# BENCH FAIL line, since some benches end through $$finish after a miss.
 unit-%:
 	mkdir -p $(BUILD)/unit/$*
 	$(PYTHON) tests/unit/$*_gen.py $(BUILD)/unit/$*
-	cd $(BUILD)/unit/$* && $(SIM_RUN) -F $(CURDIR)/tests/unit/$*.f --top $*_tb +cases=$(abspath $(BUILD)/unit/$*)
+	cd $(BUILD)/unit/$* && $(SIM_RUN) -F $(CURDIR)/tests/unit/$*.f --top $*_tb +cases=$(abspath $(BUILD)/unit/$*) \
+	  > sim.log 2>&1; status=$$?; cat sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' sim.log || grep -q 'BENCH FAIL' sim.log; then \
+	    echo "unit-$*: the bench did not pass (exit status $$status)"; exit 1; fi
 
 # ============================================================================
 # Flow
