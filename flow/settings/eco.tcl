@@ -6,8 +6,9 @@
 # Margins on extracted wires
 # ============================================================================
 
-# Setup is repaired toward 30 ps at SS, well above the aim of 10 ps at
-# 666 ps, since the repair stops short of its margin on the port paths.
+# Setup is repaired toward the outline's margin at SS: on the standard
+# 30 ps, well above the aim of 10 ps at 666 ps, since the repair stops short
+# of its margin on the port paths.
 # Hold was repaired to 5 ps, since the sign-off read hold at FF about
 # 1.3 ps below the final stage (run 20: +1.07 against +2.4 ps) and the aim
 # is 3 ps, and port paths to 6.5 ps, since the sign-off read a scan input's
@@ -26,10 +27,10 @@
 # more where the router read +6.9 ps. Paths from the ADC inputs take the
 # outline's own margin (flow/settings/outline_*.tcl). Scan inputs keep
 # 10 ps: with 5 ps the compact's scan_in[11] ended at +1.4 ps at FF.
-# Registers take the outline's margin too.
+# Registers take the outline's margin too, and setup is repaired toward the
+# outline's margin (flow/settings/outline_*.tcl).
 set eco_hold_margin      $eco_register_hold_margin
 set eco_port_hold_margin 10
-set eco_setup_margin     30
 
 # Leaves of the port register groups, fastest first. The setup slack at SS
 # below which a group's leaf is slowed is the outline's

@@ -74,5 +74,11 @@ set eco_register_hold_margin 8
 # in the final stage (run C10).
 set eco_port_setup_aim 33
 
+# Setup margin of the ECO's repair at SS. The aim is +30 ps in the final
+# stage at 714 ps, and the repair ends up to 0.4 ps short of its margin on
+# register paths (C13 +29.6 ps, C14 +29.7 ps with a margin of 30 ps), so the
+# margin stands 2 ps above the aim.
+set eco_setup_margin 32
+
 # Largest buffer at a macro's clock pins in the ECO (flow/settings/eco.tcl)
 set eco_macro_clock_cap BUFx12f_ASAP7_75t_L

@@ -64,6 +64,9 @@ set eco_register_hold_margin 6.5
 # 10 ps aim at 666 ps and 3 ps for the sign-off's reading against the ECO's
 set eco_port_setup_aim 13
 
+# Setup margin of the ECO's repair at SS (flow/settings/eco.tcl)
+set eco_setup_margin 30
+
 # Largest buffer at a macro's clock pins in the ECO. At 666 ps the worst
 # static drop on VDD, 2.62% (run 63), stood at the BUFx12f of lane 0's
 # first alignment memory, where the channel between the alignment memories
