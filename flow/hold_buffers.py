@@ -102,6 +102,13 @@ def read_buffer_checks(path):
         raise SystemExit(f"{path}: text before the first buffer")
     found = {}
     for name, body in zip(parts[1::2], parts[2::2]):
+        # The timer prints a warning once, into the first report that
+        # meets it; it is passed on, and any other text fails.
+        while body.startswith("[WARNING "):
+            line, _, body = body.partition("\n")
+            if not re.fullmatch(r"\[WARNING [A-Z]+-\d+\] .+", line):
+                raise SystemExit(f"{path}: unread line before {name}'s path: {line}")
+            print(f"{path.name}: {name}: {line}", file=sys.stderr)
         checks = json.loads(body)["checks"]
         if not checks:
             raise SystemExit(f"{path}: no timed path through {name}")
