@@ -408,9 +408,11 @@ with its own build folder ``build/compact/``.
 The RTL then took two repairs: a set lock holds while the dumps stay
 inside ``LOCK_THRESH``, whatever ``LOCK_COUNT`` a commit brings, and the
 commit spacing counts run cycles alone, so that gaps do not move a
-held-back commit. Both outlines were laid out again from the repaired RTL
-(runs 66 and C13) and signed off in the working tree. The record is
-``runs/lock_spacing_repair.rst``, and the verdicts stand in the README.
+held-back commit. The spacing term is registered in ``commit_ready``,
+which counts the run cycle of the clock edge that brings the count to the
+spacing. Both outlines were laid out from this RTL (runs 67 and C15) and
+signed off in the working tree (Lock Hold and Commit Spacing Repair;
+Registered Commit Ready Term), and the verdicts stand in the README.
 
 Release 1.5 is not signed off. A release build under the release bars,
 ``make signoff`` from a clean clone with an empty build folder beside the
