@@ -40,6 +40,12 @@ proc net_loads {net} {
 
 proc distance {x0 y0 x1 y1} { expr {abs($x0 - $x1) + abs($y0 - $y1)} }
 
+proc centre_distance {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    expr {hypot(([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2.0, ([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2.0)}
+}
+
 # ============================================================================
 # Clock gates and sinks of clk_core
 # ============================================================================
@@ -292,6 +298,25 @@ proc ungated_leaves {port} {
     return $leaves
 }
 
+# Leaves of a clock that drive spare flip-flops alone
+proc spare_leaves {port} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set loads [net_loads $net]
+        if {![llength $loads]} continue
+        set spares_only 1
+        foreach iterm $loads {
+            if {![string match spare_*_ff* [[$iterm getInst] getName]]} { set spares_only 0; break }
+        }
+        if {$spares_only && [clock_port $net] eq $port} { lappend leaves $inst }
+    }
+    return $leaves
+}
+
 # A buffer that drives nothing goes, with its net, and so on up to the
 # hand-placed trunk.
 proc remove_empty_branch {net} {
@@ -342,6 +367,21 @@ foreach port {clk_core clk_ring} {
             set arrival [slow_arrival [sta::db_to_sta_pin [$leaf findITerm Y]]]
             if {$arrival < $best_arrival} { set best $leaf; set best_arrival $arrival }
         }
+        # With no register leaf in reach, a flip-flop whose leaf stands past
+        # spare_leaf_limit joins the nearest leaf of spare flip-flops in
+        # reach. On run 67 the builder put spare_out1_ff1 on the band sum
+        # group's leaf, 30.6 um away.
+        # The limit is measured as the check measures it, between centres.
+        if {$best eq "" && $old_driver ne "NULL"} {
+            if {[centre_distance $inst [$old_driver getInst]] > $spare_leaf_limit * $dbu} {
+                foreach leaf [spare_leaves $port] {
+                    if {$leaf eq [$old_driver getInst]} continue
+                    lassign [$leaf getLocation] leaf_x leaf_y
+                    set d [distance $x $y $leaf_x $leaf_y]
+                    if {$d <= $spare_leaf_reach * $dbu && $d < $best_distance} { set best $leaf; set best_distance $d }
+                }
+            }
+        }
         if {$best eq ""} continue
         $clock_pin disconnect
         $clock_pin connect [[$best findITerm Y] getNet]
@@ -349,7 +389,7 @@ foreach port {clk_core clk_ring} {
         incr spare_leaves_removed [remove_empty_branch $old_net]
     }
 }
-puts "spare flip-flops hung on a register leaf: $spare_moves of [llength $spare_flops], empty clock buffers taken out: $spare_leaves_removed"
+puts "spare flip-flops moved to a leaf in reach: $spare_moves of [llength $spare_flops], empty clock buffers taken out: $spare_leaves_removed"
 
 estimate_parasitics -placement
 set register_times [dict values [dict get [::clock_arrival::sinks clk_core] slow]]

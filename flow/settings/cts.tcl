@@ -109,6 +109,10 @@ set clock_late_steps    3
 # Reach in um within which a spare flip-flop takes a register leaf
 set spare_leaf_reach    10
 
+# Farthest leaf in um that a spare flip-flop keeps when no register leaf is
+# in reach: the span of a leaf's sinks that the spare check allows
+set spare_leaf_limit    20
+
 set port_clock_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # ============================================================================
