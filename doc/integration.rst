@@ -22,11 +22,11 @@ compact outline, a die of 194.40 x 123.12 um, serves 1.40 GHz alone.
 Sections 2 to 8 describe the standard outline, and section 9 describes the
 compact outline and what differs from the standard.
 
-Every figure below comes from the layouts of the current RTL, run 67 of
+Every figure below comes from the layouts of the current RTL, run 70 of
 the standard outline and run C15 of the compact outline (Registered Commit
 Ready Term), and from the sign-off runs of the same two layouts in the
 working tree. The final DEF of the standard layout has the md5 sum
-``5e5ef145017d3c8f4dc5b767566a398e`` and that of the compact layout
+``3dfe6635296cd65442709a714c9e9cb5`` and that of the compact layout
 ``29d4a004cdc1f66f00af91f63d9764ae``. Every figure of the compact,
 including its clock and path report figures, was read on C15. Each figure
 names the make target, report or sign-off run that gave it, and the grade
@@ -63,7 +63,7 @@ below.
 
 The LEF and the three timing models are also committed under ``views/``
 (``make update-views`` copies them). The sign-off compares them with the
-build, and both sign-off runs of run 67 found them equal. ASAP7 has
+build, and both sign-off runs of run 70 found them equal. ASAP7 has
 one set of extraction rules, so the three SPEF files are the same
 parasitics under each corner's name.
 
@@ -77,8 +77,8 @@ clock-to-output of each corner is its own.
 ``make check-views`` holds the views to the routed block. It compares the
 LEF with the die and the pin edges of the Koel-REC Interface, section 1, and
 every port arc of each model with the flat timing of the routed netlist at
-that corner. On run 67 all 14 items passed, and the largest difference of
-the 668 arcs of each model was 0.36 ps at SS, 0.26 ps at TT and 0.29 ps at
+that corner. On run 70 all 14 items passed, and the largest difference of
+the 668 arcs of each model was 0.36 ps at SS, 0.26 ps at TT and 0.28 ps at
 FF. The timing models hold no clock period, so both grades
 use the same three models. They were written from the 1.50 GHz
 constraints.
@@ -105,12 +105,12 @@ corner are given in the following table. They do not depend on the grade.
                       (ps)              (ps)              macros          off mean (ps)
                                                           included (ps)
    =========  ======  ================  ================  ==============  ==============
-   clk_core   SS      273.6             229.8 to 296.4    54.0            25.3
-   clk_core   TT      206.6             175.1 to 225.4    41.4            19.7
-   clk_core   FF      169.1             143.6 to 185.9    35.0            17.8
-   clk_ring   SS      84.6              71.1 to 77.2      1.6             0.7
-   clk_ring   TT      62.4              53.5 to 58.0      1.5             0.8
-   clk_ring   FF      50.1              43.7 to 47.3      1.4             0.8
+   clk_core   SS      273.3             228.2 to 295.3    54.5            25.3
+   clk_core   TT      206.4             173.8 to 224.7    41.9            19.6
+   clk_core   FF      168.9             142.6 to 185.3    35.4            17.7
+   clk_ring   SS      84.3              70.8 to 76.9      1.7             0.5
+   clk_ring   TT      62.2              53.2 to 57.8      1.6             0.5
+   clk_ring   FF      49.9              43.5 to 47.1      1.5             0.5
    =========  ======  ================  ================  ==============  ==============
 
 The mean arrival, the spread of every clock pin and the worst port register
@@ -122,38 +122,38 @@ sign-off bounds the port register offset at 35.7 ps at 1.40 GHz and
 33.3 ps at 1.50 GHz for ``clk_core``, and 500 ps for ``clk_ring``.
 
 The spread of ``clk_core`` is set by the registers. At SS they alone span
-50.9 ps, from lane 1's FIR to the band sum's run counter, and the ten
-macros arrive 4.9 to 28.7 ps ahead of the mean. The earliest, lane 0's two
-history memories, add 3.1 ps to the spread
+49.6 ps, from the ``adc_clip`` registers to the band sum's run counter, and
+the ten macros arrive 3.5 to 30.1 ps ahead of the mean. The earliest,
+lane 0's two history memories, add 4.8 ps to the spread
 (``build/paths/clock_sinks.tsv``). The accepted-word registers (``run_*``,
-``commit_*`` and ``expect_q``) arrive 1.7 to 1.9 ps before the mean at SS
-and 4.2 to 4.4 ps before it at FF. The ``adc_clip`` registers arrive
-25.3 ps before the mean at SS and 17.8 ps before it at FF.
+``commit_*`` and ``expect_q``) arrive 13.6 to 13.7 ps before the mean at SS
+and 10.1 to 10.2 ps before it at FF. The ``adc_clip`` registers arrive
+25.3 ps before the mean at SS and 17.7 ps before it at FF.
 They hold the worst port register offset, which the clocks check of both
 sign-off runs reads as 25.5 ps before the mean at SS. With the 5% OCV
-derates applied, the latency report gives ``clk_core`` 226.8 to 322.3 ps at
+derates applied, the latency report gives ``clk_core`` 225.2 to 321.2 ps at
 SS on the rising edge (``reports/final_latency_ss.rpt``).
 
 The changes from release 1.3 are given below. The channel's tree must
-follow the new mean arrival of ``clk_core``, which is 37.6 ps later at SS.
+follow the new mean arrival of ``clk_core``, which is 37.3 ps later at SS.
 
 .. table:: Changes of the insertion delay from release 1.3
 
    =========  ======  ================  ================  ===========
-   Clock      Corner  Release 1.3 (ps)  Run 67 (ps)       Change (ps)
+   Clock      Corner  Release 1.3 (ps)  Run 70 (ps)       Change (ps)
    =========  ======  ================  ================  ===========
-   clk_core   SS      236.0             273.6             +37.6
-   clk_core   TT      179.2             206.6             +27.4
-   clk_core   FF      147.5             169.1             +21.6
-   clk_ring   SS      85.0              84.6              -0.4
-   clk_ring   TT      62.8              62.4              -0.4
-   clk_ring   FF      50.4              50.1              -0.3
+   clk_core   SS      236.0             273.3             +37.3
+   clk_core   TT      179.2             206.4             +27.2
+   clk_core   FF      147.5             168.9             +21.4
+   clk_ring   SS      85.0              84.3              -0.7
+   clk_ring   TT      62.8              62.2              -0.6
+   clk_ring   FF      50.4              49.9              -0.5
    =========  ======  ================  ================  ===========
 
-Both columns' figures are the final stage's. The sign-off reads run 67's
-mean arrivals of ``clk_core`` as 276.2, 209.1 and 171.5 ps at SS, TT and
-FF, 2.4 to 2.6 ps later than the final stage, and those of ``clk_ring`` as
-83.7, 61.8 and 49.7 ps (clocks check, the same in both sign-off runs).
+Both columns' figures are the final stage's. The sign-off reads run 70's
+mean arrivals of ``clk_core`` as 275.8, 208.7 and 171.1 ps at SS, TT and
+FF, 2.2 to 2.5 ps later than the final stage, and those of ``clk_ring`` as
+83.3, 61.5 and 49.5 ps (clocks check, the same in both sign-off runs).
 The port budgets count from the block's mean register arrival. The
 channel's tree must therefore clock the ADC retiming flops and the range
 processor's input flops one mean arrival later than the block's
@@ -226,13 +226,13 @@ and a 10 fF load on the outputs (``make check-views``).
    ================  ================  ================  ================  ================
    Ports             Arc               SS (ps)           TT (ps)           FF (ps)
    ================  ================  ================  ================  ================
-   ``adc_*`` in      Setup, largest    -122.8            -98.4             -82.4
-   ``adc_*`` in      Hold, largest     222.5             169.7             137.2
-   ``ring_*`` in     Setup, largest    25.4              13.4              8.7
-   ``ring_*`` in     Hold, largest     24.8              25.1              23.2
-   ``adc_clip``      Clock to output   346.1 to 374.8    259.6 to 276.8    208.0 to 221.6
-   ``rp_*``          Clock to output   381.8 to 429.2    284.0 to 317.1    225.4 to 253.8
-   ``ring_*`` out    Clock to output   179.3 to 209.1    130.2 to 149.4    102.0 to 114.9
+   ``adc_*`` in      Setup, largest    -121.8            -98.4             -82.1
+   ``adc_*`` in      Hold, largest     217.7             167.4             137.2
+   ``ring_*`` in     Setup, largest    24.2              12.8              8.4
+   ``ring_*`` in     Hold, largest     24.5              24.8              22.9
+   ``adc_clip``      Clock to output   348.4 to 367.7    261.3 to 271.9    208.8 to 218.1
+   ``rp_*``          Clock to output   381.3 to 427.9    285.0 to 316.2    226.3 to 253.1
+   ``ring_*`` out    Clock to output   178.9 to 209.2    129.9 to 149.4    101.7 to 115.1
    ================  ================  ================  ================  ================
 
 The setup and hold arcs include the block's own 5% OCV derates, because the
@@ -242,16 +242,16 @@ Each output has a late arc and an early arc, the early one marked by
 ``sdf_cond``.
 
 An arc and a budget differ by the mean register arrival of section 3. At SS
-the model leaves the ``adc_*`` inputs 666 - 20.0 + 122.8 - 273.6 = 495.2 ps
-outside the block for setup at 1.50 GHz, and 541.8 ps at 1.40 GHz, against
+the model leaves the ``adc_*`` inputs 666 - 20.0 + 121.8 - 273.3 = 494.5 ps
+outside the block for setup at 1.50 GHz, and 541.1 ps at 1.40 GHz, against
 the budget of 465 ps. The largest ``adc_*`` hold arc at FF, 137.2 ps, taken
-from the mean arrival of 169.1 ps together with the 8 ps hold uncertainty,
-leaves 23.9 ps of hold margin at an input delay of 0. These margins are
+from the mean arrival of 168.9 ps together with the 8 ps hold uncertainty,
+leaves 23.7 ps of hold margin at an input delay of 0. These margins are
 taken from the tables above, so they mix a mean with a worst arc and are
 approximate. The flat timing of every ``adc_*`` path meets its budget. The
-worst setup path at SS in the sign-off runs is ``adc_valid`` into
-``expect_q``, with +13.4 ps at 1.50 GHz and +60.0 ps at 1.40 GHz, and the
-worst ``adc_*`` hold path at FF keeps +5.0 ps (``build/paths/paths.rst``).
+worst setup path at SS in the sign-off runs is ``adc_iq`` into
+``run_lane1``, with +12.7 ps at 1.50 GHz and +59.3 ps at 1.40 GHz, and the
+worst ``adc_*`` hold path at FF keeps +5.4 ps (``build/paths/paths.rst``).
 
 5. Power
 ========
@@ -260,7 +260,7 @@ worst ``adc_*`` hold path at FF keeps +5.0 ps (``build/paths/paths.rst``).
 ---------------
 
 The supply pins are the block's M8 and M9 straps, on the channel's pitch.
-They are given below, from the abstract of run 67, whose supply pins are
+They are given below, from the abstract of run 70, whose supply pins are
 those of release 1.2.
 
 .. table:: Supply pins
@@ -290,11 +290,11 @@ within the rest.
    ==========================  ===============  ===============  ===================================
    Figure                      1.40 GHz         1.50 GHz         Source
    ==========================  ===============  ===============  ===================================
-   Static drop, VDD            2.18% (15.3 mV)  2.33% (16.3 mV)  sign-off
+   Static drop, VDD            2.31% (16.2 mV)  2.47% (17.3 mV)  sign-off
    Static drop, VSS            1.32% (9.2 mV)   1.41% (9.9 mV)   sign-off
-   Left to the channel         0.82%            0.67%            3% less the worse rail
-   Power at TT, workload       133.12 mW        141.52 mW        sign-off
-   Of it, clock network        8.27 mW          8.72 mW          sign-off
+   Left to the channel         0.69%            0.53%            3% less the worse rail
+   Power at TT, workload       133.17 mW        141.57 mW        sign-off
+   Of it, clock network        8.29 mW          8.74 mW          sign-off
    Of it, SRAM macros          82.1 mW          88.0 mW          sign-off
    Of it, leakage              1.48 mW          1.48 mW          sign-off
    Release 1.3, VDD and VSS    2.17% and 1.29%  2.32% and 1.39%  Release 1.3 Build Record, section 3
@@ -308,16 +308,17 @@ for the drop from each grade's limits (4 and 2 mW a macro at 1.40 GHz,
 4.29 and 2.15 mW at 1.50 GHz) added to the macros' Liberty power. Both rest
 on the macros' typical-only power and are estimates. The channel's share
 of the 3% is the smaller of the two grades' where the channel runs both.
-The worst drop of both rails lies at the clock buffer of lane 0's first
-alignment memory, near the north edge at x = 85.0 um (ir check of both
-sign-off runs).
+The worst drop of both rails lies near the north edge at the clock buffer
+of lane 0's first alignment memory (x = 85.0 um), except on VDD at
+1.40 GHz, where it lies at the clock buffer of lane 0's second alignment
+memory beside it (x = 90.0 um, ir check of both sign-off runs).
 
-Run 67's clock network draws 0.16 mW more than release 1.3's at 1.40 GHz
-and 0.17 mW more at 1.50 GHz, and the totals rose by 0.21 and 0.22 mW.
+Run 70's clock network draws 0.18 mW more than release 1.3's at 1.40 GHz
+and 0.19 mW more at 1.50 GHz, and the totals rose by 0.26 and 0.27 mW.
 Both totals lie within their goals (133.6 mW at 1.40 GHz and 142.0 mW at
 1.50 GHz), but both clock powers lie above theirs (8.16 and 8.60 mW), and
 at both grades the clock power goal stands on the pending list. The
-1.50 GHz run meets its setup goal, with +13.4 ps at SS against +10 ps
+1.50 GHz run meets its setup goal, with +12.7 ps at SS against +10 ps
 (section 4.3). Both sign-off runs end in ``OPEN`` on the pending clock
 power alone, and every other check of both runs passed or did not apply.
 
@@ -350,12 +351,12 @@ and the test enable of every clock gate, and in the ``shift`` mode both
 clocks run at 100 MHz at both grades. The ``shift`` mode times ``scan_en``
 as an input launched from ``clk_core`` with the scan budget of 30%, so the
 tester must change it within 3 ns of the core's scan clock edge. Each chain
-runs through one clock gate's flops at a time. The chains of run 67 are
+runs through one clock gate's flops at a time. The chains of run 70 are
 given below, as the scan stitch reported them
 (``build/flow/logs/scan_stitch.log``). The scan shift check
 (``make scan-shift``), which traces the chains in the routed netlist and
 shifts a pattern through each, found the same lengths and inversions on
-run 67 and C15 and passed all 17 chains of both.
+run 70 and C15 and passed all 17 chains of both.
 
 .. table:: Scan chains
 
@@ -377,7 +378,7 @@ a pattern takes the 939 shift cycles of the longest chain and one capture
 cycle, 9.40 us at 100 MHz. Loading the next pattern overlaps unloading the
 last one. The chains are stitched by place afresh in every build, so their
 order differs from release 1.3's, and patterns must be generated again from
-the netlist of the layout in use (run 67 or C15).
+the netlist of the layout in use (run 70 or C15).
 
 8. Lock flags and spare cells
 =============================
@@ -401,7 +402,7 @@ D tied low, in the scan chains, and 13 gates (AND2, NAND2, NOR2, OR2, AO21,
 OA21, AOI21, OAI21, two inverters, a buffer, an XOR2 and an AO22 that makes
 a multiplexer with an inverter) with inputs tied low through a tie cell and
 outputs open. They take 144 cells (``build/flow/logs/spare_cells.log``),
-0.16% of the 89,054 placed cells of the final layout, and draw only
+0.16% of the 89,104 placed cells of the final layout, and draw only
 leakage and the spare flip-flops' clock power. ``make check-spares`` lists
 each group's place.
 
@@ -490,8 +491,8 @@ each corner are given in the following table, from the same reports of
    clk_ring   FF      49.4              42.8 to 46.7      1.7             0.9
    =========  ======  ================  ================  ==============  ==============
 
-The compact's ``clk_core`` arrives 48.9 ps earlier than the standard's at
-SS, 36.1 ps at TT and 28.7 ps at FF, and its ``clk_ring`` 0.7 to 0.9 ps
+The compact's ``clk_core`` arrives 48.6 ps earlier than the standard's at
+SS, 35.9 ps at TT and 28.5 ps at FF, and its ``clk_ring`` 0.5 to 0.6 ps
 earlier. A channel that takes the compact must set its tree to these
 figures. At SS the macros arrive 10.2 to 23.3 ps ahead of the mean and the
 registers alone span 42.8 ps. The accepted-word registers, on one leaf of
@@ -572,11 +573,11 @@ workload and macro power of section 5.2.
    ========================  ===============  ===============  ======================
    Figure                    Compact          Standard         Source
    ========================  ===============  ===============  ======================
-   Static drop, VDD          1.79% (12.5 mV)  2.18% (15.3 mV)  sign-off
+   Static drop, VDD          1.79% (12.5 mV)  2.31% (16.2 mV)  sign-off
    Static drop, VSS          1.89% (13.2 mV)  1.32% (9.2 mV)   sign-off
-   Left to the channel       1.11%            0.82%            3% less the worse rail
-   Power at TT, workload     132.06 mW        133.12 mW        sign-off
-   Of it, clock network      7.74 mW          8.27 mW          sign-off
+   Left to the channel       1.11%            0.69%            3% less the worse rail
+   Power at TT, workload     132.06 mW        133.17 mW        sign-off
+   Of it, clock network      7.74 mW          8.29 mW          sign-off
    Of it, SRAM macros        82.1 mW          82.1 mW          sign-off
    Of it, leakage            1.47 mW          1.48 mW          sign-off
    ========================  ===============  ===============  ======================
@@ -621,18 +622,18 @@ where the grade matters.
    Die (um)                     206.496 x 130.680       194.400 x 123.120       abstract
    Grades                       1.40 and 1.50 GHz       1.40 GHz                sign-off
    Timing models written at     666 ps                  714 ps                  ``make handoff``
-   ``clk_core`` mean at SS      273.6 ps                224.7 ps                final stage
-   ``clk_core`` spread at SS    54.0 ps                 48.1 ps                 final stage
+   ``clk_core`` mean at SS      273.3 ps                224.7 ps                final stage
+   ``clk_core`` spread at SS    54.5 ps                 48.1 ps                 final stage
    M8 straps, VDD and VSS       6 and 6, VSS lowest     6 and 5, VDD lowest     abstract
    M9 straps, VDD and VSS       9 and 10                9 and 9                 abstract
-   Setup at SS                  +60.0 ps                +32.4 ps                sign-off
-   Hold at FF                   +4.6 ps                 +6.5 ps                 sign-off
-   Power at TT, workload        133.12 mW               132.06 mW               sign-off
-   Clock power at TT            8.27 mW                 7.74 mW                 sign-off
-   Worse rail's drop            2.18% (VDD)             1.89% (VSS)             sign-off
-   Placed cells                 89,054                  87,021                  final stage
+   Setup at SS                  +59.3 ps                +32.4 ps                sign-off
+   Hold at FF                   +4.7 ps                 +6.5 ps                 sign-off
+   Power at TT, workload        133.17 mW               132.06 mW               sign-off
+   Clock power at TT            8.29 mW                 7.74 mW                 sign-off
+   Worse rail's drop            2.31% (VDD)             1.89% (VSS)             sign-off
+   Placed cells                 89,104                  87,021                  final stage
    Utilization                  65.8%                   73.7%                   final stage
-   Signal wire length           385,857 um              364,770 um              sign-off
+   Signal wire length           389,434 um              364,770 um              sign-off
    ===========================  ======================  ======================  ===============
 
 The scan chain order and the spare groups' places are each outline's own,
@@ -662,6 +663,5 @@ both outlines.
 * The views, insertion delays, supply pins and scan patterns of one outline
   do not serve the other. The compact outline is judged at 1.40 GHz
   only.
-* The standard's sign-off ends in ``FAIL`` at 1.50 GHz, on the pending row
-  of its setup goal, which is met, and in ``OPEN`` at 1.40 GHz. Its clock
-  power goal stands on the pending list at both grades (section 5.2).
+* The standard's sign-off ends in ``OPEN`` at both grades, because its
+  clock power goal stands on the pending list (section 5.2).

@@ -410,7 +410,7 @@ inside ``LOCK_THRESH``, whatever ``LOCK_COUNT`` a commit brings, and the
 commit spacing counts run cycles alone, so that gaps do not move a
 held-back commit. The spacing term is registered in ``commit_ready``,
 which counts the run cycle of the clock edge that brings the count to the
-spacing. Both outlines were laid out from this RTL (runs 67 and C15) and
+spacing. Both outlines were laid out from this RTL (runs 70 and C15) and
 signed off in the working tree (Lock Hold and Commit Spacing Repair;
 Registered Commit Ready Term), and the verdicts stand in the README.
 

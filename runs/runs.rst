@@ -95,6 +95,8 @@ taps and macros.
    66   Final               +7.1       0.0       +5.0       0          89,336    0    13,589         ``lock_spacing_repair.rst``
    67   Final               +21.5      0.0       +4.4       0          89,054    0    13,570         ``commit_ready_register.rst``
    68   Final               +12.3      0.0       +5.1       0          89,141    0    13,575         ``commit_ready_register.rst``
+   69   Final               +25.5      0.0       +5.1       0          89,074    0    13,565         ``commit_ready_register.rst``
+   70   Final               +22.6      0.0       +5.2       0          89,104    0    13,574         ``commit_ready_register.rst``
    C9   Final check failed  n/k        n/k       n/k        0          86,887    0    13,377         ``lock_spacing_repair.rst``
    C10  Final               +24.2      0.0       +7.6       0          86,880    0    13,376         ``lock_spacing_repair.rst``
    C11  Final               +29.6      0.0       +7.6       0          86,880    0    13,376         ``lock_spacing_repair.rst``
@@ -102,6 +104,7 @@ taps and macros.
    C13  Final               +29.6      0.0       +7.6       0          86,884    0    13,377         ``lock_spacing_repair.rst``
    C14  Final               +29.7      0.0       +6.8       0          87,020    0    13,413         ``commit_ready_register.rst``
    C15  Final               +31.9      0.0       +6.8       0          87,021    0    13,413         ``commit_ready_register.rst``
+   C16  Final               +29.6      0.0       +7.3       0          87,081    0    13,419         ``commit_ready_register.rst``
    ===  ==================  =========  ========  =========  =========  ========  ===  =============  ====================================
 
 Runs 1 and 2 leave hold to the clock tree stage, where the flow repairs it,
@@ -204,7 +207,7 @@ spacing repairs, the standard with 8 threads in every stage and the
 compact with 6. Run 66 and C13 are the layouts signed off. The record of
 each is ``lock_spacing_repair.rst``.
 
-Runs 67 and 68 and C14 to C15 lay out the RTL with ``commit_ready``
+Runs 67 to 70 and C14 to C16 lay out the RTL with ``commit_ready``
 registered again, on the same thread counts. Run 68 was built in a scratch
-tree and not taken. Run 67 and C15 are the layouts signed off. The record of each is ``commit_ready_register.rst``.
+tree and not taken. Run 70 and C15 are the layouts signed off. The record of each is ``commit_ready_register.rst``.
 

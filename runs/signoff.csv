@@ -1,19 +1,19 @@
 name,figure,value
 koel_rec,bench_fixed_latency_cycles,19
 koel_rec,bench_throughput_pct,100
-koel_rec,cell_area_um2,13569.8
+koel_rec,cell_area_um2,13574.2
 koel_rec,core_area_um2,25547
 koel_rec,die_area_um2,26984.9
 koel_rec,excepted_endpoints,340
 koel_rec,exceptions,15
-koel_rec,hold_slack_ns,0.004628
+koel_rec,hold_slack_ns,0.004674
 koel_rec,max_delays_ns,10.714
 koel_rec,period_ns,0.714
-koel_rec,power_mw,133.116
-koel_rec,setup_slack_ns,0.059998
+koel_rec,power_mw,133.167
+koel_rec,setup_slack_ns,0.059289
 koel_rec,synth_cells,84161
 koel_rec,timed_endpoints,77839
-koel_rec,wire_length_um,385857
+koel_rec,wire_length_um,389434
 koel_rec-eco1,bench_fixed_latency_cycles,19
 koel_rec-eco1,bench_throughput_pct,100
 koel_rec-eco1,cell_area_um2,13352.5
@@ -31,19 +31,19 @@ koel_rec-eco1,timed_endpoints,77775
 koel_rec-eco1,wire_length_um,386539
 koel_rec_1500,bench_fixed_latency_cycles,19
 koel_rec_1500,bench_throughput_pct,100
-koel_rec_1500,cell_area_um2,13569.8
+koel_rec_1500,cell_area_um2,13574.2
 koel_rec_1500,core_area_um2,25547
 koel_rec_1500,die_area_um2,26984.9
 koel_rec_1500,excepted_endpoints,340
 koel_rec_1500,exceptions,15
-koel_rec_1500,hold_slack_ns,0.004628
+koel_rec_1500,hold_slack_ns,0.004674
 koel_rec_1500,max_delays_ns,10.666
 koel_rec_1500,period_ns,0.666
-koel_rec_1500,power_mw,141.518
-koel_rec_1500,setup_slack_ns,0.013438
+koel_rec_1500,power_mw,141.571
+koel_rec_1500,setup_slack_ns,0.012729
 koel_rec_1500,synth_cells,84161
 koel_rec_1500,timed_endpoints,77839
-koel_rec_1500,wire_length_um,385857
+koel_rec_1500,wire_length_um,389434
 koel_rec_compact,bench_fixed_latency_cycles,19
 koel_rec_compact,bench_throughput_pct,100
 koel_rec_compact,cell_area_um2,13413.4
