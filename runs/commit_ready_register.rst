@@ -193,7 +193,10 @@ spare check, as section 2 gives.
 4. Not checked
 ==============
 
-* The release build under the release bars was not run.
+* The release build under the release bars, ``make signoff`` from a clean
+  clone, was not run. The compact's sign-off under the release bars ran
+  once on the working tree's build of C15 at commit ``7dcd780`` and
+  passed (31 passed; antenna, levels and faults not applicable).
 * The standard's clock spread at SS had no new attempt, and its clock
   power one (run 68), which was judged at 666 ps alone. Both stay open
   and pending.
